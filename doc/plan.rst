@@ -424,13 +424,17 @@ synthesis run ``tdu_synth_2``.
 Floorplan
 ---------
 
-A slice is 82.512 x 75.6 um, with a core of 80.352 x 73.44 um inside four
+A slice is 85.104 x 73.17 um, with a core of 82.944 x 71.01 um inside four
 rows of margin, so that standard cells (taps included, fill left out) and
 both macros fill 53% of the core on the final layout. The first placed
 slice at 89 x 82 um filled 44% and a slice at 84.672 x 77.76 um routed at
 50.3%, so the core was scaled by the square root of the ratio and rounded
-to the placement grid. The width stays 6.912 um over the height, which the
-strip below needs.
+to the placement grid, which gave 82.512 x 75.6 um at the freeze. The top's
+first detailed route on that slice did not converge (``top_route_3``: a
+19.98 um strip held the top's logic at 69% of its rows before the tree, and
+80,548 violations were left after the first pass), so the slice was made
+11.934 um wider than tall at the same area (6,227.1 against 6,237.9 um2),
+which widens the strip to 29.97 um with the outline still 2:1.
 
 - The slice's signal pins are on the south edge on M5. Both macros sit
   flush with the east edge near the south, with their pins facing the logic
@@ -444,10 +448,10 @@ strip below needs.
 - With slices ``w`` by ``h``, a strip ``s``, channels ``c`` and a margin
   ``m`` on the other three sides, the width is ``4w + 3c + 2m`` and the
   height ``s + 2h + c + m``. The outline is 2:1 when ``s = 2(w - h) + c/2``,
-  so slices 6.912 um wider than tall give a strip of 19.824 um with 12 um
+  so slices 11.934 um wider than tall give a strip of 29.868 um with 12 um
   channels. The floorplan script derives the outline from the slice's
   abstract and rounds every length to the rows and sites. It gives a die of
-  370.44 x 185.22 um, a strip of 19.98 um, channels of 11.664 um between
+  380.7 x 190.35 um, a strip of 29.97 um, channels of 11.664 um between
   columns and 11.88 um between rows, and margins of 2.592 um east and west
   and 2.16 um north.
 - The far row's nets were planned on M7 straight across the near row. The
@@ -478,3 +482,18 @@ report, a review or a failing test. At the freeze the slice is 82.512 x
 to 51.4% once routed, and the top is 370.44 x 185.22 um, exactly 2:1 with
 the long side south, derived from the slice's abstract as *Floorplan*
 describes.
+
+Changes after the freeze, each with its reason:
+
+- Slice outline (no RTL change): 85.104 x 73.17 um (6,227.1 um2 of die,
+  5,889.9 um2 of core), filled to 51.4% once routed (``slice_final_2``), and a
+  top of 380.7 x 190.35 um, still exactly 2:1. Reason: the top's detailed
+  route on a 19.98 um strip did not converge (``top_route_3``, see
+  *Floorplan*).
+- ``tdu_slice_ingress`` and ``tdu_quota_table``: their simulation assertions
+  start only once a reset has reached the slice. Reason: the top's gate-level
+  simulation in sign-off failed at 1 ns, when the slice's flops still held
+  their random start values before the top's reset pipeline delivered the
+  reset. The assertions stand outside synthesis, but the edit still changed
+  the slice's synthesized netlist (19,655 to 19,773 cells), so it went in
+  with the new outline.

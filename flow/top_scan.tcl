@@ -132,6 +132,21 @@ for {set c 0} {$c < 4} {incr c} {
                 lappend tail $inst
             }
         }
+        # Where the column's flops all stand on one side of scan_out, the
+        # quarter of them nearest to it by x shifts on the other side.
+        if {![llength $head] || ![llength $tail]} {
+            set side [expr {[llength $head] ? "head" : "tail"}]
+            set by_x [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} [set $side]]
+            set count [expr {max(1, [llength $by_x] / 4)}]
+            if {$side eq "head"} {
+                set tail [lrange $by_x end-[expr {$count - 1}] end]
+                set head [lrange $by_x 0 end-$count]
+            } else {
+                set head [lrange $by_x 0 [expr {$count - 1}]]
+                set tail [lrange $by_x $count end]
+            }
+            utl::info FLW 146 "chain $k: no flop on one side of the slice's scan_out, so $count of [llength $by_x] move to it"
+        }
         if {![llength $head] || ![llength $tail]} {
             utl::error FLW 142 "chain $k has [llength $head] flops before its slice and [llength $tail] after"
         }

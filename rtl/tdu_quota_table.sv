@@ -213,12 +213,21 @@ module tdu_quota_table
   end
 
   // CHECKS
+  // The checks start once a reset has reached the slice, since its flops
+  // start at random in simulation until the reset pipeline delivers it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (!reset && reset_seen) begin
       assert (!spend_valid || current[spend_device] != '0);
       assert (!(reclaim_valid && refresh_valid && reclaim_device == refresh_device));
       assert (!refresh_valid || {1'b0, current[refresh_device]} + {1'b0, refresh_grant} <= (COUNT_W + 1)'(255));
     end
   end
+`endif
 
 endmodule

@@ -111,10 +111,19 @@ module tdu_slice_ingress
   end
 
   // CHECKS
+  // The checks start once a reset has reached the slice, since its flops
+  // start at random in simulation until the reset pipeline delivers it.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (!reset && reset_seen) begin
       assert (count + (POINTER_W + 1)'(incoming) <= (POINTER_W + 1)'(LANE_FIFO_DEPTH));
     end
   end
+`endif
 
 endmodule
