@@ -1,5 +1,24 @@
 source flow/common.tcl
 
+# Both levels run this stage. The top reports its clocks with the slices'
+# insertion delay, lets hold repair take the platform's delay cells and keeps
+# the hold margin of its route stage.
+if {$level eq "tdu"} {
+    source flow/top_clock.tcl
+    set eco_hold_margin 3
+    set eco_hold_args {-max_buffer_percent 40}
+} else {
+    set eco_hold_margin $hold_margin
+    set eco_hold_args {}
+}
+proc eco_clock_summary {} {
+    global level
+    if {$level eq "tdu"} {
+        return [top_clock_summary]
+    }
+    return [clock_summary]
+}
+
 read_db $build_dir/5_route.odb
 set_thread_count $threads
 read_timing_views
@@ -7,6 +26,9 @@ set ::clock_tree_built 1
 read_constraints
 connect_supplies
 set_dont_use $dont_use
+if {$level eq "tdu"} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+}
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # EXTRACTED WIRES
@@ -15,7 +37,7 @@ set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 foreach corner {slow fast} {
     read_spef -reduce -corner $corner $build_dir/5_route.spef
 }
-report_summary $reports_dir/eco_before_summary.txt [clock_summary]
+report_summary $reports_dir/eco_before_summary.txt [eco_clock_summary]
 
 # A routed database that meets timing is taken as it is.
 set setup_slack [sta::worst_slack -max -corner slow]
@@ -30,8 +52,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
     exit
 }
 
-# The scan enable's setup paths are left alone, as at the top: sign-off's
-# function mode holds the enable low and shift holds it high.
+# The scan enable's setup paths are left alone, as the top's constraints do
+# in the flow: sign-off's function mode holds the enable low and shift holds
+# it high.
 set_false_path -setup -from [get_ports scan_en]
 
 # REPAIR
@@ -43,7 +66,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized
@@ -103,11 +126,14 @@ if {[file exists $reports_dir/eco_drc.rpt]} {
 
 # TIMING
 read_extracted $build_dir/5_4_eco.odb $build_dir/5_eco.spef
+if {$level eq "tdu"} {
+    report_top_clocks $reports_dir/eco_clocks.txt
+}
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} > $reports_dir/eco_paths.txt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} > $reports_dir/eco_hold_paths.txt
-report_summary $reports_dir/eco_summary.txt [concat [clock_summary] \
+report_summary $reports_dir/eco_summary.txt [concat [eco_clock_summary] \
     [list [format "%-17s %10d" "route violations" $markers]]]
 
 if {$markers} {

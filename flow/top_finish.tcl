@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/top_clock.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints

@@ -8,7 +8,7 @@ SLICE_VIEWS := build/tdu_slice/views
 slice_views := $(SLICE_VIEWS)/tdu_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEWS)/tdu_slice_$(corner).lib)
 TOP_OPENROAD = $(FLOW_TIME) build/tdu/reports/$(1).time env LEVEL=tdu $(OPENROAD_RUN) -log build/tdu/logs/$(2).log
 
-.PHONY: pins-tdu floorplan-tdu pdn-tdu place-tdu cts-tdu route-tdu finish-tdu check-top image-top \
+.PHONY: pins-tdu floorplan-tdu pdn-tdu place-tdu cts-tdu route-tdu eco-tdu finish-tdu check-top image-top \
 	signoff-tdu flat-timing
 
 $(slice_views): build/tdu_slice/stamps/views.sha1
@@ -53,7 +53,15 @@ build/tdu/stamps/route.sha1: build/tdu/5_cts.odb constraints/tdu.sdc flow/top_ro
 build/tdu/5_route.odb: build/tdu/stamps/route.sha1
 	$(call TOP_OPENROAD,route,5_route) flow/top_route.tcl
 
-build/tdu/stamps/finish.sha1: build/tdu/5_route.odb constraints/tdu.sdc flow/top_finish.tcl flow/top_clock.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+# The ECO stage repairs what the extracted route still misses, or takes the
+# routed database as it is.
+build/tdu/stamps/eco.sha1: build/tdu/5_route.odb constraints/tdu.sdc flow/eco.tcl flow/top_clock.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/tdu/5_eco.odb: build/tdu/stamps/eco.sha1
+	$(call TOP_OPENROAD,eco,5_eco) flow/eco.tcl
+
+build/tdu/stamps/finish.sha1: build/tdu/5_eco.odb constraints/tdu.sdc flow/top_finish.tcl flow/top_clock.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/tdu/6_final.odb: build/tdu/stamps/finish.sha1
@@ -73,6 +81,7 @@ pdn-tdu: build/tdu/3_pdn.odb
 place-tdu: build/tdu/4_place.odb
 cts-tdu: build/tdu/5_cts.odb
 route-tdu: build/tdu/5_route.odb
+eco-tdu: build/tdu/5_eco.odb
 finish-tdu: build/tdu/6_final.gds
 image-top: build/tdu/reports/6_final.png
 

@@ -204,6 +204,15 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 51.4%
      - 20,370
      - PASS, 27 checks
+   * - ``slice_final_2``
+     - ``tdu_slice``
+     - ``4bc59ec``, ``4bc59ec``
+     - 15.6
+     - 4.2
+     - 0
+     - 51.4%
+     - 20,323
+     - PASS, 27 checks
    * - ``top_cts_1``
      - ``tdu``
      - ``8e90ef4``, ``e1c4020``
@@ -273,7 +282,18 @@ is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew
 margin in the repair on the global route (commit ``94a2f86``). Its ECO stage
 found nothing to repair. Sign-off's run ``build/signoff/tdu_slice`` gave
 SIGNOFF PASS with its figures in ``signoff.csv``, and its lines are kept in
-``reports/signoff_tdu_slice.txt``. The picture is ``slice_final.png``.
+``reports/signoff_tdu_slice.txt``.
+
+``slice_final_2`` is the slice at 85.104 x 73.17 um, made wider than tall
+for the top's strip, with the slice assertions armed by the first reset
+(plan, *RTL freeze*), built by ``make finish-tdu_slice`` from a clean
+``build/tdu_slice``. Its global route read -22.1 ps before repair and
++11.6 ps after, the detailed route ended with no violation, and the ECO
+stage found nothing to repair. Sign-off's run gave SIGNOFF PASS (27 checks,
+IR drop 0.34% on VDD and 0.32% on VSS), its lines replace those of
+``slice_final`` in ``reports/signoff_tdu_slice.txt`` and its figures those
+in ``signoff.csv``, and its scan shift passed 2,091 bits through 2,027
+flops. The picture ``slice_final.png`` is this run's.
 
 The ``top`` runs stand on the slice views of the run before them, and their
 setup and hold are the flow's estimate at the stage named, since none of
