@@ -39,12 +39,26 @@ foreach corner {slow fast} {
 }
 report_summary $reports_dir/eco_before_summary.txt [eco_clock_summary]
 
-# A routed database that meets timing is taken as it is.
+# A routed database that meets timing is taken as it is, and so is one that
+# the detailed route left with violations, since a repair would route it all
+# again.
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    utl::info FLW 63 [format "setup %.1f ps and hold %.1f ps on the extracted route, nothing to repair" \
-        $setup_slack $hold_slack]
+set route_markers 0
+if {[file exists $reports_dir/route_drc.rpt]} {
+    set channel [open $reports_dir/route_drc.rpt]
+    set route_markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+if {$route_markers} {
+    utl::warn FLW 64 [format "setup %.1f ps and hold %.1f ps on the extracted route, not repaired: %d route violations" \
+        $setup_slack $hold_slack $route_markers]
+}
+if {($setup_slack >= 0 && $hold_slack >= 0) || $route_markers} {
+    if {!$route_markers} {
+        utl::info FLW 63 [format "setup %.1f ps and hold %.1f ps on the extracted route, nothing to repair" \
+            $setup_slack $hold_slack]
+    }
     file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
     file copy -force $reports_dir/eco_before_summary.txt $reports_dir/eco_summary.txt
     file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb

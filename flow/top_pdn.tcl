@@ -25,9 +25,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 # The default via arrays put V6 and V7 cuts 34 nm apart and V8 cuts too
 # close for the deck, so each connection above M6 gets its own cut pitch.
 # The V6 cuts of the stack from the rails stand 0.34 um apart along the
-# strap, which the deck's spacing table holds for any cut count.
+# strap, which the deck's spacing table holds for any cut count. The stack
+# from the rails has one column of cuts: with two, its pads on M3 to M6 were
+# as wide as the strap, and a fifth of the detailed route's violations in
+# the strip were signal wires against them.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

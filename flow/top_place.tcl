@@ -65,8 +65,15 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set strip_blockage [odb::dbBlockage_create $block [$core xMin] $strip_top [$core xMax] [$core yMax]]
 
+# The strip's free rows are about twice its cells' area, and the placer is
+# asked for 50% and one site of padding beside each cell: at 50% alone
+# the middle of the strip reached 70% of its rows and 23 pins a square
+# micron, where the detailed route left most of its violations.
+set top_place_density 0.5
+set top_cell_padding 1
 utl::teeStringBegin
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $top_place_density \
+    -pad_left $top_cell_padding -pad_right $top_cell_padding
 set messages [utl::teeStringEnd]
 set overflow [lindex [regexp -all -inline -line {^\s*\d+ \|\s*([\d.]+) \|} $messages] end]
 write_db $build_dir/4_1_place_gp.odb
@@ -89,6 +96,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
+set_placement_padding -global -left $top_cell_padding -right $top_cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -159,17 +159,32 @@ set chain(8) [stripe_order $register_flops [$core xMin] [$core xMax] east]
 
 # SYNCHRONIZERS
 # A synchronizer's first stage shifts straight into its second stage, so
-# that it feeds no flop but the second stage and never ends a chain.
+# that it feeds no flop but the second stage and never ends a chain. Where
+# the split by location put the second stage on another chain of the same
+# clock, it moves to the first stage's chain.
 foreach k [array names chain] {
     foreach inst $chain($k) {
         if {![regexp {^(.*)\.first_stage\$} [$inst getName] -> prefix]} {
             continue
         }
-        set second [lsearch -all -inline -glob [lmap flop $chain($k) {$flop getName}] "$prefix.q\$*"]
-        if {[llength $second] != 1} {
-            utl::error FLW 143 "the second stage of [$inst getName] is not on chain $k"
+        set found {}
+        foreach j [array names chain] {
+            if {($j == 8) != ($k == 8)} {
+                continue
+            }
+            foreach name [lsearch -all -inline -glob [lmap flop $chain($j) {$flop getName}] "$prefix.q\$*"] {
+                lappend found $j $name
+            }
         }
-        set second [$block findInst [lindex $second 0]]
+        if {[llength $found] != 2} {
+            utl::error FLW 143 "the second stage of [$inst getName] is not on a chain of its clock"
+        }
+        lassign $found j name
+        set second [$block findInst $name]
+        if {$j != $k} {
+            set chain($j) [lsearch -exact -all -inline -not $chain($j) $second]
+            utl::info FLW 147 "$name moves from chain $j to chain $k, beside its first stage"
+        }
         set order [lsearch -exact -all -inline -not $chain($k) $second]
         set chain($k) [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
     }
