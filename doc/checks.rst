@@ -107,8 +107,8 @@ and the compile is run with ``-Wimplicit`` and fails on any implicit wire.
 Current figures
 ---------------
 
-The slice figures come from its final database. The top has not been routed
-yet, so its figures are a preview on ``build/tdu/4_place.odb``.
+``make checks`` on the final databases of ``slice_final_2`` and
+``top_route_8`` and on their sign-off reports, at commit ``ab8f37d``:
 
 .. list-table::
    :header-rows: 1
@@ -119,38 +119,33 @@ yet, so its figures are a preview on ``build/tdu/4_place.odb``.
      - verdict
    * - ``utilization``
      - slice, final
-     - 50.27% of the 82.512 x 75.600 um core
-     - FAIL, 0.73 points below the band
-   * - ``utilization``
-     - slice, placed
-     - 48.30%
-     - FAIL
+     - 51.37% of the 82.944 x 71.010 um core
+     - PASS
    * - ``channels``
-     - top, placed
+     - top, final
      - 11.664 um in a row, 11.880 um between the rows
      - PASS
    * - ``outline``
-     - top, placed
-     - 379.080 x 189.540 um, 0 nm off 2:1
+     - top, final
+     - 380.700 x 190.350 um, 0 nm off 2:1
      - PASS
    * - ``slvt``
-     - slice final, top placed
-     - slice 0.79% (165 of 20,765), top 0.13% (35 of 25,926), block 0.71%
-       (1,355 of 192,046)
+     - slice final, top final
+     - slice 0.45% (88 of 19,524), top 0.24% (73 of 30,489), block 0.42%
+       (777 of 186,681)
      - PASS
    * - ``ir``
-     - none
-     - no sign-off report yet
-     - FAIL
+     - both sign-off reports
+     - slice 0.337% + top 1.087% = 1.424% on the worst rail
+     - PASS
    * - ``xcheck``
      - RTL
      - 4,810 edges checked, 417 tokens taken and dispatched, 1,192 load
        beats, 19 register accesses
      - PASS
 
-Seeds 2, 3 and 4 pass the four-state run as well. On the default final
-databases ``channels``, ``outline`` and ``slvt`` fail as missing until the
-top is routed.
+Seeds 2, 3 and 4 passed the four-state run as well, on the RTL before the
+assertions were armed by the first reset; they were not run again since.
 
 Each check was seen to fail on a bad input, which was kept out of the
 repository:

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 
 set mode $::env(SIGNOFF_MODE)
+set corner $::env(CORNER)
 set slice_run build/signoff/tdu_slice
 set top_run build/signoff/tdu
 set output_dir build/tdu/flat_timing
@@ -10,6 +11,13 @@ file mkdir $output_dir
 # Both levels as their sign-off runs wrote them: the final netlists and the
 # parasitics of each corner.
 set corners {slow SS fast FF}
+if {![dict exists $corners $corner]} {
+    puts "FAIL flat timing: unknown corner $corner"
+    exit 1
+}
+# One corner a session, as sign-off times them: with both loaded, the
+# annotation report read none of the parasitics that were read by corner.
+set corners [dict create $corner [dict get $corners $corner]]
 set inputs [list $slice_run/layout/final.v $top_run/layout/final.v]
 foreach {corner tag} $corners {
     lappend inputs $slice_run/parasitics/$tag.spef $top_run/parasitics/$tag.spef
@@ -26,11 +34,8 @@ if {$missing} {
 }
 
 # LIBRARIES
-define_corners {*}[dict keys $corners]
-foreach corner [dict keys $corners] {
-    foreach lib [concat [set ${corner}_libs] $macro_libs] {
-        read_liberty -corner $corner $lib
-    }
+foreach lib [concat [set ${corner}_libs] $macro_libs] {
+    read_liberty $lib
 }
 
 # NETLISTS
@@ -45,11 +50,10 @@ if {[llength $slices] != 8} {
     puts "FAIL flat timing: [llength $slices] slice instances in the top's netlist"
     exit 1
 }
-foreach {corner tag} $corners {
-    read_spef -corner $corner $top_run/parasitics/$tag.spef
-    foreach slice $slices {
-        read_spef -corner $corner -path [get_full_name $slice] $slice_run/parasitics/$tag.spef
-    }
+set tag [dict get $corners $corner]
+read_spef $top_run/parasitics/$tag.spef
+foreach slice $slices {
+    read_spef -path [get_full_name $slice] $slice_run/parasitics/$tag.spef
 }
 
 # CONSTRAINTS
@@ -62,39 +66,74 @@ set_timing_derate -early -cell_delay 0.90 $register_files
 set_timing_derate -late -cell_delay 1.10 $register_files
 
 # ANNOTATION
-# A net that no SPEF covers would be timed as a bare pin load.
+# A net that no SPEF covers would be timed as a bare pin load. A driver
+# that drives no load, such as a register file's unused read bit, has no
+# net to annotate and is counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set unannotated 0
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] && $unannotated > 0} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     puts $annotation
-    puts "FAIL flat timing: $unannotated drivers without parasitics"
+    puts "FAIL flat timing: the annotation report has no count of unannotated drivers"
     exit 1
 }
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    # An input port's net has the port's name.
+    set pin [get_pins -quiet $name]
+    set nets [get_nets -quiet -of_objects $pin]
+    if {![llength $pin] && [llength [get_ports -quiet $name]] == 1} {
+        set pin [get_ports $name]
+        set nets [get_nets -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+        puts "FAIL flat timing: cannot read annotation line '$line'"
+        exit 1
+    }
+    set loads 0
+    foreach net $nets {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+        lappend unannotated $name
+    } else {
+        incr unloaded
+    }
+}
+if {[llength $unannotated]} {
+    puts "FAIL flat timing: [llength $unannotated] drivers without parasitics, for example [lrange $unannotated 0 4]"
+    exit 1
+}
+puts "flat timing: $listed unannotated drivers, $unloaded of them with no load"
 
 # REPORTS
 set lines {}
 set failures 0
 foreach corner [dict keys $corners] {
     foreach {check side} {setup max hold min} {
-        set slack [sta::worst_slack -$side -corner $corner]
+        set slack [sta::worst_slack -$side]
         set slack [expr {$slack > 1e20 ? "none" : [format %.1f $slack]}]
         lappend lines [format "%-6s %-5s %-5s %8s ps" $mode [dict get $corners $corner] $check $slack]
         if {$slack ne "none" && $slack < 0} {
             incr failures
         }
-        report_checks -corner $corner -path_delay $side -group_path_count 5 -format full_clock_expanded \
+        report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
             -fields {slew cap fanout} > $output_dir/${mode}_[dict get $corners $corner]_$check.txt
     }
 }
-set summary [open $output_dir/${mode}_summary.txt w]
+set summary [open $output_dir/${mode}_${corner}_summary.txt w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]
 
 if {$failures} {
-    puts "FAIL flat timing: $failures negative slacks in $mode"
+    puts "FAIL flat timing: $failures negative slacks in $mode at $corner"
     exit 1
 }
-puts "flat timing: $mode meets setup and hold at both corners"
+puts "flat timing: $mode meets setup and hold at $corner"

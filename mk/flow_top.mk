@@ -96,14 +96,15 @@ signoff-tdu: finish-tdu
 	signoff run signoff/tdu.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tdu
 
 # FLAT TIMING
-# Both levels as signed off, one session a mode, both run before it fails.
+# Both levels as signed off, one session a mode and corner, all run before
+# it fails.
 flat-timing: flow/flat_timing.tcl constraints/tdu.sdc
-	@status=0; for mode in func shift; do \
-		env LEVEL=tdu SIGNOFF_MODE=$$mode $(FLOW_TIME) build/tdu/reports/flat_timing_$$mode.time \
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		env LEVEL=tdu SIGNOFF_MODE=$$mode CORNER=$$corner $(FLOW_TIME) build/tdu/reports/flat_timing_$${mode}_$$corner.time \
 			sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl \
-			> build/tdu/logs/flat_timing_$$mode.log 2>&1 || status=1; \
-		grep -E '^(func|shift) |FAIL|^flat timing' build/tdu/logs/flat_timing_$$mode.log; \
-	done; exit $$status
+			> build/tdu/logs/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(func|shift) |FAIL|^flat timing' build/tdu/logs/flat_timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # SCAN SHIFT OF THE BLOCK
 # All nine chains at once, from the top's netlist with the slice's netlist

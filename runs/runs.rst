@@ -276,6 +276,42 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 81.1%
      - 34,989
      - not run
+   * - ``top_route_5``
+     - ``tdu``
+     - ``4bc59ec``, ``4bc59ec``
+     - 2.0 (global route)
+     - -9.0 (global route)
+     - 33,807, 11,712 and 10,777 after three passes, stopped
+     - 76.6%
+     - 34,491
+     - not run
+   * - ``top_route_6``
+     - ``tdu``
+     - ``4bc59ec``, ``4bc59ec`` with placement at 0.5 and 25% capacity margin
+     - -11.5 (global route)
+     - -22.7 (global route)
+     - 21,832, 6,241 and 5,583 after three passes, stopped
+     - 76.7%
+     - 35,156
+     - not run
+   * - ``top_route_7``
+     - ``tdu``
+     - as ``top_route_6`` with a site of padding
+     - -8.4 (global route)
+     - -27.6 (global route)
+     - 20,611 after the first pass, stopped
+     - 76.7%
+     - 35,190
+     - not run
+   * - ``top_route_8``
+     - ``tdu``
+     - ``4bc59ec``, ``ab8f37d``
+     - -6.8
+     - -29.8
+     - 459 after four passes
+     - 76.7%
+     - 35,192
+     - see ``signoff.csv``
 
 ``slice_route_1`` and ``slice_route_2`` have their records. ``slice_final``
 is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew
@@ -301,3 +337,8 @@ them was extracted. ``top_cts_1`` and ``top_cts_2`` have their record in
 ``top_cts_1.rst``. ``top_cts_3`` ran the tree stage by hand on the placement
 of ``top_cts_2`` with the scan enable's setup paths set false. The
 ``top_route`` runs have their record in ``top_route_1.rst``.
+
+``top_route_5`` to ``top_route_8`` stand on the views of ``slice_final_2``
+and its 30 um strip, and have their record in ``top_route_5.rst``.
+Utilization there counts the slices. ``top_route_8`` is the first top with a
+final database and GDS; its figures are the flow's on the extracted route.

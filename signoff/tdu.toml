@@ -57,3 +57,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched during placement"
+
+# UNREAD INPUTS
+
+[[allow]]
+what = "unread_input"
+names = ["token_in_data[112]", "token_in_data[113]", "token_in_data[114]", "token_in_data[115]",
+         "token_in_data[116]", "token_in_data[117]", "token_in_data[118]", "token_in_data[119]",
+         "token_in_data[120]", "token_in_data[121]", "token_in_data[122]", "token_in_data[123]",
+         "token_in_data[124]", "token_in_data[125]", "token_in_data[126]", "token_in_data[127]"]
+reason = "bits 127 to 112 of the token word are reserved and ignored (interface note, Token and dispatch words); the dispatch word puts the choices' outcome there"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]",
+         "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+         "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+         "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+         "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the only writable bits are CONTROL bit 0 and ERROR bits 1 and 0 (interface note, Registers), so write data bits 31 to 2 are not read"

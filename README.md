@@ -9,23 +9,27 @@ top level `tdu` holding eight copies of the hardened partition `tdu_slice`,
 with 16 register-file macros. The specification is `doc/plan.rst`, with the
 ports and registers in `doc/interface.rst`.
 
-![tdu_slice final layout](runs/slice_final.png)
+![tdu final layout](runs/top_final.png)
 
-The final layout of one slice (`slice_final`), with its wires on M2 to M6
-and the two register files at the east edge.
+The final layout of the top (`top_route_8`): eight slices in two rows of
+four, the strip of top logic along the south edge, and the M7 straps over
+the slices. The slice alone is `runs/slice_final.png`.
 
 ## Status
 
 The slice `tdu_slice` signs off: its full sign-off run on the final layout
-ended in SIGNOFF PASS with 27 checks passed (run `slice_final`, RTL of
-commit `2c51b56`, flow of commit `94a2f86`). The top `tdu` is placed and has
-its clock trees and a global route without overflow, but its detailed route
-was still running when these figures were written, so the top has no GDS
-and no sign-off run yet, and flat timing has not run. The block is not
-signed off.
+ended in SIGNOFF PASS with 27 checks passed (run `slice_final_2`, RTL and
+flow of commit `4bc59ec`). The top `tdu` has its final database and GDS
+(run `top_route_8`, flow of commit `ab8f37d`), and its full sign-off run in
+both modes at every corner ended in SIGNOFF FAIL with 19 checks passed; each
+failed check has a row in `signoff/pending` with its figure and cause. The
+detailed route of the top stopped after four passes with 459 violations in
+one corner of the strip, and the route, deck, LVS, timing and clock-slew
+misses all stand there. The block is not signed off.
 
-The RTL is frozen at commit `2c51b56` (see the plan, *RTL freeze*). The
-slice is 82.512 x 75.6 um and the top 370.44 x 185.22 um.
+The RTL is frozen at commit `2c51b56` (see the plan, *RTL freeze*, which also
+lists the changes made since, each with its reason). The slice is
+85.104 x 73.17 um and the top 380.7 x 190.35 um.
 
 ## Targets
 
@@ -34,20 +38,25 @@ and sign-off's figures are in `runs/signoff.csv`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| clock | 800 MHz (1.25 ns) | slice: setup +9.6 ps at SS, hold +5.4 ps at FF, every mode and corner | `slice_final`, sign-off | `94a2f86` |
-| | | top: +3.4 ps setup and -22.6 ps hold on the global route | `top_route_3` | `17919b7` |
-| throughput | 1000 tokens a kcycle | 1000 | bench `workload` in sign-off | `2c51b56` |
-| hot expert | 1000 choices a kcycle | 1000 | bench `hot` in sign-off | `2c51b56` |
-| latency | at most 14 cycles | 11 | bench `workload` in sign-off | `2c51b56` |
-| outline | 2:1, long side south | 370.44 x 185.22 um, exactly 2:1 | own check `outline` on `top_route_3` | `17919b7` |
-| slice utilization | 53% | 51.4% (band 51 to 55%) | own check `utilization` on `slice_final` | `94a2f86` |
-| channels | at most 12 um | 11.664 um in a row, 11.88 um between rows | own check `channels` | `17919b7` |
-| layers | slice M1 to M6, top M1 to M7 | slice: sign-off `routing` passes; top: not routed yet | `slice_final` | `94a2f86` |
-| SLVT share | at most 25% | slice 0.50%, top 0.27% (after the tree), block 0.46% | own check `slvt` | `17919b7` |
-| static IR drop | 2.5% per rail (slice 1.0%, top 1.5%) | slice: VDD 0.64%, VSS 0.45%; top: no sign-off run yet | `slice_final`, sign-off `ir` | `94a2f86` |
-| cells | planned 24,000 a slice and 14,000 at the top (limits of 48,000 and 28,000) | slice 19,655 synthesized, 20,370 routed; top 26,771 synthesized, 34,667 after the tree | sign-off `size`, `slice_final`, `top_route_3` | `2c51b56` |
-| macros | 16 | 16 (two in each slice) | sign-off `macros` | `94a2f86` |
-| bench | every run passes | 12 of 12; coverage 100% of lines and branches; mutants 29 of 30 at both levels | CI's sign-off run, `slice_final` | `878f8cd` |
+| clock | 800 MHz (1.25 ns) | slice: setup +15.6 ps at SS, hold +4.2 ps at FF, every mode and corner | `slice_final_2`, sign-off | `4bc59ec` |
+| | | top: setup -6.8 ps at SS, hold -29.8 ps at FF; recovery -2.93 ns in shift mode | `top_route_8`, sign-off | `ab8f37d` |
+| | | flat, both levels: function setup -101.0 ps at SS, hold -26.4 ps at SS and -29.8 ps at FF | `make flat-timing` on both sign-off runs | see below |
+| throughput | 1000 tokens a kcycle | 1000 | bench `workload` in sign-off | `4bc59ec` |
+| hot expert | 1000 choices a kcycle | 1000 | bench `hot` in sign-off | `4bc59ec` |
+| latency | at most 14 cycles | 11 | bench `workload` in sign-off | `4bc59ec` |
+| outline | 2:1, long side south | 380.7 x 190.35 um, exactly 2:1 | own check `outline` on `top_route_8` | `ab8f37d` |
+| slice utilization | 53% | 51.37% (band 51 to 55%) | own check `utilization` on `slice_final_2` | `4bc59ec` |
+| channels | at most 12 um | 11.664 um in a row, 11.88 um between rows | own check `channels` on `top_route_8` | `ab8f37d` |
+| layers | slice M1 to M6, top M1 to M7 | slice: sign-off `routing` passes; top: on M2 to M7, with 459 route violations left | `slice_final_2`, `top_route_8` | `ab8f37d` |
+| SLVT share | at most 25% | slice 0.45%, top 0.24%, block 0.42% | own check `slvt` | `ab8f37d` |
+| static IR drop | 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.34%, top 1.09%, summed 1.42% on the worst rail | sign-off `ir` of both levels, own check `ir` | `ab8f37d` |
+| cells | planned 24,000 a slice and 14,000 at the top (limits of 48,000 and 28,000) | slice 19,773 synthesized, 20,323 routed; top 26,771 synthesized, 35,192 routed; block 186,681 | sign-off `size`, `slice_final_2`, `top_route_8` | `ab8f37d` |
+| macros | 16 | 16 (two in each slice) | sign-off `macros` | `4bc59ec` |
+| bench | every run passes | 12 of 12; coverage 100% of lines and branches; mutants 29 of 30 at both levels | the top's sign-off run | `ab8f37d` |
+
+The flat timing ran with `flow/flat_timing.tcl` as committed with this
+README, one session a mode and corner, on the sign-off runs of `slice_final_2`
+and `top_route_8`.
 
 ## Open items
 
@@ -57,45 +66,52 @@ Closed:
   the two protocol models, which pass (`doc/models.rst`).
 - Full-size RTL, frozen at `2c51b56`, and the top-level bench: 12 runs pass
   in about 5 s, with 100% of 742 lines and 246 branches covered, and mutants
-  caught 29 of 30 over all modules at both levels (18 and 19 of 20 in
-  control logic at the top and in the slice), in CI's sign-off run at
-  commit `878f8cd` and the slice's sign-off run.
+  caught 29 of 30 over all modules at both levels, in the top's sign-off run.
 - The slice from synthesis to GDS and its views, with SIGNOFF PASS in both
   modes at every corner (`runs/reports/signoff_tdu_slice.txt`), and its scan
-  shift through 2,027 flops.
-- The top's floorplan, grid, placement, scan chains and clock trees, and a
-  global route without overflow.
-- CI (`make ci`) passes from an empty HOME.
+  shift through 2,027 flops (2,091 bits).
+- The top from floorplan to GDS (`top_route_8`) and its full sign-off run;
+  gate-level simulation, IR drop, crossings, levels, power, mutants and
+  coverage pass there (`runs/reports/signoff_tdu.txt`).
+- The own checks of `doc/checks.rst` on the final databases: 6 of 6 pass.
+- CI (`make ci`) passed from an empty HOME at the last landing.
 
 Open, each listed in `signoff/pending`:
 
-- The top's detailed route, final database, GDS and full sign-off run in
-  both modes. Its first detailed route (`top_route_3`) had 80,548
-  violations after its first pass and 62,844 after its second, and had not
-  finished.
-- Flat timing over both levels and the summed IR check, which read the top's
-  sign-off run.
-- The top's gate-level simulation: the slice RTL's assertions fire from a
-  random start before the reset reaches the slice. The fix gates them on a
-  first reset, but any edit of the slice RTL changes its synthesis, so it
-  waits for the next full build of the slice.
-- The scan shift of the whole block has passed on the placed top and on
-  the top after its route repair, and fails with one scan input tied low,
-  but has not run on the final netlists.
+- The top's detailed route: 459 violations after four passes, 285 of them in
+  one 20 x 10 um bin among the reorder buffer's payload flops; with them the
+  deck's spacing rules (53), LVS shorts (42) and the unrepaired timing and
+  slew of that route. The route was falling by a factor of eight a pass when
+  its bound stopped it (`runs/top_route_5.rst`).
+- The top's clock slew: 159 ps at TT against 60 ps at 2,242 flops, since its
+  leaves of 20 flops within 30 um were chosen for skew alone.
+- Recovery in shift mode: the 1,250 ps bound on `reg_rst_n` into `clk`
+  counts from the shift mode's 4 ns input delay.
+- Equivalence of the slices' `scan_in` pins, which the scan chains rewire
+  after synthesis and which `[[inserted]]` cannot name (a `tool:` row), and
+  the RTL check's `req_side[1]` of each slice, a register that synthesis
+  replaced by its constant input, with six registers left undecided.
+- Flat timing fails: function setup -101.0 ps at SS on the broadcast of
+  `strip_refresh_device` into the slices, where a buffered net of 135 fF to
+  six slices reads 798 ps from its buffer to the first cell inside slice 7;
+  the hierarchical sign-off of the top does not show that path, and whether
+  the two SPEFs join correctly at the slice pins has not been checked yet.
+- The block's scan shift on the final netlists (see `signoff/pending`).
 
 Weaknesses found and not yet answered:
 
-- The top's `clk` tree is about 742 ps long at the slow corner, since it
-  delays the top's flops to meet the slices' own trees, and its skew is
-  140 ps at the slow corner and 87 ps at the fast one.
-- The strip holds all of the top's logic at 69% of its rows already in
-  global placement, which leaves its routing no margin. A slice 12 um wider
-  than tall at the same area would give a 30 um strip and keep the outline
-  at 2:1 (see `runs/top_route_1.rst`).
+- The top's `clk` tree is about 714 ps long at the slow corner, since it
+  delays the top's flops to meet the slices' own trees; its skew is 99 ps at
+  the slow corner and 67 ps at the fast one (`top_route_8`).
+- The middle of the strip, where the reorder buffer stands, holds up to 70%
+  of its rows and 23 pins a square micron; the route's violations gather
+  there.
 - Six mutants survive, each with its reason in `runs/mutants.rst`. One of
   them makes every register read wait up to 63 cycles for the sweep, which
   no test can catch while the interface sets no bound on access time.
-- A top-level scan shift takes 46 minutes in Icarus.
+- A top-level scan shift takes about 40 minutes in Icarus.
+- The detailed route's bound is `-droute_end_iter 3`, which ran four passes;
+  the route stage's comment and warning say three.
 
 ## Tools
 
@@ -119,7 +135,8 @@ about 12 minutes on this machine.
 rebuilds both levels from their sources to GDS, runs the sign-off of each
 with `--record`, the scan shift of the slice and of the whole block, flat
 timing over both levels and the own checks of `doc/checks.rst`. It has not
-yet run end to end. At 8 threads the slice took about 50 minutes from its
-sources to its views and its sign-off run about 12 minutes, and the block's
-scan shift takes 46 minutes. The top's detailed route is the longest step
-and has not finished once.
+yet run end to end as one command; its steps ran one by one for the figures
+above. At 8 threads the slice took about 35 minutes from its sources to its
+views and its sign-off run about 12 minutes; the top took about 2 hours to
+its GDS, most of it in the detailed route, and its sign-off run 17 minutes;
+the block's scan shift takes about 40 minutes.
