@@ -107,5 +107,7 @@ set_false_path -hold -from $to_register -to [get_clocks reg_clk]
 # RESET CROSSING
 # reg_rst_n also reaches clk, through a reset synchronizer of its own in that
 # domain, so it is bounded like the other crossings and has no hold relation.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports reg_rst_n] -to [get_clocks clk]
+# The bound is one period of clk in each mode: the shift mode's 4 ns input
+# delay on the port would not fit in 1,250 ps.
+set_max_delay -ignore_clock_latency $period -from [get_ports reg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks clk]

@@ -39,8 +39,8 @@ and sign-off's figures are in `runs/signoff.csv`.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | clock | 800 MHz (1.25 ns) | slice: setup +15.6 ps at SS, hold +4.2 ps at FF, every mode and corner | `slice_final_2`, sign-off | `4bc59ec` |
-| | | top: setup -6.8 ps at SS, hold -29.8 ps at FF; recovery -2.93 ns in shift mode | `top_route_8`, sign-off | `ab8f37d` |
-| | | flat, both levels: function setup -101.0 ps at SS, hold -26.4 ps at SS and -29.8 ps at FF | `make flat-timing` on both sign-off runs | see below |
+| | | top: setup -6.8 ps at SS, hold -29.8 ps at FF; recovery -2.93 ns in shift mode, met once the constraints bound `reg_rst_n` by one period of `clk` in each mode (`signoff run --only slack` and four more groups on the same database) | `top_route_8`, sign-off | `ab8f37d` |
+| | | flat, both levels: function setup -101.0 ps at SS, hold -26.4 ps at SS and -29.8 ps at FF; shift hold -22.9 ps at SS and -21.4 ps at FF | `make flat-timing` on both sign-off runs | see below |
 | throughput | 1000 tokens a kcycle | 1000 | bench `workload` in sign-off | `4bc59ec` |
 | hot expert | 1000 choices a kcycle | 1000 | bench `hot` in sign-off | `4bc59ec` |
 | latency | at most 14 cycles | 11 | bench `workload` in sign-off | `4bc59ec` |
@@ -74,6 +74,12 @@ Closed:
   gate-level simulation, IR drop, crossings, levels, power, mutants and
   coverage pass there (`runs/reports/signoff_tdu.txt`).
 - The own checks of `doc/checks.rst` on the final databases: 6 of 6 pass.
+- The block's scan shift on the final netlists of `top_route_8` and
+  `slice_final_2`: 36,429 bits through all nine chains (3,094, 3,313, 2,660,
+  2,785, 3,094, 3,313, 2,661, 2,786 and 75 flops), in 36 minutes of Icarus.
+- Recovery of `reg_rst_n` in shift mode, which failed at -2.93 ns in the
+  full run: the constraints now bound it by one period of `clk` in each
+  mode, and the slack group passes it on the same database.
 - CI (`make ci`) passed from an empty HOME at the last landing.
 
 Open, each listed in `signoff/pending`:
@@ -85,8 +91,6 @@ Open, each listed in `signoff/pending`:
   its bound stopped it (`runs/top_route_5.rst`).
 - The top's clock slew: 159 ps at TT against 60 ps at 2,242 flops, since its
   leaves of 20 flops within 30 um were chosen for skew alone.
-- Recovery in shift mode: the 1,250 ps bound on `reg_rst_n` into `clk`
-  counts from the shift mode's 4 ns input delay.
 - Equivalence of the slices' `scan_in` pins, which the scan chains rewire
   after synthesis and which `[[inserted]]` cannot name (a `tool:` row), and
   the RTL check's `req_side[1]` of each slice, a register that synthesis
@@ -96,7 +100,6 @@ Open, each listed in `signoff/pending`:
   six slices reads 798 ps from its buffer to the first cell inside slice 7;
   the hierarchical sign-off of the top does not show that path, and whether
   the two SPEFs join correctly at the slice pins has not been checked yet.
-- The block's scan shift on the final netlists (see `signoff/pending`).
 
 Weaknesses found and not yet answered:
 
@@ -109,7 +112,7 @@ Weaknesses found and not yet answered:
 - Six mutants survive, each with its reason in `runs/mutants.rst`. One of
   them makes every register read wait up to 63 cycles for the sweep, which
   no test can catch while the interface sets no bound on access time.
-- A top-level scan shift takes about 40 minutes in Icarus.
+- A top-level scan shift takes about 36 minutes in Icarus.
 - The detailed route's bound is `-droute_end_iter 3`, which ran four passes;
   the route stage's comment and warning say three.
 
@@ -139,4 +142,4 @@ yet run end to end as one command; its steps ran one by one for the figures
 above. At 8 threads the slice took about 35 minutes from its sources to its
 views and its sign-off run about 12 minutes; the top took about 2 hours to
 its GDS, most of it in the detailed route, and its sign-off run 17 minutes;
-the block's scan shift takes about 40 minutes.
+the block's scan shift about 36 minutes.
