@@ -66,8 +66,8 @@ check_placement -verbose
 # DETAILED ROUTE
 # The top's first detailed routes did not converge (60,000 violations after
 # two passes on the 20 um strip, 5,600 after three on the 30 um strip), so
-# the route stops after three passes and writes the markers of each pass.
-# What is left goes on to sign-off, whose drc check lists it.
+# the route stops after pass 3, the fourth counted from 0, and writes the
+# markers of each pass. What is left goes on to the ECO stage.
 set route_end_iteration 3
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1 \
     -drc_report_iter_step 1 -droute_end_iter $route_end_iteration
@@ -97,6 +97,6 @@ report_summary $reports_dir/route_summary.txt [concat [top_clock_summary] \
     [list [format "%-17s %10d" "route violations" $markers]]]
 
 if {$markers} {
-    utl::warn FLW 161 "$markers violations left by the detailed route after $route_end_iteration passes, see $reports_dir/route_drc.rpt"
+    utl::warn FLW 161 "$markers violations left by the detailed route after pass $route_end_iteration, see $reports_dir/route_drc.rpt"
 }
 file copy -force $build_dir/5_3_route_detailed.odb $build_dir/5_route.odb

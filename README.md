@@ -96,10 +96,12 @@ Open, each listed in `signoff/pending`:
   the RTL check's `req_side[1]` of each slice, a register that synthesis
   replaced by its constant input, with six registers left undecided.
 - Flat timing fails: function setup -101.0 ps at SS on the broadcast of
-  `strip_refresh_device` into the slices, where a buffered net of 135 fF to
-  six slices reads 798 ps from its buffer to the first cell inside slice 7;
-  the hierarchical sign-off of the top does not show that path, and whether
-  the two SPEFs join correctly at the slice pins has not been checked yet.
+  `strip_refresh_device` into the slices. Its buffer drives 135 fF to six
+  slices with no repeater, so slice 7's pin sees 1,649 ps of slew, far
+  outside the slice view's tables: the top's own timing reads +103.6 ps on
+  that path (an `sta` run on the top's sign-off netlist and SPEF with the
+  slice's slow view), flat timing -101.0 ps. The top's constraints set no
+  maximum transition for repair to hold at the slice pins.
 
 Weaknesses found and not yet answered:
 
@@ -113,8 +115,9 @@ Weaknesses found and not yet answered:
   them makes every register read wait up to 63 cycles for the sweep, which
   no test can catch while the interface sets no bound on access time.
 - A top-level scan shift takes about 36 minutes in Icarus.
-- The detailed route's bound is `-droute_end_iter 3`, which ran four passes;
-  the route stage's comment and warning say three.
+- The detailed route's bound is `-droute_end_iter 3`, which ran four passes
+  (numbered 0 to 3); `top_route_8` ran with a comment and warning that said
+  three, since corrected.
 
 ## Tools
 
