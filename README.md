@@ -80,7 +80,8 @@ Closed:
 - Recovery of `reg_rst_n` in shift mode, which failed at -2.93 ns in the
   full run: the constraints now bound it by one period of `clk` in each
   mode, and the slack group passes it on the same database.
-- CI (`make ci`) passed from an empty HOME at the last landing.
+- CI (`make ci`) passed from an empty HOME on a clone at commit `d14e181`
+  in 461 s on this machine.
 
 Open, each listed in `signoff/pending`:
 
@@ -134,7 +135,7 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It took
-about 12 minutes on this machine.
+about 8 minutes on this machine at commit `d14e181`.
 
     make signoff
 
