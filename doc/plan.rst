@@ -497,3 +497,12 @@ Changes after the freeze, each with its reason:
   reset. The assertions stand outside synthesis, but the edit still changed
   the slice's synthesized netlist (19,655 to 19,773 cells), so it went in
   with the new outline.
+- ``tdu``: each slice's ``req_side`` takes the lanes' constant side
+  directly, without the register that held it. Reason: sign-off's ``rtl``
+  check on ``top_route_8`` found ``strip_req_side[1]`` of every slice only
+  in the RTL, since synthesis had replaced it by its constant input, so the
+  slice pin ``req_side[1]`` differed from the RTL's register, which starts
+  at 0. With the change, the same check on the same netlist lists no
+  ``req_side`` pin and four undecided registers instead of six, and the
+  bench, coverage and mutants pass as before. The top's layout has not been
+  built from this RTL yet.

@@ -282,12 +282,15 @@ module tdu
       strip_refresh_grant <= refresh_grant[s];
     end
 
+    // Each lane carries one side of the token, so the side is a constant of
+    // the lane and goes to the slice without a register of its own.
+    assign strip_req_side = lane_side;
+
     for (genvar k = 0; k < 2; k++) begin : g_lane
       always_ff @(posedge clk) begin
         if (lane_valid[s][k]) begin
           strip_req_op[2*k +: 2] <= lane_op[2*k +: 2];
           strip_req_tag[TAG_W*k +: TAG_W] <= lane_tag[TAG_W*k +: TAG_W];
-          strip_req_side[k] <= lane_side[k];
           strip_req_layer[k] <= lane_layer[k];
           strip_req_row[ROW_W*k +: ROW_W] <= lane_row[ROW_W*k +: ROW_W];
         end

@@ -94,8 +94,10 @@ Open, each listed in `signoff/pending`:
   leaves of 20 flops within 30 um were chosen for skew alone.
 - Equivalence of the slices' `scan_in` pins, which the scan chains rewire
   after synthesis and which `[[inserted]]` cannot name (a `tool:` row), and
-  the RTL check's `req_side[1]` of each slice, a register that synthesis
-  replaced by its constant input, with six registers left undecided.
+  registers that the RTL check leaves undecided: six on `top_route_8`, four
+  once the RTL drives each slice's `req_side` from the lanes' constant side
+  (the plan, *RTL freeze*). That RTL change passed the bench, coverage and
+  mutants, but the top's layout has not been built from it yet.
 - Flat timing fails: function setup -101.0 ps at SS on the broadcast of
   `strip_refresh_device` into the slices. Its buffer drives 135 fF to six
   slices with no repeater, so slice 7's pin sees 1,649 ps of slew, far
