@@ -39,9 +39,9 @@ foreach corner {slow fast} {
 }
 report_summary $reports_dir/eco_before_summary.txt [eco_clock_summary]
 
-# A routed database that meets timing is taken as it is, and so is one that
-# the detailed route left with violations, since a repair would route it all
-# again.
+# A routed database that meets timing and has no route violations is taken
+# as it is. One that the detailed route left with violations goes through the
+# repair below, whose detailed route works on those violations too.
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]
 set route_markers 0
@@ -50,21 +50,17 @@ if {[file exists $reports_dir/route_drc.rpt]} {
     set route_markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-if {$route_markers} {
-    utl::warn FLW 64 [format "setup %.1f ps and hold %.1f ps on the extracted route, not repaired: %d route violations" \
-        $setup_slack $hold_slack $route_markers]
-}
-if {($setup_slack >= 0 && $hold_slack >= 0) || $route_markers} {
-    if {!$route_markers} {
-        utl::info FLW 63 [format "setup %.1f ps and hold %.1f ps on the extracted route, nothing to repair" \
-            $setup_slack $hold_slack]
-    }
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$route_markers} {
+    utl::info FLW 63 [format "setup %.1f ps and hold %.1f ps on the extracted route, nothing to repair" \
+        $setup_slack $hold_slack]
     file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
     file copy -force $reports_dir/eco_before_summary.txt $reports_dir/eco_summary.txt
     file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
     file mtime $build_dir/5_eco.odb [clock seconds]
     exit
 }
+utl::info FLW 64 [format "setup %.1f ps and hold %.1f ps on the extracted route, %d route violations: repairing" \
+    $setup_slack $hold_slack $route_markers]
 
 # The scan enable's setup paths are left alone, as the top's constraints do
 # in the flow: sign-off's function mode holds the enable low and shift holds
@@ -123,7 +119,14 @@ global_route -end_incremental -congestion_report_file $reports_dir/congestion_ec
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
-detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+# The top's route stage is bounded and may hand over violations, so its ECO
+# route is bounded as well and goes on with what is left.
+if {$level eq "tdu"} {
+    set eco_route_args {-droute_end_iter 8 -drc_report_iter_step 1}
+} else {
+    set eco_route_args {}
+}
+detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1 {*}$eco_route_args
 connect_supplies
 write_db $build_dir/5_4_eco.odb
 
@@ -150,7 +153,9 @@ report_checks -corner fast -path_delay min -group_path_count 5 -format full_cloc
 report_summary $reports_dir/eco_summary.txt [concat [eco_clock_summary] \
     [list [format "%-17s %10d" "route violations" $markers]]]
 
-if {$markers} {
+if {$markers && $level eq "tdu"} {
+    utl::warn FLW 62 "$markers violations left by the detailed route, see $reports_dir/eco_drc.rpt"
+} elseif {$markers} {
     utl::error FLW 62 "$markers violations left by the detailed route, see $reports_dir/eco_drc.rpt"
 }
 file copy -force $build_dir/5_4_eco.odb $build_dir/5_eco.odb

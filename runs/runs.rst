@@ -312,6 +312,15 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 76.7%
      - 35,192
      - see ``signoff.csv``
+   * - ``top_eco_1``
+     - ``tdu``
+     - ``4bc59ec``, ECO stage of the commit that adds its record
+     - not reached
+     - not reached
+     - 1,938, 1,074, 1,068, 260 and 75 after five passes, not finished
+     - not written
+     - 35,522 after the repair
+     - not run
 
 ``slice_route_1`` and ``slice_route_2`` have their records. ``slice_final``
 is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew

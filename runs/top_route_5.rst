@@ -97,3 +97,24 @@ QN to ``g_entry[30].entry_payload[83]`` SI at -36.0 ps), whose capture flop
 sits on a leaf of the payload's clock gate with 61 ps of wire and 184 ps of
 slew at its clock pin on that route. The final picture is
 ``top_final.png``.
+
+top_eco_1: the ECO stage on a route with violations
+---------------------------------------------------
+
+``flow/eco.tcl`` as committed with this record, run by hand on the routed
+database of ``top_route_8`` (its make rule would first redo the top, whose
+constraints and RTL have changed since in ways that leave the function
+mode's flow as it was). The stage read -6.8 ps setup and -29.8 ps hold on
+the extracted route with 459 violations and repaired: 7 cells changed Vt
+for setup, and 330 hold buffers went in for 332 endpoints, 364 cells in
+all. Its detailed route, bounded at pass 8, worked on the old violations
+and the new nets together::
+
+    pass 0   1,938      pass 3   260
+    pass 1   1,074      pass 4    75
+    pass 2   1,068      pass 5    59 at 40%, after 30 minutes
+
+The hold buffers stand in the same corner of the strip as the old
+violations, which is why the first passes read more than the route stage
+left. The run had not finished when the session's time ran out, so it has
+no final database, timing or sign-off.
