@@ -89,7 +89,10 @@ Open, each listed in `signoff/pending`:
   one 20 x 10 um bin among the reorder buffer's payload flops; with them the
   deck's spacing rules (53), LVS shorts (42) and the unrepaired timing and
   slew of that route. The route was falling by a factor of eight a pass when
-  its bound stopped it (`runs/top_route_5.rst`).
+  its bound stopped it (`runs/top_route_5.rst`). The ECO stage, which now
+  repairs such a route, put in 330 hold buffers and brought it from 1,938 to
+  75 violations in five passes (`top_eco_1`), but had not finished when this
+  was written, so the figures above are still `top_route_8`'s.
 - The top's clock slew: 159 ps at TT against 60 ps at 2,242 flops, since its
   leaves of 20 flops within 30 um were chosen for skew alone.
 - Equivalence of the slices' `scan_in` pins, which the scan chains rewire
