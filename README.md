@@ -80,8 +80,8 @@ Closed:
 - Recovery of `reg_rst_n` in shift mode, which failed at -2.93 ns in the
   full run: the constraints now bound it by one period of `clk` in each
   mode, and the slack group passes it on the same database.
-- CI (`make ci`) passed from an empty HOME on a clone at commit `d14e181`
-  in 461 s on this machine.
+- CI (`make ci`) passed from an empty HOME on a clone at commit `794d050`
+  in 423 s on this machine.
 
 Open, each listed in `signoff/pending`:
 
@@ -140,7 +140,7 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It took
-about 8 minutes on this machine at commit `d14e181`.
+about 7 minutes on this machine at commit `794d050`.
 
     make signoff
 
