@@ -27,6 +27,11 @@ detailed route of the top stopped after four passes with 459 violations in
 one corner of the strip, and the route, deck, LVS, timing and clock-slew
 misses all stand there. The block is not signed off.
 
+The figures below come from the commits named in the table. Later commits
+changed the shift mode's bound on `reg_rst_n`, the ECO stage, the route
+stage's comment and each slice's `req_side` in the top's RTL; the top's
+layout has not been built with them yet, so the next `make` redoes the top.
+
 The RTL is frozen at commit `2c51b56` (see the plan, *RTL freeze*, which also
 lists the changes made since, each with its reason). The slice is
 85.104 x 73.17 um and the top 380.7 x 190.35 um.
