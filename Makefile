@@ -27,10 +27,11 @@ early-ci: build/tdu_slice/4_place.odb build/tdu/1_synth.v
 # figures written to runs/signoff.csv, the scan shift of the slice and of the
 # whole block on the final netlists, flat timing over both levels and the own
 # checks, then both levels again through the kit update by ECO, slice
-# first. Every step runs, and the target fails after the last one if any
-# failed. The top's sign-off reads the slice's run, so the slice goes first.
+# first, and the same scan shifts, flat timing and checks on the ECO levels.
+# Every step runs, and the target fails after the last one if any failed.
+# The top's sign-off reads the slice's run, so the slice goes first.
 SIGNOFF_STEPS := signoff-tdu_slice scan-shift-tdu_slice signoff-tdu scan-shift-tdu flat-timing checks \
-	signoff-tdu_slice_eco signoff-tdu_eco
+	signoff-tdu_slice_eco signoff-tdu_eco scan-shift-tdu_slice_eco scan-shift-tdu_eco flat-timing-eco checks-eco
 
 signoff:
 	@failed=""; \

@@ -18,6 +18,15 @@ can stand in for them::
 
 Only a run on the final databases counts.
 
+The ECO levels are held to the same targets by ``make checks-eco``, which
+reads ``build/tdu_slice_eco/6_final.odb`` and ``build/tdu_eco/6_final.odb``
+with the reports of their sign-off runs in ``build/signoff/tdu_slice_eco``
+and ``build/signoff/tdu_eco``, and keeps its logs in ``build/checks_eco``.
+``ECO_SLICE_RUN`` and ``ECO_TOP_RUN`` may name other runs, such as a trial.
+The four-state run reads only the RTL, which the ECO does not change, so its
+line in that set is the RTL's verdict and says nothing about the ECO
+netlists.
+
 Checks
 ------
 

@@ -5,6 +5,12 @@ set corner $::env(CORNER)
 set slice_run build/signoff/tdu_slice
 set top_run build/signoff/tdu
 set output_dir build/tdu/flat_timing
+# The ECO levels name their own sign-off runs and output folder.
+foreach {name variable} {SLICE_RUN slice_run TOP_RUN top_run FLAT_TIMING_DIR output_dir} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
 file mkdir $output_dir
 
 # INPUTS
@@ -19,6 +25,9 @@ if {![dict exists $corners $corner]} {
 # annotation report read none of the parasitics that were read by corner.
 set corners [dict create $corner [dict get $corners $corner]]
 set inputs [list $slice_run/layout/final.v $top_run/layout/final.v]
+if {[info exists ::env(KIT_DIR)]} {
+    lappend inputs $::env(KIT_DIR)/kit.tcl
+}
 foreach {corner tag} $corners {
     lappend inputs $slice_run/parasitics/$tag.spef $top_run/parasitics/$tag.spef
 }
@@ -34,6 +43,12 @@ if {$missing} {
 }
 
 # LIBRARIES
+# A kit update replaces the platform's standard cells with its own Liberty,
+# as the ECO levels' sign-off reads them. It has no view of the register
+# files, which keep the platform's.
+if {[info exists ::env(KIT_DIR)]} {
+    source $::env(KIT_DIR)/kit.tcl
+}
 foreach lib [concat [set ${corner}_libs] $macro_libs] {
     read_liberty $lib
 }
@@ -41,7 +56,22 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] {
 # NETLISTS
 read_verilog $slice_run/layout/final.v
 read_verilog $top_run/layout/final.v
+# A cell that no Liberty holds, such as one the kit update withdrew, is
+# linked as a black box with only a warning and drops out of the timing,
+# so it fails the run.
+sta::redirect_string_begin
 link_design tdu
+set link_report [sta::redirect_string_end]
+puts -nonewline $link_report
+set unknown {}
+foreach {line cell} [regexp -all -inline {module (\S+) not found} $link_report] {
+    lappend unknown $cell
+}
+if {[llength $unknown]} {
+    set unknown [lsort -unique $unknown]
+    puts "FAIL flat timing: [llength $unknown] cells in no Liberty, for example [lrange $unknown 0 4]"
+    exit 1
+}
 
 # PARASITICS
 # The slice's nets are read into each of its eight instances.

@@ -139,15 +139,24 @@ cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
 	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
-scan-shift-tdu_slice: $(SCAN_NETLIST) tests/scan_shift/tdu_slice_scan_tb.sv tests/scan_shift/prepare_netlist.py
-	mkdir -p $(SCAN_SHIFT_DIR)
-	python3 tests/scan_shift/prepare_netlist.py $(SCAN_NETLIST) $(SCAN_SHIFT_DIR)/netlist.v \
-		$(if $(BREAK_CHAIN),--break-chain) > $(SCAN_SHIFT_DIR)/flops.txt
-	iverilog -g2012 -o $(SCAN_SHIFT_DIR)/scan_shift.vvp -s tdu_slice_scan_tb tests/scan_shift/tdu_slice_scan_tb.sv \
-		$(SCAN_SHIFT_DIR)/netlist.v tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv $(cell_models) \
-		2> $(SCAN_SHIFT_DIR)/compile.log || { cat $(SCAN_SHIFT_DIR)/compile.log; exit 1; }
-	vvp -n $(SCAN_SHIFT_DIR)/scan_shift.vvp +flops=$$(cat $(SCAN_SHIFT_DIR)/flops.txt) > $(SCAN_SHIFT_DIR)/scan_shift.log; \
-		status=$$?; tail -3 $(SCAN_SHIFT_DIR)/scan_shift.log; exit $$status
+# The ECO slice calls the same rule with its own netlist and folder. Only
+# the frozen slice's netlist is a prerequisite, so that the ECO's test never
+# starts the ECO or the frozen flow under it.
+define slice_scan_shift
+scan-shift-$(1): tests/scan_shift/tdu_slice_scan_tb.sv tests/scan_shift/prepare_netlist.py
+	@test -f $(2) || { echo "scan-shift-$(1): no $(2)"; exit 1; }
+	mkdir -p $(3)
+	python3 tests/scan_shift/prepare_netlist.py $(2) $(3)/netlist.v \
+		$$(if $$(BREAK_CHAIN),--break-chain) > $(3)/flops.txt
+	iverilog -g2012 -o $(3)/scan_shift.vvp -s tdu_slice_scan_tb tests/scan_shift/tdu_slice_scan_tb.sv \
+		$(3)/netlist.v tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv $$(cell_models) \
+		2> $(3)/compile.log || { cat $(3)/compile.log; exit 1; }
+	vvp -n $(3)/scan_shift.vvp +flops=$$$$(cat $(3)/flops.txt) > $(3)/scan_shift.log; \
+		status=$$$$?; tail -3 $(3)/scan_shift.log; exit $$$$status
+endef
+
+$(eval $(call slice_scan_shift,tdu_slice,$(SCAN_NETLIST),$(SCAN_SHIFT_DIR)))
+scan-shift-tdu_slice: $(SCAN_NETLIST)
 
 build/tdu_slice/6_final.v: build/tdu_slice/6_final.odb
 

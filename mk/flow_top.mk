@@ -97,14 +97,29 @@ signoff-tdu: finish-tdu
 
 # FLAT TIMING
 # Both levels as signed off, one session a mode and corner, all run before
-# it fails.
-flat-timing: flow/flat_timing.tcl constraints/tdu.sdc
-	@status=0; for mode in func shift; do for corner in slow fast; do \
-		env LEVEL=tdu SIGNOFF_MODE=$$mode CORNER=$$corner $(FLOW_TIME) build/tdu/reports/flat_timing_$${mode}_$$corner.time \
-			sta -no_init -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl \
-			> build/tdu/logs/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-		grep -E '^(func|shift) |FAIL|^flat timing' build/tdu/logs/flat_timing_$${mode}_$$corner.log; \
-	done; done; exit $$status
+# it fails. FLAT_MODES and FLAT_CORNERS may pick one of each for a short run.
+# The ECO levels call the same rule with their own sign-off runs, build
+# folder and kit.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+define flat_timing
+$(1): flow/flat_timing.tcl constraints/tdu.sdc
+	@for run in $(2) $(3); do \
+		test -d $$$$run || { echo "$(1): no sign-off run in $$$$run"; exit 1; }; \
+	done
+	@mkdir -p $(4)/logs $(4)/reports; \
+	status=0; for mode in $$(FLAT_MODES); do for corner in $$(FLAT_CORNERS); do \
+		env LEVEL=tdu SIGNOFF_MODE=$$$$mode CORNER=$$$$corner SLICE_RUN=$(2) TOP_RUN=$(3) \
+			FLAT_TIMING_DIR=$(4)/flat_timing $(if $(5),KIT_DIR=$(5)) \
+			$$(FLOW_TIME) $(4)/reports/flat_timing_$$$${mode}_$$$$corner.time \
+			sta -no_init -no_splash -threads $$(THREADS) -exit flow/flat_timing.tcl \
+			> $(4)/logs/flat_timing_$$$${mode}_$$$$corner.log 2>&1 || status=1; \
+		grep -E '^(func|shift) |FAIL|^flat timing' $(4)/logs/flat_timing_$$$${mode}_$$$$corner.log; \
+	done; done; exit $$$$status
+endef
+
+$(eval $(call flat_timing,flat-timing,build/signoff/tdu_slice,build/signoff/tdu,build/tdu))
 
 # SCAN SHIFT OF THE BLOCK
 # All nine chains at once, from the top's netlist with the slice's netlist
@@ -118,19 +133,24 @@ TDU_SCAN_SHIFT_DIR := build/tdu/scan_shift
 
 .PHONY: scan-shift-tdu
 
-scan-shift-tdu: tests/scan_shift/tdu_scan_tb.sv tests/scan_shift/trace_chains.py
-	@for netlist in $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST); do \
-		test -f $$netlist || { echo "scan-shift-tdu: no $$netlist"; exit 1; }; \
+# The ECO levels call the same rule with their own netlists and folder.
+define block_scan_shift
+scan-shift-$(1): tests/scan_shift/tdu_scan_tb.sv tests/scan_shift/trace_chains.py
+	@for netlist in $(2) $(3); do \
+		test -f $$$$netlist || { echo "scan-shift-$(1): no $$$$netlist"; exit 1; }; \
 	done
-	mkdir -p $(TDU_SCAN_SHIFT_DIR)
-	python3 tests/scan_shift/trace_chains.py $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST) $(TDU_SCAN_SHIFT_DIR) \
-		$(if $(BREAK_CHAIN),--break-chain) > $(TDU_SCAN_SHIFT_DIR)/chains.txt; \
-		status=$$?; cat $(TDU_SCAN_SHIFT_DIR)/chains.txt; exit $$status
-	iverilog -g2012 -o $(TDU_SCAN_SHIFT_DIR)/scan_shift.vvp -s tdu_scan_tb tests/scan_shift/tdu_scan_tb.sv \
-		$(TDU_SCAN_SHIFT_DIR)/top_netlist.v $(TDU_SCAN_SHIFT_DIR)/slice_netlist.v \
-		tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv $(cell_models) \
-		2> $(TDU_SCAN_SHIFT_DIR)/compile.log || { cat $(TDU_SCAN_SHIFT_DIR)/compile.log; exit 1; }
-	$(FLOW_TIME) $(TDU_SCAN_SHIFT_DIR)/scan_shift.time vvp -n $(TDU_SCAN_SHIFT_DIR)/scan_shift.vvp \
-		$$(cat $(TDU_SCAN_SHIFT_DIR)/chains.args) > $(TDU_SCAN_SHIFT_DIR)/scan_shift.log; \
-		status=$$?; tail -3 $(TDU_SCAN_SHIFT_DIR)/scan_shift.log; tail -1 $(TDU_SCAN_SHIFT_DIR)/scan_shift.time; \
-		exit $$status
+	mkdir -p $(4)
+	python3 tests/scan_shift/trace_chains.py $(2) $(3) $(4) \
+		$$(if $$(BREAK_CHAIN),--break-chain) > $(4)/chains.txt; \
+		status=$$$$?; cat $(4)/chains.txt; exit $$$$status
+	iverilog -g2012 -o $(4)/scan_shift.vvp -s tdu_scan_tb tests/scan_shift/tdu_scan_tb.sv \
+		$(4)/top_netlist.v $(4)/slice_netlist.v \
+		tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv $$(cell_models) \
+		2> $(4)/compile.log || { cat $(4)/compile.log; exit 1; }
+	$$(FLOW_TIME) $(4)/scan_shift.time vvp -n $(4)/scan_shift.vvp \
+		$$$$(cat $(4)/chains.args) > $(4)/scan_shift.log; \
+		status=$$$$?; tail -3 $(4)/scan_shift.log; tail -1 $(4)/scan_shift.time; \
+		exit $$$$status
+endef
+
+$(eval $(call block_scan_shift,tdu,$(TOP_SCAN_NETLIST),$(SLICE_SCAN_NETLIST),$(TDU_SCAN_SHIFT_DIR)))

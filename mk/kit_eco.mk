@@ -13,7 +13,8 @@ ECO_SLICE := build/tdu_slice_eco
 ECO_TOP := build/tdu_eco
 KIT_COMMON := $(FLOW_COMMON) $(KIT_DIR)/kit.tcl flow/kit_eco.tcl flow/kit_extract.tcl
 
-.PHONY: kit eco-tdu_slice_eco eco-tdu_eco signoff-tdu_slice_eco signoff-tdu_eco
+.PHONY: kit eco-tdu_slice_eco eco-tdu_eco signoff-tdu_slice_eco signoff-tdu_eco \
+	scan-shift-tdu_slice_eco scan-shift-tdu_eco flat-timing-eco checks-eco
 
 # KIT
 kit_sources := flow/kit_update.py $(KIT_PLATFORM)/rcx_patterns.rules $(KIT_PLATFORM)/setRC.tcl \
@@ -83,3 +84,26 @@ eco-tdu_eco: $(ECO_TOP)/6_final.gds
 # The levels check reads the slice's ECO run, which must stand beside it.
 signoff-tdu_eco: eco-tdu_eco
 	signoff run signoff/tdu_eco.toml -D frozen=$(FROZEN_TOP) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/tdu_eco
+
+# SCAN SHIFTS
+# The frozen levels' tests on the ECO netlists, read as they stand.
+$(eval $(call slice_scan_shift,tdu_slice_eco,$(ECO_SLICE)/6_final.v,$(ECO_SLICE)/scan_shift))
+$(eval $(call block_scan_shift,tdu_eco,$(ECO_TOP)/6_final.v,$(ECO_SLICE)/6_final.v,$(ECO_TOP)/scan_shift))
+
+# FLAT TIMING AND OWN CHECKS
+# Both read the ECO levels' sign-off runs, which ECO_SLICE_RUN and
+# ECO_TOP_RUN may name elsewhere for a trial. Flat timing reads the kit's
+# Liberty, as those runs do.
+ECO_SLICE_RUN ?= build/signoff/tdu_slice_eco
+ECO_TOP_RUN ?= build/signoff/tdu_eco
+ECO_CHECKS_DIR := build/checks_eco
+
+$(eval $(call flat_timing,flat-timing-eco,$(ECO_SLICE_RUN),$(ECO_TOP_RUN),$(ECO_TOP),$(KIT_DIR)))
+
+# The four-state run simulates the RTL alone, which the ECO does not change.
+# Its line here is therefore the RTL's verdict, run again beside the layout
+# checks, and says nothing about the ECO netlists.
+checks-eco:
+	@$(MAKE) --no-print-directory -s checks CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		SLICE_DATABASE=$(ECO_SLICE)/6_final.odb TOP_DATABASE=$(ECO_TOP)/6_final.odb \
+		SLICE_REPORT=$(ECO_SLICE_RUN)/report.json TOP_REPORT=$(ECO_TOP_RUN)/report.json
