@@ -83,14 +83,14 @@ report_top_clocks $reports_dir/cts_clocks_before_repair.txt
 
 # REPAIR
 repair_design -slew_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # The slice keeps a hold margin for flat timing, which reads hold inside a
 # slice a few ps worse. The top's own paths read the same in both, so the
 # top keeps 3 ps, which saves buffers in the crowded strip.
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 
 # DETAILED PLACEMENT
-detailed_placement
+detailed_placement -max_displacement {500 150}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

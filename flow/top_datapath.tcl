@@ -127,18 +127,28 @@ proc place_fixed {inst row x} {
 
 set first_row 1
 set datapath_cells {}
+set result_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 for {set entry 0} {$entry < $entries} {incr entry} {
     set flop_row [strip_row [expr {$first_row + 2 * $entry}]]
     set gate_row [strip_row [expr {$first_row + 2 * $entry + 1}]]
-    for {set bit 0} {$bit < $word_bits} {incr bit} {
+    for {set bit 0} {$bit < $payload_bits} {incr bit} {
         set flop [dict get $flops $entry $bit]
         place_fixed $flop $flop_row [expr {[lindex $columns $bit] - [[$flop getMaster] getWidth] / 2}]
     }
     place_fixed [dict get $gates $entry payload] $gate_row [lindex $columns [expr {$payload_bits / 2}]]
-    foreach side {0 1} {
-        place_fixed [dict get $gates $entry $side] $gate_row \
-            [lindex $columns [expr {$payload_bits + $side * $result_bits + $result_bits / 2}]]
+
+    # Each entry's result fields are written by logic of their own entry.
+    # Gathered in the columns of bits 112 to 127, that logic and its wires
+    # overflowed the strip there, so each entry's fields stand in its gate
+    # row at a place of their own along the strip, entry 0 furthest west.
+    set field_x [expr {$west + round(($entry + 0.5) * ($east - $west) / double($entries)) \
+        - $result_bits * $result_pitch}]
+    place_fixed [dict get $gates $entry 0] $gate_row [expr {$field_x - 2 * $result_pitch}]
+    for {set field 0} {$field < 2 * $result_bits} {incr field} {
+        place_fixed [dict get $flops $entry [expr {$payload_bits + $field}]] $gate_row \
+            [expr {$field_x + $field * $result_pitch}]
     }
+    place_fixed [dict get $gates $entry 1] $gate_row [expr {$field_x + 2 * $result_bits * $result_pitch}]
 }
 set intake_row [expr {$first_row + 2 * $entries}]
 foreach stage {head second} {

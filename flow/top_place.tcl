@@ -52,12 +52,45 @@ set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 remove_buffers
 buffer_ports -inputs -outputs
 
+# REORDER BUFFER
+set top_cell_padding 1
+source flow/top_datapath.tcl
+
+# GLOBAL PLACEMENT
+# A hard blockage over everything north of the strip keeps the top units in
+# the strip while they are spread. It goes before repair, so that the
+# repeaters of the far row can still stand in the channels.
+set strip_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+    }
+}
+set core [$block getCoreArea]
+set strip_blockage [odb::dbBlockage_create $block [$core xMin] $strip_top [$core xMax] [$core yMax]]
+
+# The strip's free rows are about twice its cells' area, and the placer is
+# asked for 50% and one site of padding beside each cell: at 50% alone
+# the middle of the strip reached 70% of its rows and 23 pins a square
+# micron, where the detailed route left most of its violations.
+set top_place_density 0.5
+utl::teeStringBegin
+global_placement -timing_driven -routability_driven -density $top_place_density \
+    -pad_left $top_cell_padding -pad_right $top_cell_padding
+set messages [utl::teeStringEnd]
+set overflow [lindex [regexp -all -inline -line {^\s*\d+ \|\s*([\d.]+) \|} $messages] end]
+write_db $build_dir/4_1_place_gp.odb
+odb::dbBlockage_destroy $strip_blockage
+
 # BROADCASTS TO THE SLICES
 # A net that three or more slices read gets one buffer for each row of
 # slices that it reaches twice or more. Its other loads stay on the net.
 # Tied nets are left to the tie cells and the clock to its tree. Repair then holds the slew along
 # each branch. A single driver in the strip for six slices left slice 7's
-# pin at 1,649 ps.
+# pin at 1,649 ps. The buffers go in after global placement, whose
+# timing-driven repair removed all 36 when they went in before and buffers
+# most such nets itself. Each stands at the middle of its row's pins, in the
+# channel for the far row.
 set broadcast_master [$db findMaster BUFx4_ASAP7_75t_R]
 set broadcast_buffers {}
 foreach net [$block getNets] {
@@ -97,39 +130,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 132 "[llength $broadcast_buffers] buffers for broadcasts to the slices"
 
-# REORDER BUFFER
-set top_cell_padding 1
-source flow/top_datapath.tcl
-
-# GLOBAL PLACEMENT
-# A hard blockage over everything north of the strip keeps the top units in
-# the strip while they are spread. It goes before repair, so that the
-# repeaters of the far row can still stand in the channels.
-set strip_top [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
-    }
-}
-set core [$block getCoreArea]
-set strip_blockage [odb::dbBlockage_create $block [$core xMin] $strip_top [$core xMax] [$core yMax]]
-
-# The strip's free rows are about twice its cells' area, and the placer is
-# asked for 50% and one site of padding beside each cell: at 50% alone
-# the middle of the strip reached 70% of its rows and 23 pins a square
-# micron, where the detailed route left most of its violations.
-set top_place_density 0.5
-utl::teeStringBegin
-global_placement -timing_driven -routability_driven -density $top_place_density \
-    -pad_left $top_cell_padding -pad_right $top_cell_padding
-set messages [utl::teeStringEnd]
-set overflow [lindex [regexp -all -inline -line {^\s*\d+ \|\s*([\d.]+) \|} $messages] end]
-write_db $build_dir/4_1_place_gp.odb
-odb::dbBlockage_destroy $strip_blockage
-
-# BROADCAST BUFFERS
-# Each stands at the middle of its row's pins, in the channel for the far
-# row, which the strip's blockage kept it from.
 foreach buffer $broadcast_buffers {
     set x 0
     set y 0
@@ -141,6 +141,7 @@ foreach buffer $broadcast_buffers {
     }
     $buffer setLocation [expr {$x / [llength $pins]}] \
         [expr {min([$core yMax] - [[$buffer getMaster] getHeight], $y / [llength $pins])}]
+    $buffer setPlacementStatus PLACED
 }
 
 # TIE CELLS
@@ -159,7 +160,7 @@ write_db $build_dir/4_2_place_scan.odb
 # pins above the limit of 320 ps, so slew is repaired with 20% in hand.
 estimate_parasitics -placement
 repair_design -slew_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $top_cell_padding -right $top_cell_padding
@@ -169,7 +170,9 @@ set_placement_padding -global -left $top_cell_padding -right $top_cell_padding
 foreach inst $datapath_cells {
     dpl::set_padding_inst $inst 0 0
 }
-detailed_placement
+# Repeaters of the far row's nets can land over a slice, up to half its
+# height from the nearest channel, so the legalizer may move cells 150 rows.
+detailed_placement -max_displacement {500 150}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -180,8 +183,8 @@ estimate_parasitics -placement
 # global route. Timing is repaired once more on its parasitics.
 global_route -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-detailed_placement
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+detailed_placement -max_displacement {500 150}
 check_placement -verbose
 
 # CONGESTION

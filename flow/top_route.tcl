@@ -15,11 +15,14 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # GLOBAL ROUTE
-# The strip of 30 um holds the top's logic at about half of its rows, so the
-# route holds back the same 25% of capacity on M2 to M6 as the slice's for
-# pin access. A route that still overflows after 30 rounds is taken as it
+# The cells' pins are reached on M2 and M3, which keep the slice's 25% of
+# capacity in hand. M4 to M6 carry the strip's long wires and hold nothing
+# back. With 25% there too the strip overflowed under the reorder buffer in
+# every placement tried, and with 10% the route converged only by sending
+# strip nets and the clock trunk round through the channel between the rows
+# of slices. A route that still overflows after 30 rounds is taken as it
 # is, and the detailed route then shows what is left.
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -31,9 +34,9 @@ write_db $build_dir/5_1_route_global.odb
 # route of the moved cells read 50 ps worse than a new one of the same
 # placement.
 repair_design -slew_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
-detailed_placement
+detailed_placement -max_displacement {500 150}
 check_placement -verbose
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports_dir/congestion_repair.rpt -verbose
@@ -66,10 +69,10 @@ check_placement -verbose
 # DETAILED ROUTE
 # The top's first detailed routes did not converge (60,000 violations after
 # two passes on the 20 um strip, 459 after four on the 30 um strip with the
-# reorder buffer in one lump), so the route stops after pass 7, the eighth
-# counted from 0, and writes the markers of each pass. What is left goes on
-# to the ECO stage.
-set route_end_iteration 7
+# reorder buffer in one lump), so the route stops after pass 19, the
+# twentieth counted from 0, and writes the markers of each pass. What is
+# left goes on to the ECO stage.
+set route_end_iteration 19
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1 \
     -drc_report_iter_step 1 -droute_end_iter $route_end_iteration
 connect_supplies
