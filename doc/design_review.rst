@@ -108,7 +108,7 @@ checks of ``doc/checks.rst`` on the final layouts of ``slice_final_2`` and
      - minor
      - The relation ``s = 2(w - h) + 6`` is in the plan, and slices of
        89 x 82 um with a 20 um strip give 396 x 198 um. The final slices of
-       85.104 x 73.17 um give a 29.97 um strip and 380.7 x 190.35 um.
+       85.104 x 69.93 um give a 36.45 um strip and 380.7 x 190.35 um.
      - own check ``outline`` on ``top_route_8``
    * - S1
      - A refresh that replaces the quota before the reclaimed remainders

@@ -2,7 +2,7 @@ Helvetios-TDU integration
 =========================
 
 ``tdu`` is a hard block of 380.7 x 190.35 um in ASAP7, with eight hardened
-``tdu_slice`` partitions of 85.104 x 73.17 um inside it. Its signal pins are
+``tdu_slice`` partitions of 85.104 x 69.93 um inside it. Its signal pins are
 on the south edge on M5 and, for the register port, on the west edge on M4
 and M6. Its supply pins are the M9 straps. It has two clocks, two active-low
 resets and nine scan chains. The ports and their protocols are given in the

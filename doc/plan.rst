@@ -436,9 +436,9 @@ slice; ``top_route_8``: 35,192 at the top).
 Floorplan
 ---------
 
-A slice is 85.104 x 73.17 um, with a core of 82.944 x 71.01 um inside four
+A slice is 85.104 x 69.93 um, with a core of 82.944 x 67.77 um inside four
 rows of margin, so that standard cells (taps included, fill left out) and
-both macros fill 53% of the core on the final layout. The first placed
+both macros fill 54% of the core on the final layout. The first placed
 slice at 89 x 82 um filled 44% and a slice at 84.672 x 77.76 um routed at
 50.3%, so the core was scaled by the square root of the ratio and rounded
 to the placement grid, which gave 82.512 x 75.6 um at the freeze. The top's
@@ -446,7 +446,13 @@ first detailed route on that slice did not converge (``top_route_3``: a
 19.98 um strip held the top's logic at 69% of its rows before the tree, and
 80,548 violations were left after the first pass), so the slice was made
 11.934 um wider than tall at the same area (6,227.1 against 6,237.9 um2),
-which widens the strip to 29.97 um with the outline still 2:1.
+which widens the strip to 29.97 um with the outline still 2:1. On that
+strip no setting of the global route's capacity margin gave a route that
+the detailed router could follow (``top_route_16``): the strip's horizontal
+tracks were too few for the nets that run along it. The slice was then made
+as short as its two stacked register files allow, 69.93 um, which widens
+the strip to 36.45 um at the same outline and fills the slice's core to
+54%.
 
 - The slice's signal pins are on the south edge on M5. Both macros sit
   flush with the east edge near the south, with their pins facing the logic
@@ -468,10 +474,10 @@ which widens the strip to 29.97 um with the outline still 2:1.
 - With slices ``w`` by ``h``, a strip ``s``, channels ``c`` and a margin
   ``m`` on the other three sides, the width is ``4w + 3c + 2m`` and the
   height ``s + 2h + c + m``. The outline is 2:1 when ``s = 2(w - h) + c/2``,
-  so slices 11.934 um wider than tall give a strip of 29.868 um with 12 um
+  so slices 15.174 um wider than tall give a strip of 36.348 um with 12 um
   channels. The floorplan script derives the outline from the slice's
   abstract and rounds every length to the rows and sites. It gives a die of
-  380.7 x 190.35 um, a strip of 29.97 um, channels of 11.664 um between
+  380.7 x 190.35 um, a strip of 36.45 um, channels of 11.664 um between
   columns and 11.88 um between rows, and margins of 2.592 um east and west
   and 2.16 um north.
 - The far row's nets were planned on M7 straight across the near row. The
@@ -510,6 +516,10 @@ Changes after the freeze, each with its reason:
   top of 380.7 x 190.35 um, still exactly 2:1. Reason: the top's detailed
   route on a 19.98 um strip did not converge (``top_route_3``, see
   *Floorplan*).
+- Slice outline again (no RTL change): 85.104 x 69.93 um (5,951.3 um2 of
+  die, 5,621.1 um2 of core), filled to 53.9% once routed, with the top's
+  outline unchanged and its strip 36.45 um. Reason: the top's route on the
+  29.97 um strip did not converge (``top_route_16``, see *Floorplan*).
 - ``tdu_slice_ingress`` and ``tdu_quota_table``: their simulation assertions
   start only once a reset has reached the slice. Reason: the top's gate-level
   simulation in sign-off failed at 1 ns, when the slice's flops still held

@@ -39,18 +39,20 @@ foreach corner {slow fast} {
 }
 report_summary $reports_dir/eco_before_summary.txt [eco_clock_summary]
 
-# A routed database that meets timing and has no route violations is taken
-# as it is. One that the detailed route left with violations goes through the
-# repair below, whose detailed route works on those violations too.
+# A routed database that meets timing and the slew limit and has no route
+# violations is taken as it is. One that the detailed route left with
+# violations goes through the repair below, whose detailed route works on
+# those violations too.
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]
+set slew_violations [sta::max_slew_violation_count]
 set route_markers 0
 if {[file exists $reports_dir/route_drc.rpt]} {
     set channel [open $reports_dir/route_drc.rpt]
     set route_markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$route_markers} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_violations && !$route_markers} {
     utl::info FLW 63 [format "setup %.1f ps and hold %.1f ps on the extracted route, nothing to repair" \
         $setup_slack $hold_slack]
     file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
@@ -59,8 +61,8 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && !$route_markers} {
     file mtime $build_dir/5_eco.odb [clock seconds]
     exit
 }
-utl::info FLW 64 [format "setup %.1f ps and hold %.1f ps on the extracted route, %d route violations: repairing" \
-    $setup_slack $hold_slack $route_markers]
+utl::info FLW 64 [format "setup %.1f ps and hold %.1f ps on the extracted route, %d slew and %d route violations: repairing" \
+    $setup_slack $hold_slack $slew_violations $route_markers]
 
 # The scan enable's setup paths are left alone, as the top's constraints do
 # in the flow: sign-off's function mode holds the enable low and shift holds
@@ -75,6 +77,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# A slice's buffer of 86 loads read 321 ps of slew at the far pins once
+# extracted, against 320 ps.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
 

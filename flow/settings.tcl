@@ -74,7 +74,7 @@ set port_buffer {BUFx2_ASAP7_75t_R A Y}
 # FLOORPLAN
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
-set die_size(tdu_slice) {85.104 73.17}  ;# cells and macros at 53% of the core once routed, 12 um wider than tall for the top strip
+set die_size(tdu_slice) {85.104 69.93}  ;# cells and macros at 54% of the core once routed, as short as the stacked register files allow, for a 36 um top strip
 set core_margin 1.08   ;# four rows
 set pin_layer(tdu_slice) M5
 set macro_halo 2.0

@@ -15,14 +15,15 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # GLOBAL ROUTE
-# The cells' pins are reached on M2 and M3, which keep the slice's 25% of
-# capacity in hand. M4 to M6 carry the strip's long wires and hold nothing
-# back. With 25% there too the strip overflowed under the reorder buffer in
-# every placement tried, and with 10% the route converged only by sending
-# strip nets and the clock trunk round through the channel between the rows
-# of slices. A route that still overflows after 30 rounds is taken as it
-# is, and the detailed route then shows what is left.
-set_global_routing_layer_adjustment M2-M3 0.25
+# The route holds back the slice's 25% of capacity on M2 to M6 for pin
+# access. On the 30 um strip no margin worked: 25% overflowed under the
+# reorder buffer, 10% on M4 to M6 sent the strip's nets and the clock trunk
+# round through the channel between the rows of slices, and none there left
+# the detailed route with 29,358 violations after its first pass. The strip
+# of 36 um routes with the full margin. A route that still overflows after
+# 30 rounds is taken as it is, and the detailed route then shows what is
+# left.
+set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
