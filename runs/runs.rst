@@ -402,6 +402,24 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - not read
      - not read
      - see ``signoff.csv``
+   * - ``top_route_16``
+     - ``tdu``
+     - ``08fa14c``, own folder
+     - -15.4 (global route)
+     - -0.6 (global route)
+     - 29,358 after the first pass, stopped in the second
+     - 76.6%
+     - 33,954
+     - not run
+   * - ``slice_final_3``
+     - ``tdu_slice``
+     - ``5e7d7fd``
+     - +11.9
+     - +9.9
+     - 0
+     - 53.9%
+     - 20,342
+     - PASS, 28 checks
 
 ``slice_route_1`` and ``slice_route_2`` have their records. ``slice_final``
 is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew

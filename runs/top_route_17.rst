@@ -37,13 +37,18 @@ route violations. It now counts slew violations too and repairs them with
 16, inserted one buffer and seven hold buffers, and routed eight nets
 again with no violation left.
 
+``make signoff-tdu_slice`` with ``--record`` then gave SIGNOFF PASS with
+28 checks passed (setup +15.5 ps, hold +9.9 ps, IR drop and the rest in
+``signoff.csv``, lines in ``reports/signoff_tdu_slice.txt``), and
+``make scan-shift-tdu_slice`` passed 2,091 bits through 2,027 flops.
+
 Top
 ---
 
-After the tree: setup +6.8 ps, hold +1.6 ps, ``clk`` 723.6 ps mean at the
-slow corner (656.2 to 789.7 ps), skew 133.4 ps slow and 80.0 ps fast.
-
-The same tree routed globally in folders of their own, 30 rounds:
+After the tree, on the slice's views before its slew repair: setup
++6.8 ps, hold +1.6 ps, ``clk`` 723.6 ps mean at the slow corner (656.2 to
+789.7 ps), skew 133.4 ps slow and 80.0 ps fast. That tree was routed
+globally in folders of their own, 30 rounds:
 
 +-----------+-----------+------------+------------+---------+
 | M2, M3    | M4 to M6  | overflow   | wire       | time    |
@@ -55,3 +60,15 @@ The same tree routed globally in folders of their own, 30 rounds:
 
 against 490,776 um on the placement's own route with no margin. The
 route stage therefore holds the slice's 25% on M2 to M6 again.
+
+The run itself (``make route-tdu`` on the final slice views): after the
+tree setup +2.7 ps, hold +1.8 ps, ``clk`` 724.1 ps mean at the slow corner
+(657.0 to 784.6 ps), skew 127.6 ps slow and 78.2 ps fast. The route
+stage's global route converged with 493,616 um of wire and no non-default
+rule dropped::
+
+    setup WNS slow         -46.3 ps
+    hold WNS fast          -43.1 ps
+    clk mean slow          741.8 ps (662.3 to 844.4 ps)
+    clk skew slow          182.1 ps
+    clk skew fast          111.9 ps
