@@ -17,32 +17,31 @@ the slices. The slice alone is `runs/slice_final.png`.
 
 ## Status
 
-The slice `tdu_slice` signs off: its full sign-off run on the final layout
-ended in SIGNOFF PASS with 27 checks passed (run `slice_final_2`, RTL and
-flow of commit `4bc59ec`). The top `tdu` has its final database and GDS
-(run `top_route_8`, flow of commit `ab8f37d`), and its full sign-off run in
-both modes at every corner ended in SIGNOFF FAIL with 19 checks passed; each
-failed check has a row in `signoff/pending` with its figure and cause. The
-detailed route of the top stopped after four passes with 459 violations in
-one corner of the strip, and the route, deck, LVS, timing and clock-slew
-misses all stand there. The block is not signed off.
+The slice `tdu_slice` signs off at its new outline of 85.104 x 69.93 um:
+its full sign-off run ended in SIGNOFF PASS with 28 checks passed (run
+`slice_final_3`, commit `5e7d7fd`, recorded in `runs/signoff.csv`). The
+slice was made as short as its two stacked register files allow so that
+the top's strip grows from 29.97 to 36.45 um inside the same outline,
+since on the narrower strip no top could be routed (`top_route_16`,
+`runs/top_route_16.rst`).
 
-Through the late kit update, the slice's ECO level `tdu_slice_eco` signs
-off too (run `slice_eco_1`, SIGNOFF PASS with 29 checks). The top's ECO
-level has run only as a trial on `top_route_8`, and release 1.0 is not
-declared.
+The top `tdu` is not signed off. Its last full sign-off run is still that
+of `top_route_8` (flow of commit `ab8f37d`, on the earlier slice
+`slice_final_2`), which ended in SIGNOFF FAIL with 19 checks passed; each
+failed check has a row in `signoff/pending`. The top on the new strip
+(`top_route_17`, `runs/top_route_17.rst`) places, builds its tree and
+routes globally with the full capacity margin and no overflow, and its
+detailed route is the open item: see *Open items* for where it stood when
+this README was written.
 
-The figures below come from the commits named in the table. Later commits
-changed the top's flow, its constraints, its pin plan and each slice's
-`req_side` in the RTL (see *Open items*). The top has been placed and its
-tree built with them (runs `top_route_9` to `top_route_15`,
-`runs/top_route_9.rst`), but its route stage's global route still overflows
-in one part of the strip, so no top has been routed since `top_route_8` and
-the top's figures below are still that run's.
+Through the late kit update, the slice's ECO level `tdu_slice_eco` has
+signed off on the earlier slice (`slice_eco_1`) and is being taken again
+on the new one. The top's ECO level has run only as a trial on
+`top_route_8`, and release 1.0 is not declared.
 
 The RTL is frozen at commit `2c51b56` (see the plan, *RTL freeze*, which also
 lists the changes made since, each with its reason). The slice is
-85.104 x 73.17 um and the top 380.7 x 190.35 um.
+85.104 x 69.93 um and the top 380.7 x 190.35 um.
 
 ## Targets
 
@@ -51,19 +50,19 @@ and sign-off's figures are in `runs/signoff.csv`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| clock | 800 MHz (1.25 ns) | slice: setup +15.6 ps at SS, hold +4.2 ps at FF, every mode and corner | `slice_final_2`, sign-off | `4bc59ec` |
-| | | top: setup -6.8 ps at SS, hold -29.8 ps at FF; recovery -2.93 ns in shift mode, met once the constraints bound `reg_rst_n` by one period of `clk` in each mode (`signoff run --only slack` and four more groups on the same database) | `top_route_8`, sign-off | `ab8f37d` |
+| clock | 800 MHz (1.25 ns) | slice: setup +15.5 ps, hold +9.9 ps, worst over both modes and every corner | `slice_final_3`, sign-off | `5e7d7fd` |
+| | | top, on `slice_final_2`: setup -6.8 ps at SS, hold -29.8 ps at FF; recovery -2.93 ns in shift mode, met once the constraints bound `reg_rst_n` by one period of `clk` in each mode (`signoff run --only slack` and four more groups on the same database) | `top_route_8`, sign-off | `ab8f37d` |
 | | | flat, both levels: function setup -101.0 ps at SS, hold -26.4 ps at SS and -29.8 ps at FF; shift hold -22.9 ps at SS and -21.4 ps at FF | `make flat-timing` on both sign-off runs | see below |
 | throughput | 1000 tokens a kcycle | 1000 | bench `workload` in sign-off | `4bc59ec` |
 | hot expert | 1000 choices a kcycle | 1000 | bench `hot` in sign-off | `4bc59ec` |
 | latency | at most 14 cycles | 11 | bench `workload` in sign-off | `4bc59ec` |
 | outline | 2:1, long side south | 380.7 x 190.35 um, exactly 2:1 | own check `outline` on `top_route_8` | `ab8f37d` |
-| slice utilization | 53% | 51.37% (band 51 to 55%) | own check `utilization` on `slice_final_2` | `4bc59ec` |
+| slice utilization | 53% | 53.91% (band 51 to 55%) | own check `utilization` on `slice_final_3` | `5e7d7fd` |
 | channels | at most 12 um | 11.664 um in a row, 11.88 um between rows | own check `channels` on `top_route_8` | `ab8f37d` |
-| layers | slice M1 to M6, top M1 to M7 | slice: sign-off `routing` passes; top: on M2 to M7, with 459 route violations left | `slice_final_2`, `top_route_8` | `ab8f37d` |
-| SLVT share | at most 25% | slice 0.45%, top 0.24%, block 0.42% | own check `slvt` | `ab8f37d` |
-| static IR drop | 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.34%, top 1.09%, summed 1.42% on the worst rail | sign-off `ir` of both levels, own check `ir` | `ab8f37d` |
-| cells | planned about 185,000 after synthesis (plan, *Size*; first estimate 24,000 a slice and 14,000 at the top, limits of 48,000 and 28,000) | slice 19,773 synthesized, 20,323 routed; top 26,973 synthesized (26,771 on `top_route_8`), 35,192 routed; block 185,157 synthesized | sign-off `size`, `slice_final_2`, `top_route_8`; top synthesis at `cd8023e` | `ab8f37d` |
+| layers | slice M1 to M6, top M1 to M7 | slice: sign-off `routing` passes; top: on M2 to M7, with 459 route violations left | `slice_final_3`; `top_route_8` | `5e7d7fd`; `ab8f37d` |
+| SLVT share | at most 25% | slice 0.57%, top 0.24%, block 0.51% | own check `slvt` on `slice_final_3` and `top_route_8` | `5e7d7fd` |
+| static IR drop | 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.34% (`slice_final_3`); top 1.09% and summed 1.42% on the worst rail (`top_route_8` with `slice_final_2`) | sign-off `ir` of both levels, own check `ir` | `5e7d7fd`; `ab8f37d` |
+| cells | planned about 185,000 after synthesis (plan, *Size*; first estimate 24,000 a slice and 14,000 at the top, limits of 48,000 and 28,000) | slice 19,773 synthesized, 20,342 routed (`slice_final_3`); top 26,973 synthesized (26,771 on `top_route_8`), 35,192 routed; block 185,157 synthesized | sign-off `size`, `slice_final_2`, `top_route_8`; top synthesis at `cd8023e` | `ab8f37d` |
 | macros | 16 | 16 (two in each slice) | sign-off `macros` | `4bc59ec` |
 | bench | every run passes | 12 of 12; coverage 100% of lines and branches; mutants 29 of 30 at both levels | the top's sign-off run | `ab8f37d` |
 | register access | 5 `reg_clk` edges from `reg_req` to `reg_ack`, 13 for a POOL read (interface note) | held in every bench run; the mutant that made reads wait for the sweep is caught | `signoff run --only lock,design,bench,mutants` | `7091f47` |
@@ -83,11 +82,13 @@ Closed:
 - Full-size RTL, frozen at `2c51b56`, and the top-level bench: 12 runs pass
   in about 5 s, with 100% of 742 lines and 246 branches covered, and mutants
   caught 29 of 30 over all modules at both levels, in the top's sign-off run.
-- The slice from synthesis to GDS and its views, with SIGNOFF PASS in both
-  modes at every corner (`runs/reports/signoff_tdu_slice.txt`), and its scan
-  shift through 2,027 flops (2,091 bits).
-- The top from floorplan to GDS (`top_route_8`) and its full sign-off run;
-  gate-level simulation, IR drop, crossings, levels, power, mutants and
+- The slice at 85.104 x 69.93 um from synthesis to GDS and its views, with
+  SIGNOFF PASS in both modes at every corner (`slice_final_3`,
+  `runs/reports/signoff_tdu_slice.txt`), and its scan shift through 2,027
+  flops (2,091 bits). The ECO stage now repairs slew too, which the first
+  sign-off run of this slice failed by 1.3 ps on one net of 86 loads.
+- The top from floorplan to GDS on the earlier slice (`top_route_8`) and
+  its full sign-off run; gate-level simulation, IR drop, crossings, levels, power, mutants and
   coverage pass there (`runs/reports/signoff_tdu.txt`).
 - The own checks of `doc/checks.rst` on the final databases: 6 of 6 pass.
 - The block's scan shift on the final netlists of `top_route_8` and
@@ -96,8 +97,12 @@ Closed:
 - Recovery of `reg_rst_n` in shift mode, which failed at -2.93 ns in the
   full run: the constraints now bound it by one period of `clk` in each
   mode, and the slack group passes it on the same database.
-- CI (`make ci`) passed from an empty HOME on a clone at commit `8b0ae93`
-  in 458 s on this machine.
+- CI (`make ci`) passed from an empty HOME on a clone at commit `08fa14c`
+  in 438 s on this machine.
+- `make signoff` now also runs both scan shifts, flat timing on the kit's
+  Liberty and the own checks on the ECO levels, after their sign-off runs.
+  Flat timing fails on any cell that no Liberty holds, such as a withdrawn
+  one, since the timer would otherwise leave it out.
 - The register port's access bound: 5 edges of `reg_clk` from `reg_req` to
   `reg_ack`, 13 for a POOL read, in the interface note and held by the
   bench; the mutant that made every read wait for the sweep is caught
@@ -116,56 +121,49 @@ Closed:
   (`make eco-diff`) and the hand-off views (`make handoff`,
   `doc/integration.rst`).
 
-Changed in the top's flow and not yet routed (`runs/top_route_9.rst`):
+In the top's flow since `top_route_8`, placed and routed globally but not
+yet through a full detailed route (`runs/top_route_9.rst`,
+`runs/top_route_16.rst`, `runs/top_route_17.rst`):
 
-- The reorder buffer is a datapath: each entry's 128 flops fixed in one row,
-  bit b over its token and dispatch pins, which the pin plan now
-  interleaves, with the intake's two token registers over the same columns.
-  The placement's global route used 471,598 um of wire against 575,497 um
-  with the buses side by side.
-- Every net that three or more slices read gets one buffer per row of
-  slices (36 buffers), and the constraints hold 320 ps of slew on every pin,
-  slice pins included, with 20% in hand in the repairs.
+- The reorder buffer is a datapath: each entry's 128 payload flops fixed in
+  one row, bit b over its token and dispatch pins, which the pin plan
+  interleaves, with the intake's two token registers over the same columns
+  and each entry's result fields at a place of their own along the strip,
+  so that no part of the strip holds all of the result-write logic.
+- The constraints hold 320 ps of slew on every pin, slice pins included,
+  with 20% in hand in the repairs. The broadcast buffers that the flow put
+  in before global placement were removed by the placer's timing-driven
+  repair in every run since `top_route_10`, which buffers those nets
+  itself; they now go in after it, where no net is left with three slice
+  loads.
 - Each chain starts at its slice, so each slice's `scan_in` stays on its
   port as the RTL connects it, and the top's flops follow gate by gate.
 - The tree takes 12 flops within 12 um, and each payload gate is cloned four
-  ways; after the tree (`top_route_12`) setup +6.5 ps, hold +1.3 ps, skew
-  141.5 ps slow and 71.2 ps fast.
+  ways. On the 36 um strip after the tree: setup +2.7 ps, hold +1.8 ps,
+  `clk` 724.1 ps mean at the slow corner, skew 127.6 ps slow and 78.2 ps
+  fast (`top_route_17`).
+- The route stage's global route converges with the slice's 25% margin on
+  the 36 um strip (493,616 um of wire). On the 30 um strip every margin
+  failed: 25% overflowed, 10% on M4 to M6 converged only by detours through
+  the channels (clk skew 352 ps), and none on M4 to M6 left the detailed
+  route with 29,358 violations after its first pass.
 
 Open, each listed in `signoff/pending`:
 
-- The top's route. The route stage's global route with its 25% capacity
-  margin overflows at 200 to 280 um of the strip (24,548 overflows in a
-  five-round route of `top_route_12`), where 172 single wires run from each
-  entry's result-write logic in the middle of the strip to the result
-  fields' columns at the east end. Moving the write cones onto the fields
-  after the placer (`top_route_13`) left repair with 403 slew violations
-  and was stopped, and moving the fields to the middle (`top_route_14`)
-  moved the hot spot with them (29,946 overflows), so the fields and their
-  write logic are to be spread along the strip next; the first such try
-  (`top_route_15`) stopped OpenROAD on an internal assertion after global
-  placement. With 15% of capacity
-  held back instead of 25%, the strip's overflow falls to 1,451 but the far
-  row's nets overflow where they climb beside slice 0 (10,041). Until the top routes, `top_route_8` stands with its 459 route
+- The top's detailed route on the 36 um strip (`top_route_17`). @@DR@@
+  Until a top routes clean, `top_route_8` stands with its 459 route
   violations, 53 deck violations, 42 LVS shorts, setup -6.8 ps, hold
-  -29.8 ps, clock slew and pin slew misses.
+  -29.8 ps, clock slew and pin slew misses, all on the earlier slice.
 - The equivalence and RTL check of the slices' `scan_in` pins and the six
   undecided registers, which the new chains remove but which no routed top
   has shown yet.
 - Flat timing: -101.0 ps of setup at SS on `top_route_8`, from the
-  refresh broadcast into the slices, which the new buffers and slew limit
-  address on the next routed top.
-- The top's ECO level. `tdu_slice_eco` signs off (`slice_eco_1`, excerpt
-  in `runs/reports/signoff_tdu_slice_eco.txt`); the top's ECO ran only as a
-  trial on `top_route_8` (`runs/kit_eco_try.rst`), and its rows stand in
-  `signoff/pending`.
-  The slice's scan shift passes on its ECO netlist (2,091 bits through
-  2,027 flops, `make scan-shift-tdu_slice` with `SCAN_NETLIST` and
-  `SCAN_SHIFT_DIR` in `build/tdu_slice_eco`); flat timing, the block's scan
-  shift, the four-state run and the own checks have not run on the ECO
-  netlists, and `make signoff` does not run them there yet. `make handoff-tdu_slice
-  handoff-tdu_slice_eco` built both slice levels' views from the build
-  folder; the top's views were built only from a copy of `top_route_8`.
+  refresh broadcast into the slices, which the slew limit at the slice pins
+  addresses on the next routed top.
+- The ECO levels. @@ECO@@ The top's ECO ran only as a trial on
+  `top_route_8` (`runs/kit_eco_try.rst`), and its rows stand in
+  `signoff/pending`. The hand-off views of the top were built only from a
+  copy of `top_route_8`.
 - Release 1.0 is not declared, since neither the frozen top nor its ECO
   signs off.
 - `make signoff` has not run end to end as one command.
@@ -173,8 +171,11 @@ Open, each listed in `signoff/pending`:
 Weaknesses found and not yet answered:
 
 - The top's `clk` tree is about 714 ps long at the slow corner on
-  `top_route_8` (739 to 766 ps after the tree on `top_route_10` and `12`),
-  since it delays the top's flops to meet the slices' own trees.
+  `top_route_8` (724 ps after the tree on `top_route_17`), since it delays
+  the top's flops to meet the slices' own trees.
+- The broadcasts into the slices are buffered by the placer's own repair,
+  not one buffer per row of slices as planned. Only flat timing on a
+  routed top will show whether every slice pin holds 320 ps.
 - Four mutants survive, each with its reason in `runs/mutants.rst`.
 - A top-level scan shift takes about 36 minutes in Icarus.
 - The slice's ECO repairs hold with no margin, keeping about the frozen
