@@ -150,7 +150,7 @@ yet through a full detailed route (`runs/top_route_9.rst`,
 
 Open, each listed in `signoff/pending`:
 
-- The top's detailed route on the 36 um strip (`top_route_17`). @@DR@@
+- The top's detailed route on the 36 um strip (`top_route_17`). Its first detailed pass left 19,270 violations (against 29,358 on the 30 um strip), and the route was still running when this README was written.
   Until a top routes clean, `top_route_8` stands with its 459 route
   violations, 53 deck violations, 42 LVS shorts, setup -6.8 ps, hold
   -29.8 ps, clock slew and pin slew misses, all on the earlier slice.
@@ -160,7 +160,7 @@ Open, each listed in `signoff/pending`:
 - Flat timing: -101.0 ps of setup at SS on `top_route_8`, from the
   refresh broadcast into the slices, which the slew limit at the slice pins
   addresses on the next routed top.
-- The ECO levels. @@ECO@@ The top's ECO ran only as a trial on
+- The ECO levels. `tdu_slice_eco` signed off on the earlier slice (`slice_eco_1`) and is being taken again through the kit update on `slice_final_3`. The top's ECO ran only as a trial on
   `top_route_8` (`runs/kit_eco_try.rst`), and its rows stand in
   `signoff/pending`. The hand-off views of the top were built only from a
   copy of `top_route_8`.
