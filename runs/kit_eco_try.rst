@@ -243,3 +243,33 @@ frozen slice::
     moved      1
     touched    20
     fill       5 added, 11 removed, 0 moved, 18 resized
+
+slice_eco_2
+-----------
+
+The same stage on the shorter slice (``slice_final_3``, commit
+``5e7d7fd``), by ``make eco-tdu_slice_eco`` and ``make
+signoff-tdu_slice_eco`` with ``--record``. Ten withdrawn cells were
+swapped in place, and the repair resized 16 instances and added, removed
+and moved none, so the ``[frozen]`` table no longer excuses any instance
+(its first run failed ``frozen`` on the one name left from
+``slice_eco_1``)::
+
+    added      0
+    removed    0
+    resized    16
+    moved      0
+    touched    16
+
+The pick loop, on the frozen slice timed with the new kit and then after
+the ECO::
+
+    pick loop         slow max     77.1 ps  ->  50.8 ps   u_picker.u_gate.u_icg/ENA
+    pick loop         fast min     12.7 ps  ->  12.5 ps   u_picker.last_row[31]$_DFF_P_/SI
+
+Sign-off: SIGNOFF PASS, 29 checks, setup +8.0 ps, hold +10.0 ps, IR drop
+0.342%, clock slew 29.2 ps at TT (excerpt in
+``reports/signoff_tdu_slice_eco.txt``, figures in ``signoff.csv``). The
+slice's scan shift passes on the ECO netlist (``make
+scan-shift-tdu_slice_eco``, 2,091 bits through 2,027 flops), and ``make
+handoff-tdu_slice handoff-tdu_slice_eco`` built both slice levels' views.

@@ -420,6 +420,15 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 53.9%
      - 20,342
      - PASS, 28 checks
+   * - ``slice_eco_2``
+     - ``tdu_slice_eco``
+     - ``5e7d7fd``, the commit that adds this row
+     - see ``signoff.csv``
+     - see ``signoff.csv``
+     - 0
+     - not read
+     - not read
+     - PASS, 29 checks
 
 ``slice_route_1`` and ``slice_route_2`` have their records. ``slice_final``
 is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew

@@ -31,8 +31,8 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/tdu_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_25005_"]
-reason = "withdrawn cells are swapped in place and the outline, pins and macros stay; _25005_ grew from INVx1 to INVx2 for setup and moved one site to fit"
+except = []
+reason = "withdrawn cells are swapped in place and the outline, pins and macros stay; the repair only resizes in place"
 
 # MODES
 

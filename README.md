@@ -34,9 +34,8 @@ routes globally with the full capacity margin and no overflow, and its
 detailed route is the open item: see *Open items* for where it stood when
 this README was written.
 
-Through the late kit update, the slice's ECO level `tdu_slice_eco` has
-signed off on the earlier slice (`slice_eco_1`) and is being taken again
-on the new one. The top's ECO level has run only as a trial on
+Through the late kit update, the slice's ECO level `tdu_slice_eco` signs
+off on the new slice too (`slice_eco_2`, SIGNOFF PASS with 29 checks). The top's ECO level has run only as a trial on
 `top_route_8`, and release 1.0 is not declared.
 
 The RTL is frozen at commit `2c51b56` (see the plan, *RTL freeze*, which also
@@ -66,7 +65,7 @@ and sign-off's figures are in `runs/signoff.csv`.
 | macros | 16 | 16 (two in each slice) | sign-off `macros` | `4bc59ec` |
 | bench | every run passes | 12 of 12; coverage 100% of lines and branches; mutants 29 of 30 at both levels | the top's sign-off run | `ab8f37d` |
 | register access | 5 `reg_clk` edges from `reg_req` to `reg_ack`, 13 for a POOL read (interface note) | held in every bench run; the mutant that made reads wait for the sweep is caught | `signoff run --only lock,design,bench,mutants` | `7091f47` |
-| kit update by ECO, slice | every target under the new kit, no withdrawn cell | SIGNOFF PASS, 29 checks: setup +3.9 ps at SS, hold +4.7 ps at FF, IR 0.34%; 20 instances touched (3 added, 17 resized, one of them moved a site) | `slice_eco_1`, `make signoff-tdu_slice_eco` with `--record`, `make eco-diff-tdu_slice_eco` | `b7dba51` |
+| kit update by ECO, slice | every target under the new kit, no withdrawn cell | SIGNOFF PASS, 29 checks: setup +8.0 ps, hold +10.0 ps, IR 0.34%; 16 instances touched, all resized in place | `slice_eco_2` on `slice_final_3`, `make signoff-tdu_slice_eco` with `--record`, `make eco-diff-tdu_slice_eco` | `5e7d7fd` |
 | kit update by ECO, top | every target under the new kit | trial on `top_route_8` only: setup -10.2 ps, hold -18.1 ps, 108 slew misses, 720 route violations after two passes | `kit_eco_try` | this commit's scripts |
 
 The flat timing ran with `flow/flat_timing.tcl` as committed with this
@@ -160,7 +159,7 @@ Open, each listed in `signoff/pending`:
 - Flat timing: -101.0 ps of setup at SS on `top_route_8`, from the
   refresh broadcast into the slices, which the slew limit at the slice pins
   addresses on the next routed top.
-- The ECO levels. `tdu_slice_eco` signed off on the earlier slice (`slice_eco_1`) and is being taken again through the kit update on `slice_final_3`. The top's ECO ran only as a trial on
+- The ECO levels. `tdu_slice_eco` signs off on `slice_final_3` (`slice_eco_2`, SIGNOFF PASS with 29 checks, its scan shift passing on the ECO netlist). The top's ECO ran only as a trial on
   `top_route_8` (`runs/kit_eco_try.rst`), and its rows stand in
   `signoff/pending`. The hand-off views of the top were built only from a
   copy of `top_route_8`.
