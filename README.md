@@ -177,8 +177,6 @@ Weaknesses found and not yet answered:
   routed top will show whether every slice pin holds 320 ps.
 - Four mutants survive, each with its reason in `runs/mutants.rst`.
 - A top-level scan shift takes about 36 minutes in Icarus.
-- The slice's ECO repairs hold with no margin, keeping about the frozen
-  slice's 4.2 to 4.7 ps, which is thin for flat timing.
 - The route stage's global route drops the clock's non-default rule one
   batch of nets at a time when it overflows, restarting its rounds each
   time; an overflowing route then takes over half an hour to give up.
