@@ -429,6 +429,24 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - not read
      - not read
      - PASS, 29 checks
+   * - ``top_route_17``
+     - ``tdu``
+     - ``5e7d7fd``, own folder
+     - +6.6 (global route)
+     - -32.9 (global route)
+     - 11 after five passes, stopped by mistake in the sixth, route started again
+     - not read
+     - not read
+     - not run
+   * - ``top_route_18``
+     - ``tdu``
+     - as ``top_route_17`` with a density cap over the entry rows, own folder
+     - -54.3 (global route)
+     - -9.3 (global route)
+     - not routed, stopped
+     - not read
+     - not read
+     - not run
 
 ``slice_route_1`` and ``slice_route_2`` have their records. ``slice_final``
 is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew

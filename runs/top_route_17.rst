@@ -72,3 +72,71 @@ rule dropped::
     clk mean slow          741.8 ps (662.3 to 844.4 ps)
     clk skew slow          182.1 ps
     clk skew fast          111.9 ps
+
+After repair and a second global route (498,098 um): setup +6.6 ps and
+hold -32.9 ps at the fast corner with 198 hold buffers inserted, left to
+the ECO stage, which repairs hold on the extracted route.
+
+The detailed route, against ``top_route_16`` on the 30 um strip:
+
++----------------------+----------------+----------------+
+| after pass           | top_route_16   | top_route_17   |
++======================+================+================+
+| 1                    | 29,358         | 19,270         |
++----------------------+----------------+----------------+
+| 2                    | stopped        | 3,870          |
++----------------------+----------------+----------------+
+| 3                    |                | 3,321          |
++----------------------+----------------+----------------+
+| 4                    |                | 149            |
++----------------------+----------------+----------------+
+| 5                    |                | 11             |
++----------------------+----------------+----------------+
+
+The run was then stopped in its sixth pass by mistake: a command meant to
+stop ``top_route_18`` in its own folder matched this run's process too. Its
+detailed route was started again from the repaired database
+(``5_2_route_repair.odb``) with the route script's remaining steps, at the
+same eight threads.
+
+Where the violations stand
+--------------------------
+
+The markers after the second pass (``route_drc.rpt-1.rpt``) all but ten lie
+in the strip, 3,264 of the 3,870 at 100 to 260 um along it. By height
+there::
+
+    y (um)     0-6   6-12  12-18  18-24  24-30  30-36
+    markers    389    784    403    888    582    218
+
+Below 18 um are the reorder buffer's entry rows, and at 17.8 and 18.4 um
+the intake's two token registers, fixed over the same columns. At 18 to
+30 um two markers in three are on M2. Cell density after the tree, by
+20 um of x over the strip's two bands::
+
+    x (um)            0   20   40   60   80  100  120  140  160  180  200  220  240  260  280  300  320  340  360
+    rows 0 to 18 um  31   35    8   21   68   72   73   75   71   65   77   71   73   58   17   42   42   28    1
+    rows 18 to 36 um 14   29   13    8    8   37   34   33   34   34   33   34   37   25   29   38   37   22    0
+
+The fixed flops fill about 46% of the entry rows, and the placer adds the
+read multiplexer and the write logic there up to 65% to 77%, while the
+rows above stay at about a third. The wider strip took the overflow out of
+the global route, and the detailed route's leftovers after its second
+pass followed the columns: the entry rows at three quarters full, and the
+M2 pin access just above the two fixed intake rows. The later passes
+cleared nearly all of them.
+
+top_route_18: a density cap over the entry rows
+-----------------------------------------------
+
+Tried in a folder of its own while ``top_route_17`` routed: a soft
+placement blockage with a 60% density cap over the entry rows and the
+intake rows. After global placement the entry rows held 56% to 60%
+against 62% to 67% without the cap (by 20 um of x at 80 to 260 um), and
+the logic moved to the rows above. The tree met setup (+4.7 ps, hold
++1.6 ps), but the route stage's global route read setup -60.9 ps, and
+-54.3 ps after repair, against +6.6 ps in ``top_route_17``, since the
+read multiplexer and the write logic now stood further from the flops.
+With ``top_route_17``'s fifth pass at 11 violations the cap was not
+needed, and the run was stopped before its detailed route. The flow has
+no cap.
