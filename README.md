@@ -196,13 +196,15 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It took
-about 7 minutes on this machine at commit `794d050`.
+492 s from an empty HOME on this machine at commit `77593ec`.
 
     make signoff
 
 rebuilds both levels from their sources to GDS, runs the sign-off of each
 with `--record`, the scan shift of the slice and of the whole block, flat
-timing over both levels and the own checks of `doc/checks.rst`. It has not
+timing over both levels and the own checks of `doc/checks.rst`, then takes
+both levels through the kit update by ECO and runs the same sign-offs,
+scan shifts, flat timing and checks on them. It has not
 yet run end to end as one command; its steps ran one by one for the figures
 above. At 8 threads the slice took about 35 minutes from its sources to its
 views and its sign-off run about 12 minutes; the top took about 2 hours to
