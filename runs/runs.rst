@@ -434,7 +434,7 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - ``5e7d7fd``, own folder
      - +6.6 (global route)
      - -32.9 (global route)
-     - 11 after five passes, stopped by mistake in the sixth, route started again
+     - 11 after five passes; run again: 1 after seven, still routing
      - not read
      - not read
      - not run

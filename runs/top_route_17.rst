@@ -97,7 +97,19 @@ The run was then stopped in its sixth pass by mistake: a command meant to
 stop ``top_route_18`` in its own folder matched this run's process too. Its
 detailed route was started again from the repaired database
 (``5_2_route_repair.odb``) with the route script's remaining steps, at the
-same eight threads.
+same eight threads. The second run gave the same counts pass by pass
+(19,270, 3,870, 3,321, 149 and 11), then 2 after the sixth pass and 1
+after the seventh, about 12 minutes a pass by then::
+
+    violation type: Metal Spacing
+        srcs: net:net6201 net:VDD
+        bbox = (213.1130, 4.7680) - (213.1670, 4.8330) on Layer M6
+
+That last marker is a signal wire beside a supply shape on M6 in the
+strip. The route was still in its eighth pass when this record was
+written; it stops at the twentieth, and the ECO stage's route works on
+any marker left. No top on the 36 um strip has yet reached its ECO stage,
+extraction, GDS or sign-off.
 
 Where the violations stand
 --------------------------
