@@ -432,11 +432,11 @@ count. Sign-off is the last line of ``signoff run`` on that database.
    * - ``top_route_17``
      - ``tdu``
      - ``5e7d7fd``, own folder
-     - +6.6 (global route)
-     - -32.9 (global route)
-     - 11 after five passes; run again: 1 after seven, still routing
-     - not read
-     - not read
+     - +11.0 (extracted route)
+     - -10.8 (extracted route)
+     - 0 after nine passes (run again from the repaired database)
+     - 73.5%
+     - 33,631
      - not run
    * - ``top_route_18``
      - ``tdu``

@@ -92,6 +92,8 @@ The detailed route, against ``top_route_16`` on the 30 um strip:
 +----------------------+----------------+----------------+
 | 5                    |                | 11             |
 +----------------------+----------------+----------------+
+| 6, 7, 8, 9           |                | 2, 1, 1, 0     |
++----------------------+----------------+----------------+
 
 The run was then stopped in its sixth pass by mistake: a command meant to
 stop ``top_route_18`` in its own folder matched this run's process too. Its
@@ -106,10 +108,24 @@ after the seventh, about 12 minutes a pass by then::
         bbox = (213.1130, 4.7680) - (213.1670, 4.8330) on Layer M6
 
 That last marker is a signal wire beside a supply shape on M6 in the
-strip. The route was still in its eighth pass when this record was
-written; it stops at the twentieth, and the ECO stage's route works on
-any marker left. No top on the 36 um strip has yet reached its ECO stage,
-extraction, GDS or sign-off.
+strip. The eighth pass left it, and the ninth cleared it: the detailed
+route ended with no violation, 2 hours 9 minutes after the second run
+started. On the extracted route (``route_summary.txt``)::
+
+    setup WNS slow          11.0 ps
+    hold WNS fast          -10.8 ps
+    cells                  33631
+    clk mean slow          707.8 ps (625.1 to 809.3 ps)
+    clk skew slow          184.2 ps
+    clk skew fast          115.4 ps
+    route violations           0
+
+Hold is left to the ECO stage. The tree's skew grew on the route from
+127.6 to 184.2 ps at the slow corner, and the clock's slew at the typical
+corner has not been measured. The database was copied into the project's
+build folder for ``make finish-tdu``, whose ECO stage was running when
+this record was written. No top on the 36 um strip has yet reached GDS or
+sign-off.
 
 Where the violations stand
 --------------------------
