@@ -123,9 +123,12 @@ started. On the extracted route (``route_summary.txt``)::
 Hold is left to the ECO stage. The tree's skew grew on the route from
 127.6 to 184.2 ps at the slow corner, and the clock's slew at the typical
 corner has not been measured. The database was copied into the project's
-build folder for ``make finish-tdu``, whose ECO stage was running when
-this record was written. No top on the 36 um strip has yet reached GDS or
-sign-off.
+build folder for ``make finish-tdu``. Its ECO stage found 41 slew
+violations on the extracted route besides the hold miss, changed 123
+cells and routed 120 nets again, and its bounded detailed route then
+reported 3,947 violations after its first pass, in 19 minutes. It was
+still routing when this record was written, so no top on the 36 um strip
+has yet reached GDS or sign-off.
 
 Where the violations stand
 --------------------------
