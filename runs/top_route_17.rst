@@ -124,8 +124,9 @@ Hold is left to the ECO stage. The tree's skew grew on the route from
 127.6 to 184.2 ps at the slow corner, and the clock's slew at the typical
 corner has not been measured. The database was copied into the project's
 build folder for ``make finish-tdu``. Its ECO stage found 41 slew
-violations on the extracted route besides the hold miss, changed 123
-cells and routed 120 nets again, and its bounded detailed route then
+violations on the extracted route besides the hold miss, inserted 39
+buffers on the 83 nets within its 10% slew margin and 84 hold buffers,
+changed 123 cells in all and routed 120 nets again, and its bounded detailed route then
 reported 3,947 violations after its first pass, in 19 minutes. It was
 still routing when this record was written, so no top on the 36 um strip
 has yet reached GDS or sign-off.
