@@ -127,7 +127,7 @@ build folder for ``make finish-tdu``. Its ECO stage found 41 slew
 violations on the extracted route besides the hold miss, inserted 39
 buffers on the 83 nets within its 10% slew margin and 84 hold buffers,
 changed 123 cells in all and routed 120 nets again, and its bounded detailed route then
-reported 3,947 violations after its first pass, in 19 minutes. It was
+reported 3,947 violations after its first pass, in 19 minutes, and 1,314 after its second. It was
 still routing when this record was written, so no top on the 36 um strip
 has yet reached GDS or sign-off.
 

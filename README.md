@@ -149,7 +149,7 @@ yet through a full detailed route (`runs/top_route_9.rst`,
 
 Open, each listed in `signoff/pending`:
 
-- The top's detailed route on the 36 um strip (`top_route_17`). Its detailed route went from 19,270 violations after the first pass to 3,870, 3,321, 149 and 11 after the fifth (against 29,358 after the first on the 30 um strip). Stopped by mistake there and run again from the repaired database, it gave the same counts, then 2, 1, 1 and 0 after the sixth to ninth passes: the top routes with no violation. On the extracted route setup is +11.0 ps at SS and hold -10.8 ps at FF, left to the ECO stage, and the clock's skew is 184.2 ps at SS and 115.4 ps at FF. `make finish-tdu` then started from that database: its ECO stage took on 41 slew violations and the hold miss (39 buffers, 84 hold buffers, 120 nets routed again), and its bounded detailed route reported 3,947 violations after its first pass and was still routing when this README was written. No top on this strip has yet reached GDS or sign-off.
+- The top's detailed route on the 36 um strip (`top_route_17`). Its detailed route went from 19,270 violations after the first pass to 3,870, 3,321, 149 and 11 after the fifth (against 29,358 after the first on the 30 um strip). Stopped by mistake there and run again from the repaired database, it gave the same counts, then 2, 1, 1 and 0 after the sixth to ninth passes: the top routes with no violation. On the extracted route setup is +11.0 ps at SS and hold -10.8 ps at FF, left to the ECO stage, and the clock's skew is 184.2 ps at SS and 115.4 ps at FF. `make finish-tdu` then started from that database: its ECO stage took on 41 slew violations and the hold miss (39 buffers, 84 hold buffers, 120 nets routed again), and its bounded detailed route reported 3,947 violations after its first pass and 1,314 after its second and was still routing when this README was written. No top on this strip has yet reached GDS or sign-off.
   Until a top routes clean, `top_route_8` stands with its 459 route
   violations, 53 deck violations, 42 LVS shorts, setup -6.8 ps, hold
   -29.8 ps, clock slew and pin slew misses, all on the earlier slice.
