@@ -124,10 +124,12 @@ global_route -end_incremental -congestion_report_file $reports_dir/congestion_ec
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
-# The top's route stage is bounded and may hand over violations, so its ECO
-# route is bounded as well and goes on with what is left.
+# The detailed route takes up every net again in its first pass, so the
+# top's ECO route gets the passes of the top's route stage (19), which its
+# full route needed nine of; it goes on with what is left. Bounded at 8, the
+# ECO route on top_route_17 stood at 1,314 violations after its second pass.
 if {$level eq "tdu"} {
-    set eco_route_args {-droute_end_iter 8 -drc_report_iter_step 1}
+    set eco_route_args {-droute_end_iter 19 -drc_report_iter_step 1}
 } else {
     set eco_route_args {}
 }

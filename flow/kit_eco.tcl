@@ -337,11 +337,11 @@ write_db $build_dir/5_2_kit_placed.odb
 foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
 }
-# The top's route is bounded, as in the flow's ECO. ROUTE_ITERATIONS may
-# bound it further for a trial.
+# The top's route is bounded, as in the flow's ECO, at the passes of the
+# top's route stage. ROUTE_ITERATIONS may bound it further for a trial.
 set route_args {}
 if {$level eq "tdu"} {
-    set route_args {-droute_end_iter 8}
+    set route_args {-droute_end_iter 19}
 }
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
