@@ -121,15 +121,89 @@ started. On the extracted route (``route_summary.txt``)::
     route violations           0
 
 Hold is left to the ECO stage. The tree's skew grew on the route from
-127.6 to 184.2 ps at the slow corner, and the clock's slew at the typical
-corner has not been measured. The database was copied into the project's
-build folder for ``make finish-tdu``. Its ECO stage found 41 slew
-violations on the extracted route besides the hold miss, inserted 39
-buffers on the 83 nets within its 10% slew margin and 84 hold buffers,
-changed 123 cells in all and routed 120 nets again, and its bounded detailed route then
-reported 3,947 violations after its first pass, in 19 minutes, and 1,314 after its second. It was
-still routing when this record was written, so no top on the 36 um strip
-has yet reached GDS or sign-off.
+127.6 to 184.2 ps at the slow corner. The database was copied into the
+project's build folder for ``make finish-tdu``.
+
+ECO stage, finish and sign-off
+------------------------------
+
+The ECO stage (``flow/eco.tcl``) found 41 slew violations on the extracted
+route besides the hold miss::
+
+    [INFO FLW-0064] setup 11.0 ps and hold -10.8 ps on the extracted route, 41 slew and 0 route violations: repairing
+    [INFO RSZ-0038] Inserted 39 buffers in 83 nets.
+    [INFO RSZ-0032] Inserted 84 hold buffers.
+    [INFO FLW-0060] 123 cells added, resized or moved by the repair
+    [INFO FLW-0061] 120 nets routed again
+
+Its detailed route takes up every net again in its first pass. Bounded at
+eight passes, it stood at 3,947 and 1,314 violations after two and was
+stopped at the end of a session. With the route stage's 19 passes
+(``a735d11``) it ran again from the same database and went 3,947, 1,314,
+1,281, 72, 5, 5 and **0** after the seventh pass, in 6,031 s at eight
+threads. On the ECO's extracted route: setup +9.8 ps, hold +2.0 ps,
+``clk`` 708.1 ps mean at the slow corner (624.6 to 811.3 ps), skew
+186.7 ps slow and 116.9 ps fast, 33,754 cells. ``make finish-tdu`` then
+wrote the final database and GDS.
+
+``make signoff-tdu`` with ``--record`` (excerpt in
+``reports/signoff_tdu.txt``) gave SIGNOFF FAIL with 21 checks passed.
+Against ``top_route_8``:
+
++-------------+-----------------------------------+-----------------------------------+
+| check       | ``top_route_8``                   | ``top_route_17``                  |
++=============+===================================+===================================+
+| routing     | 459 route violations              | passes                            |
++-------------+-----------------------------------+-----------------------------------+
+| drc         | 53 deck violations                | passes                            |
++-------------+-----------------------------------+-----------------------------------+
+| lvs         | 42 shorts                         | passes                            |
++-------------+-----------------------------------+-----------------------------------+
+| slack       | setup -6.8 ps, hold -29.8 ps      | setup +6.6 ps, hold +2.0 ps       |
++-------------+-----------------------------------+-----------------------------------+
+| equiv, rtl  | scan_in pins differ, 6 registers  | pass                              |
+|             | undecided                         |                                   |
++-------------+-----------------------------------+-----------------------------------+
+| clocks      | slew at TT over 60 ps at 2,242    | slew 81.8 ps at 1 flop; port      |
+|             | flops                             | skew at SS 95.9 ps (156 of 593)   |
++-------------+-----------------------------------+-----------------------------------+
+| electrical  | slew at 128 pins at SS            | slew at 58 pins at SS (742.5 ps), |
+|             |                                   | capacitance at 14 drivers         |
++-------------+-----------------------------------+-----------------------------------+
+
+Those six checks failed only on their rows in ``signoff/pending``, which
+the run found stale, and the rows are removed. What is left:
+
+* ``clocks``: ``strip_rsp_status[15]`` reads 81.8 ps of clock slew at TT.
+  Its leaf buffer drives four flops spread over 83 um of the strip, beyond
+  the 12 um that the builder's clusters are asked to hold. The registers on
+  port paths must stand within 5% of the period (62.5 ps) of the mean
+  arrival. At SS, 156 of 593 do not: the 152 load registers, under the
+  intake's two load gates, come 70 to 80 ps early, and
+  ``u_reorder.dispatch_valid`` comes 95.9 ps late. Its leaf spreads 13 flops
+  over 48 um, and the leaf buffer's delay alone is 143 ps. At TT and FF,
+  only 4 registers are outside.
+* ``electrical``: at SS, 58 pins are over 320 ps of slew, the worst
+  742.5 ps at ``place7191/A``, and 14 drivers are over their capacitance,
+  the worst ``wire8985`` with 34.2 fF against 23.04 fF. These are the
+  nets between the strip and the north row of slices (82 to 94 um). Slew
+  repair had buffered them with ``HB1xp67`` delay cells, which the top's
+  stages unset from the dont-use list for hold repair and left usable for
+  the whole stage. The flow's own timing on the full extracted networks
+  reads the same 742.5 ps. The ECO stage reads them reduced, since the
+  resizer stopped on the full networks, and it did not see these pins.
+
+``make flat-timing`` on this run and ``slice_final_3``'s: function setup
++9.8 ps and hold +14.2 ps at SS. Function hold is -1.8 ps at FF on scan
+links inside slices 7 and 4 (``u_picker.precedence[25]`` into
+``row_data_q[3]/SI``). The clock pins of those two slices were driven by
+one leaf 145 um away, and saw 288 ps of slew at TT against 25 to 74 ps at
+the other six. Shift meets setup and hold at both corners, with hold
++14.8 ps at SS and +2.2 ps at FF. The refresh broadcast's -101.0 ps on
+``top_route_8`` is gone.
+
+The causes of the three misses lie in the tree stage and in the use of the
+delay cells. ``top_route_20`` (``top_route_19.rst``) takes them up.
 
 Where the violations stand
 --------------------------
