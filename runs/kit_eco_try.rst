@@ -273,3 +273,56 @@ Sign-off: SIGNOFF PASS, 29 checks, setup +8.0 ps, hold +10.0 ps, IR drop
 slice's scan shift passes on the ECO netlist (``make
 scan-shift-tdu_slice_eco``, 2,091 bits through 2,027 flops), and ``make
 handoff-tdu_slice handoff-tdu_slice_eco`` built both slice levels' views.
+
+top_eco_2
+---------
+
+The kit ECO of the top on ``top_route_17`` after its ECO stage (commit
+``a735d11`` for the frozen top, ``5267442`` for the ECO's eight threads),
+by ``make eco-tdu_eco`` and ``make signoff-tdu_eco`` with ``--record``.
+The frozen top held 34 withdrawn cells. 23 of them changed outline: the
+14 ``HB1xp67`` cells that slew repair had used as wire buffers, among
+them, became ``HB2xp67`` and were legalized. The stage ran in 1,957 s at
+eight threads. Its detailed route went 4,602, 112, 54 and **0** violations
+after four passes. The withdrawn cells and their swaps are listed in
+``build/tdu_eco/reports/kit_swaps.txt``.
+
+Watched paths (``kit_*_watch.txt``: the frozen top on the frozen kit,
+the same on the new kit, and after the ECO)::
+
+    request crossbar   slow max   485.8  ->  463.1  ->  463.5 ps
+    request crossbar   fast min     2.2  ->    2.2  ->    4.4 ps
+    request credits    slow max    56.8  ->   33.3  ->   42.8 ps
+    request credits    fast min     8.5  ->    8.8  ->    8.7 ps
+    response crossbar  slow max    34.5  ->    2.2  ->   36.1 ps
+    response crossbar  fast min    31.2  ->   29.3  ->   29.5 ps
+
+The flow's own timing after the ECO (``kit_final_summary.txt``): setup
+-42.0 ps at SS on one endpoint, hold +3.2 ps at FF. Instances touched
+(``make eco-diff``): 150 added, 0 removed, 56 resized and 17 moved, 206 in
+all. With the slice's 16 in each of its eight copies, the block has
+334.
+
+Sign-off (``build/signoff/tdu_eco``) gave SIGNOFF FAIL with 20 checks
+passed. ``routing``, ``drc``, ``lvs``, ``equiv`` and ``rtl`` failed only on
+their rows in ``signoff/pending``, which the run found stale, and those
+rows are removed. ``levels`` failed because the slice ECO's GDS had been
+written again since its own run. Its database was byte-identical, and
+``make signoff-tdu_slice_eco`` was run again. What is left:
+
+* ``slack``: setup -47.7 ps at SS from ``token_in_valid`` to the enable
+  of ``u_intake.u_token_second_gate``. The port's path reaches the gate
+  through two ``HB2xp67`` cells: the input buffer and a wire buffer that
+  the swap made out of ``HB1xp67``.
+* ``electrical``: 3 pins over 320 ps at SS, the worst 402.3 ps at
+  ``g_slice[5].u_slice/reclaim_device[5]``. The frozen top had 58. The swap
+  of the ``HB1xp67`` wire buffers to larger cells repaired most of them.
+* ``clocks``: the frozen top's tree, with the same misses as
+  ``top_route_17``, a little worse (slew 90.6 ps at TT, port skew 101.2 ps
+  at SS).
+* ``frozen``: the 17 moved cells are not listed under ``except``: the
+  swapped wire buffers and ``hold8866``.
+
+Every one of these goes back to the frozen top's use of delay cells as
+wire buffers, or to its tree. The frozen flow's fixes
+(``top_route_19.rst``) need a new frozen top before this ECO runs again.
