@@ -447,6 +447,60 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - not read
      - not read
      - not run
+   * - ``top_route_17`` after its ECO stage
+     - ``tdu``
+     - ``a735d11``
+     - +6.6 (sign-off)
+     - +2.0 (sign-off)
+     - 0 after seven ECO passes
+     - 73.5%
+     - 33,754
+     - FAIL, 21 checks: clocks and electrical
+   * - ``top_eco_2``
+     - ``tdu_eco``
+     - ``5267442``, on ``top_route_17``
+     - -47.7 (sign-off)
+     - +3.2 (sign-off)
+     - 0 after four passes
+     - not read
+     - 33,912
+     - FAIL, 20 checks: slack, electrical, clocks, frozen
+   * - ``top_route_19``
+     - ``tdu``
+     - tree trials on ``top_route_17``'s placement, own folder
+     - -11.7 (global route)
+     - -9.1 (global route)
+     - not routed, stopped
+     - not read
+     - not read
+     - not run
+   * - ``top_route_20``
+     - ``tdu``
+     - leaf split at 15 um, gate balance, own folder
+     - -24.6 (global route)
+     - -7.0 (global route)
+     - not routed, stopped
+     - 73.5%
+     - not read
+     - not run
+   * - ``top_route_21``
+     - ``tdu``
+     - leaf split at 30 um, own folder
+     - -164.8 (global route)
+     - -167.1 (global route)
+     - not routed, stopped
+     - not read
+     - not read
+     - not run
+   * - ``top_route_22``
+     - ``tdu``
+     - as ``top_route_21`` with macro sinks within 20 um, own folder
+     - -7.4 (global route)
+     - -9.2 (global route)
+     - detailed route started
+     - 73.5%
+     - 33,733
+     - not run
 
 ``slice_route_1`` and ``slice_route_2`` have their records. ``slice_final``
 is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew
@@ -472,6 +526,14 @@ them was extracted. ``top_cts_1`` and ``top_cts_2`` have their record in
 ``top_cts_1.rst``. ``top_cts_3`` ran the tree stage by hand on the placement
 of ``top_cts_2`` with the scan enable's setup paths set false. The
 ``top_route`` runs have their record in ``top_route_1.rst``.
+
+``top_route_17`` after its ECO stage is the database that ``make
+finish-tdu`` and ``make signoff-tdu`` with ``--record`` took, recorded in
+``top_route_17.rst`` with its sign-off lines in
+``reports/signoff_tdu.txt``. ``top_eco_2`` is the kit ECO of it, recorded
+in ``kit_eco_try.rst`` with its lines in ``reports/signoff_tdu_eco.txt``.
+``top_route_19`` to ``top_route_22`` are tree stages tried on its placement,
+recorded in ``top_route_19.rst``.
 
 ``top_route_5`` to ``top_route_8`` stand on the views of ``slice_final_2``
 and its 30 um strip, and have their record in ``top_route_5.rst``.
