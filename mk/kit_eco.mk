@@ -7,9 +7,6 @@
 KIT_DIR := build/kit
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_OPENROAD := openroad -exit -no_init -no_splash -threads 4
-# The top's kit ECO routes every net again in its first pass, about two
-# hours at eight threads, so it runs at the eight of the top's own stages.
-KIT_TOP_OPENROAD := openroad -exit -no_init -no_splash -threads 8
 FROZEN_SLICE ?= build/tdu_slice
 FROZEN_TOP ?= build/tdu
 ECO_SLICE := build/tdu_slice_eco
@@ -72,9 +69,9 @@ $(ECO_TOP)/stamps/eco.sha1: $(FROZEN_TOP)/6_final.odb $(ECO_SLICE)/stamps/views.
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/eco.sha1
 	env LEVEL=tdu KIT_STEP=frozen START_DIR=$(FROZEN_TOP) SLICE_VIEWS=$(FROZEN_SLICE)/views ECO_DIR=$(ECO_TOP) \
-		KIT_DIR=$(KIT_DIR) $(KIT_TOP_OPENROAD) -log $(ECO_TOP)/logs/5_kit_frozen.log flow/kit_eco.tcl
+		KIT_DIR=$(KIT_DIR) $(KIT_OPENROAD) -log $(ECO_TOP)/logs/5_kit_frozen.log flow/kit_eco.tcl
 	$(FLOW_TIME) $(ECO_TOP)/reports/eco.time env LEVEL=tdu START_DIR=$(FROZEN_TOP) SLICE_VIEWS=$(ECO_SLICE)/views \
-		ECO_DIR=$(ECO_TOP) KIT_DIR=$(KIT_DIR) $(KIT_TOP_OPENROAD) -log $(ECO_TOP)/logs/5_kit_eco.log flow/kit_eco.tcl
+		ECO_DIR=$(ECO_TOP) KIT_DIR=$(KIT_DIR) $(KIT_OPENROAD) -log $(ECO_TOP)/logs/5_kit_eco.log flow/kit_eco.tcl
 
 # The slice's own GDS fills its cells.
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/stamps/views.sha1 flow/top_stream_gds.py

@@ -277,13 +277,14 @@ handoff-tdu_slice handoff-tdu_slice_eco`` built both slice levels' views.
 top_eco_2
 ---------
 
-The kit ECO of the top on ``top_route_17`` after its ECO stage (commit
-``a735d11`` for the frozen top, ``5267442`` for the ECO's eight threads),
+The kit ECO of the top on ``top_route_17`` after its ECO stage (flow of
+commit ``a735d11``; the ECO ran at ``5267442``),
 by ``make eco-tdu_eco`` and ``make signoff-tdu_eco`` with ``--record``.
 The frozen top held 34 withdrawn cells. 23 of them changed outline: the
 14 ``HB1xp67`` cells that slew repair had used as wire buffers, among
 them, became ``HB2xp67`` and were legalized. The stage ran in 1,957 s at
-eight threads. Its detailed route went 4,602, 112, 54 and **0** violations
+four threads: the make rule of ``5267442`` started it at eight, but the
+script pins four itself, so that rule changed nothing and is reverted. Its detailed route went 4,602, 112, 54 and **0** violations
 after four passes. The withdrawn cells and their swaps are listed in
 ``build/tdu_eco/reports/kit_swaps.txt``.
 

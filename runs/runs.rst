@@ -458,7 +458,7 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - FAIL, 21 checks: clocks and electrical
    * - ``top_eco_2``
      - ``tdu_eco``
-     - ``5267442``, on ``top_route_17``
+     - ``a735d11``, on ``top_route_17``
      - -47.7 (sign-off)
      - +3.2 (sign-off)
      - 0 after four passes
