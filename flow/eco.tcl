@@ -1,8 +1,8 @@
 source flow/common.tcl
 
 # Both levels run this stage. The top reports its clocks with the slices'
-# insertion delay, lets hold repair take the platform's delay cells and keeps
-# the hold margin of its route stage.
+# insertion delay, lets hold repair alone take the platform's delay cells
+# (flow/top_clock.tcl) and keeps the hold margin of its route stage.
 if {$level eq "tdu"} {
     source flow/top_clock.tcl
     set eco_hold_margin 3
@@ -26,9 +26,6 @@ set ::clock_tree_built 1
 read_constraints
 connect_supplies
 set_dont_use $dont_use
-if {$level eq "tdu"} {
-    unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-}
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # EXTRACTED WIRES
@@ -81,7 +78,11 @@ global_route -start_incremental
 # extracted, against 320 ps.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
+if {$level eq "tdu"} {
+    repair_hold_with_delay_cells -hold_margin $eco_hold_margin {*}$eco_hold_args
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
+}
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized

@@ -234,8 +234,11 @@ read_constraints
 set_false_path -setup -from [get_ports scan_en]
 connect_supplies
 set_dont_use $dont_use
+# The top's hold repair takes the delay cells that the kit keeps, and only
+# hold repair takes them, as in the flow (flow/top_clock.tcl), whose slew
+# repair had used them as wire buffers on top_route_17.
 if {$level eq "tdu"} {
-    unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+    set hold_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}
 }
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
@@ -267,7 +270,11 @@ foreach corner {slow fast} {
 }
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
+if {$level eq "tdu"} {
+    repair_hold_with_delay_cells -hold_margin $eco_hold_margin {*}$eco_hold_args
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
+}
 
 # LEGALIZATION
 # Cells that neither the swaps nor the repair changed are locked, so that

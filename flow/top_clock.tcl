@@ -99,3 +99,19 @@ proc top_clock_summary {} {
     }
     return $lines
 }
+
+# HOLD REPAIR
+# The top's flops spread over about 90 ps at the fast corner, so hold repair
+# may take the platform's delay cells, where plain buffers would be needed
+# several to a path. They serve hold repair alone: left usable for a whole
+# stage, slew repair took HB1xp67 as a wire buffer, and on top_route_17 such
+# cells drove 82 to 94 um of wire between the strip and the north row of
+# slices, where sign-off read up to 742 ps of slew at the slow corner and
+# 34.2 fF on a pin allowed 23.0 fF.
+set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
+proc repair_hold_with_delay_cells {args} {
+    global hold_cells
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold {*}$args
+    set_dont_use [get_lib_cells $hold_cells]
+}

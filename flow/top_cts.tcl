@@ -7,10 +7,6 @@ read_timing_views
 read_constraints
 connect_supplies
 set_dont_use $dont_use
-# The top's flops spread over about 90 ps at the fast corner, so hold repair
-# may take the platform's delay cells, where plain buffers would be needed
-# several to a path.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 set block [ord::get_db_block]
@@ -67,10 +63,156 @@ detailed_placement
 # Leaves take a dozen flops within 12 um, as in the slice. Leaves of 20
 # within 30 um left 2,242 clock pins above 60 ps of slew, most of them under
 # the reorder buffer's payload gates.
+# The builder's own choice for the macro sinks (the slices' clock pins and
+# the clock gates) was groups of four within 170 um: on top_route_17 one
+# BUFx8 in the channel between the rows drove the clock pins of slices 4
+# and 7, 145 um either side, and on the global route of top_route_21 that
+# leaf alone took 295 ps at the slow corner. Groups within 20 um give each
+# slice's clock pin a driver of its own, since no two of those pins stand
+# closer than a slice's width.
+set macro_cluster_size 4
+set macro_cluster_diameter 20
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_cluster_diameter \
     -balance_levels -repair_clock_nets -dont_use_dummy_load
+connect_supplies
+
+# SPREAD LEAVES
+# A few of the builder's leaves take sinks far beyond the cluster's 12 um:
+# on top_route_17 one BUFx8 drove four flops over 83 um of the strip, and
+# its far flop (strip_rsp_status[15]) read 81.8 ps of clock slew at the
+# typical corner against 60 ps, and another drove 13 flops over 48 um and
+# gave u_reorder.dispatch_valid its clock 143 ps after the leaf's input, the
+# latest of the registers at the ports. Sinks further than 30 um from their
+# leaf buffer go, in groups of at most 12 um, to a copy of that buffer
+# beside them, driven from the same net as the leaf, so that they keep the
+# leaf's arrival. Only leaves of flops are split.
+set units [$block getDbUnitsPerMicron]
+set split_radius [expr {30 * $units}]
+set split_span [expr {$clock_cluster_diameter * $units}]
+set split_leaves 0
+set split_buffers 0
+foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} {
+        continue
+    }
+    set in_net [[$leaf findITerm A] getNet]
+    set out_net [[$leaf findITerm Y] getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    # Leaves of clock gates and slices stay as built, grouped by the
+    # builder's own diameter for those sinks.
+    set flops_only 1
+    foreach iterm [$out_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isBlock] || [string match ICG* [$master getName]])} {
+            set flops_only 0
+        }
+    }
+    if {!$flops_only} {
+        continue
+    }
+    set far {}
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $split_radius} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    incr split_leaves
+    set far [lsort -integer -index 0 $far]
+    set groups {}
+    set group {}
+    foreach sink $far {
+        if {[llength $group] && ([lindex $sink 0] - [lindex $group 0 0] > $split_span
+                || abs([lindex $sink 1] - [lindex $group 0 1]) > $split_span)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $sink
+    }
+    lappend groups $group
+    foreach group $groups {
+        set name [$leaf getName]_split_$split_buffers
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $in_net
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr split_buffers
+    }
+}
+utl::info FLW 58 "$split_buffers copies of $split_leaves leaf buffers take their far sinks"
+
+# SLICE CLOCK PINS
+# The builder places a macro sink's last buffer near its parent, not near
+# the sink, and the slices of the north row have their clock pins 82 um
+# above the strip. With the macro sinks grouped within 20 um
+# (top_route_19) their last delay buffers stood in the strip and drove
+# those pins through the whole channel, at 129 to 184 ps of slew at the
+# typical corner against 25 ps at the south row's pins. Moving those
+# buffers to the pins put the long wire in front of the register tree that
+# they also drive, whose flops then came 140 ps later. So a slice whose
+# clock driver stands further than a channel's width from its pin gets a
+# buffer of its own beside the pin, in the channel below the slice, and the
+# long wire ends at that buffer's input.
+set units [$block getDbUnitsPerMicron]
+set pin_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set inserted 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [$box yMin]
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set far [expr {abs($x - $pin_x) + abs($y - $pin_y) > 12 * $units}]
+            set driver_name [[$iterm getInst] getName]
+            set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $units}]
+        }
+    }
+    if {!$far} {
+        continue
+    }
+    set index [string map {\\ "" [ "" ] ""} [lindex [split [$inst getName] .] 0]]
+    set buffer [odb::dbInst_create $block $pin_buffer ${index}_clk_pin_buf]
+    set pin_net [odb::dbNet_create $block ${index}_clk_pin]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $pin disconnect
+    $pin connect $pin_net
+    [$buffer findITerm Y] connect $pin_net
+    $buffer setLocation $pin_x [expr {$pin_y - 2 * [$pin_buffer getHeight]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 54 [format "%s drives the clock pin of %s from %.1f um away: buffer %s beside the pin" \
+        $driver_name [$inst getName] $distance [$buffer getName]]
+    incr inserted
+}
+utl::info FLW 55 "$inserted buffers beside slice clock pins"
 connect_supplies
 detailed_placement
 write_db $build_dir/5_1_cts_tree.odb
@@ -78,6 +220,100 @@ write_db $build_dir/5_1_cts_tree.odb
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+report_top_clocks $reports_dir/cts_clocks_tree.txt
+
+# BALANCE
+# The builder balances the clock gates and the slices as sinks of one tree
+# by its own estimate of what lies below them. On top_route_17 the flops
+# under the intake's load gates came 100 ps before the ungated flops at the
+# slow corner, and sign-off found the 152 load registers, which are on port
+# paths, more than 5% of the period before the mean. The slices' clock pins
+# spread over 338 to 447 ps (top_route_19). The ungated flops stand behind
+# the builder's own delay buffers and cannot come earlier, so every clock
+# gate and every slice whose flops come earlier than their median gets
+# buffers in front of its clock pin, as many as the difference at the slow
+# corner holds, rounded to whole buffers of 25 ps.
+proc clock_gate_of {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            return $cell
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+    return ""
+}
+sta::worst_slack_cmd max
+set ungated {}
+set gated [dict create]
+set gate_cells [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    set arrival [pin_arrival $pin clk slow max]
+    if {$arrival eq ""} {
+        continue
+    }
+    set gate [clock_gate_of $pin]
+    if {$gate eq ""} {
+        lappend ungated $arrival
+    } else {
+        dict lappend gated [get_full_name $gate] $arrival
+        dict set gate_cells [get_full_name $gate] $gate
+    }
+}
+set ungated [lsort -real $ungated]
+set target [lindex $ungated [expr {[llength $ungated] / 2}]]
+# One of the builder's delay buffers between two others at the slow corner.
+set step 25.0
+set late {}
+dict for {gate arrivals} $gated {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend late [list [sta::sta_to_db_inst [dict get $gate_cells $gate]] CLK [expr {$target - $mean}]]
+}
+set slice_insertion [slice_insertion slow]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set arrival [pin_arrival [get_pins [$inst getName]/clk] clk slow max]
+        lappend late [list $inst clk [expr {$target - $arrival - $slice_insertion}]]
+    }
+}
+set balance_buffers 0
+set balanced 0
+foreach item $late {
+    lassign $item inst pin_name lag
+    set count [expr {int(round($lag / $step))}]
+    if {$count < 1} {
+        continue
+    }
+    incr balanced
+    set pin [$inst findITerm $pin_name]
+    set box [$pin getBBox]
+    set index [string map {\\ "" [ "" ] "" . _} [$inst getName]]
+    for {set n 0} {$n < $count} {incr n} {
+        set buffer [odb::dbInst_create $block $pin_buffer ${index}_clk_balance_$n]
+        set net [odb::dbNet_create $block ${index}_clk_balance_$n]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr balance_buffers
+    }
+}
+utl::info FLW 56 [format "ungated flops at %.1f ps (median, slow corner): %d buffers before %d clock gates and slices" \
+    $target $balance_buffers $balanced]
+connect_supplies
+detailed_placement
 estimate_parasitics -placement
 report_top_clocks $reports_dir/cts_clocks_before_repair.txt
 
@@ -87,7 +323,7 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # The slice keeps a hold margin for flat timing, which reads hold inside a
 # slice a few ps worse. The top's own paths read the same in both, so the
 # top keeps 3 ps, which saves buffers in the crowded strip.
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_hold_with_delay_cells -hold_margin 3 -max_buffer_percent 40
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement {500 150}

@@ -8,10 +8,6 @@ set ::clock_tree_built 1
 read_constraints
 connect_supplies
 set_dont_use $dont_use
-# The top's flops spread over about 90 ps at the fast corner, so hold repair
-# may take the platform's delay cells, where plain buffers would be needed
-# several to a path.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # GLOBAL ROUTE
@@ -36,7 +32,7 @@ write_db $build_dir/5_1_route_global.odb
 # placement.
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_hold_with_delay_cells -hold_margin 3 -max_buffer_percent 40
 detailed_placement -max_displacement {500 150}
 check_placement -verbose
 global_route -congestion_iterations 30 -allow_congestion \

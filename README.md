@@ -76,7 +76,7 @@ and sign-off's figures are in `runs/signoff.csv`.
 | kit update by ECO, slice | every target under the new kit, no withdrawn cell | SIGNOFF PASS, 29 checks: setup +8.0 ps, hold +10.0 ps, IR 0.34%; 16 instances touched, all resized in place | `slice_eco_2` on `slice_final_3`, `make signoff-tdu_slice_eco` with `--record`, `make eco-diff-tdu_slice_eco` | `5e7d7fd` |
 | kit update by ECO, top | every target under the new kit, no withdrawn cell | SIGNOFF FAIL, 20 checks passed: setup -47.7 ps at SS, hold +3.2 ps; route, deck, LVS, equivalence and RTL pass; 206 instances touched (150 added, 56 resized, 17 moved) | `top_eco_2` on `top_route_17`, `make signoff-tdu_eco` with `--record`, `make eco-diff-tdu_eco` | `a735d11` |
 | kit update by ECO, block | instances touched | 334 (8 x 16 in the slices and 206 at the top) | `make eco-diff` | `a735d11` |
-| | | flat, both ECO levels: FLAT_ECO_FIGURES | `make flat-timing-eco` | `a735d11` |
+| | | flat, both ECO levels: function setup -18.5 ps at SS (`token_in_valid` into the enable of `u_intake.u_token_second_gate`) and hold -2.2 ps at FF (inside slice 4); shift hold +17.2 ps at SS and +3.0 ps at FF | `make flat-timing-eco` | `a735d11` |
 
 The flat timing ran with `flow/flat_timing.tcl` as committed with this
 README, one session a mode and corner. The top's figures come from the
