@@ -10,50 +10,75 @@ resets and nine scan chains. The ports and their protocols are given in the
 implementation plan*. This note gives what the chip needs to place, power,
 clock and time the block.
 
-Every figure below names the run that made it. ``top_route_8`` is the top's
-final layout and ``slice_final_2`` the slice's.
+Every figure below names the run that made it. The top's final layout is
+``top_route_17`` after its ECO stage, built by the flow of commit
+``a735d11``, and the slice's is ``slice_final_3``. The ECO levels on the
+kit update are ``top_eco_2`` and ``slice_eco_2``.
 
 Sign-off status
 ---------------
 
-The slice is signed off, with SIGNOFF PASS in its sign-off run on
-``slice_final_2``. The top is not. Its sign-off run on ``top_route_8`` ended
-in SIGNOFF FAIL, and the following stand open:
+=================  ==================================  ======================  =========  ========
+level              run                                 sign-off                setup      hold
+=================  ==================================  ======================  =========  ========
+``tdu_slice``      ``slice_final_3``                   PASS, 28 checks         +15.5 ps   +9.9 ps
+``tdu``            ``top_route_17`` after its ECO      FAIL, 21 checks passed  +6.6 ps    +2.0 ps
+``tdu_slice_eco``  ``slice_eco_2``                     PASS, 29 checks         +8.0 ps    +10.0 ps
+``tdu_eco``        ``top_eco_2``                       FAIL, 20 checks passed  -47.7 ps   +3.2 ps
+=================  ==================================  ======================  =========  ========
 
-- The detailed route left 459 violations, nearly all in one corner of the
-  strip among the reorder buffer's flops. With them stand 53 deck
-  violations and 42 LVS shorts, so the GDS of ``top_route_8`` is not fit to
-  tape out.
-- Setup misses by 6.8 ps at SS and hold by 29.8 ps at FF in function mode,
-  and flat timing over both levels misses setup by 101.0 ps at SS.
-- Clock slew of 159 ps at TT against 60 ps at 2,242 of the top's flops, and
-  slew above 320 ps at 128 pins at SS.
-- The constraints, RTL, pin plan and top flow have changed since
-  ``top_route_8`` (the bound on ``reg_rst_n`` in shift mode, each slice's
-  ``req_side``, the slew limit at the slice pins, the interleaved token and
-  dispatch pins, the reorder buffer's datapath and the chains that start at
-  their slices), and no later top has been routed.
+Setup and hold are the worst over both modes and all three corners. The
+slice is signed off. The top is not. In its run, routing, DRC, LVS,
+slack, equivalence and the RTL comparison pass all of their own items.
+They are listed as failed only because their rows in the sign-off's list
+of pending failures had gone stale, and those rows have since been
+removed. Two checks stand open on ``top_route_17``:
 
-Views made from ``top_route_8`` are therefore for floorplanning, power
-planning and early timing at the chip level only. The ECO stage repairs
-such a route, and views of its databases are made the same way.
+- Clocks. One flop (``strip_rsp_status[15]``) sees 81.8 ps of clock slew
+  at TT against 60 ps. The registers on port paths must stand within
+  62.5 ps of the mean clock arrival, and at SS 156 of the 593 do not, the
+  worst being ``u_reorder.dispatch_valid``, 95.9 ps late. At TT and FF,
+  4 are outside.
+- Electrical. At SS, 58 pins are over the 320 ps slew limit, the worst at
+  742.5 ps, and 14 drivers are over their capacitance limit, the worst
+  with 34.2 fF against 23.04 fF. These are the nets between the strip and
+  the north row of slices, which slew repair buffered with ``HB1xp67``
+  delay cells.
+
+Flat timing over ``top_route_17`` and ``slice_final_3`` also misses hold
+by 1.8 ps at FF inside slices 7 and 4 (see *Timing views*). The flow's
+tree stage and its use of delay cells have since been changed (the
+*top_route_19 to top_route_22* record), but no top has been rebuilt with
+the changes. Views made from ``top_route_17`` are therefore for
+floorplanning, power planning and early timing at the chip level only.
+
+``top_eco_2`` keeps ``top_route_17``'s tree, so it has the same clock
+misses (slew 90.6 ps at TT, port skew 101.2 ps at SS). Its setup miss is
+on the path from ``token_in_valid`` to the enable of the intake's clock
+gate ``u_intake.u_token_second_gate``, through two ``HB2xp67`` cells, one
+of them a wire buffer that the kit's swap made out of an ``HB1xp67``. It
+also leaves 3 pins over 320 ps of slew at SS and 17 moved cells that its
+frozen check does not excuse. Its views carry the same restriction as
+those of ``top_route_17``.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level from its final database into
 ``build/handoff/<level>/``. The levels are ``tdu_slice`` and ``tdu`` from
-the frozen databases, and ``tdu_slice_eco`` and ``tdu_eco`` from the ECO
-databases. ``make handoff-tdu`` makes one level. Each folder holds a
-``manifest.sha1`` of its views and the logs of the sessions that wrote them.
-The ECO databases are built on the kit update (the *Kit update* record), so
-their views take its libraries, wire capacitance and extraction rules.
+the frozen databases (``slice_final_3`` and ``top_route_17``), and
+``tdu_slice_eco`` and ``tdu_eco`` from the ECO databases (``slice_eco_2``
+and ``top_eco_2``). ``make handoff-tdu`` makes one level. Each folder holds
+a ``manifest.sha1`` of its views and the logs of the sessions that wrote
+them. The ECO databases are built on the kit update (the *Kit update*
+record), so their views take its libraries, wire capacitance and
+extraction rules.
 
 ==========================  ======================================================
 file                        contents
 ==========================  ======================================================
 ``tdu.gds``                 layout, with the slices' own GDS in their cells
-``tdu.lef``                 abstract with the pins, every layer up to M7 obstructed over the whole block
+``tdu.lef``                 abstract with the pins, M1 to M9 obstructed over the whole block
 ``tdu_pins.csv``            each signal pin's edge, layer and centre as placed
 ``tdu.v``                   netlist without fill, decap and taps
 ``tdu_<corner>.lib``        timing model at ``slow``, ``fast`` and ``typical``
@@ -65,12 +90,10 @@ file                        contents
 
 The slice's own folder holds the same views for ``tdu_slice``. The slice's
 abstract and models let the top's netlist be read with its slices, for
-example to time ``tdu.v`` with ``tdu_<corner>.spef``.
-
-Read back in ``sta`` from these files alone (the top's netlist, SPEF and
-function constraints, and the slice's models), the views of ``top_route_8``
-and ``slice_final_2`` give a setup slack of -6.77 ps at SS and a hold slack
-of -29.80 ps at FF, as the top's sign-off run does.
+example to time ``tdu.v`` with ``tdu_<corner>.spef``. The views of
+``top_route_17`` and ``slice_final_3`` have not been read back in ``sta``
+from these files alone, so we have no figure yet for how their timing
+compares with the top's sign-off run.
 
 Pins
 ----
@@ -81,12 +104,11 @@ spaced evenly over the edge, about 0.88 um apart. Token in and dispatch out
 are interleaved bit by bit (``token_in_data[b]`` just west of
 ``dispatch_data[b]``), in two halves on either side of the handshakes,
 resets and clock, so that each bit of the reorder buffer stands over its two
-pins. West pins are about 0.29 um apart and take M4 and M6 in turn, so
+pins. West pins are about 0.38 um apart and take M4 and M6 in turn, so
 neighbours on one layer stand two slots apart. The positions below are the
-centres of the first and last bit as the floorplan places them from
-``tdu_pins.csv`` (the placement of ``top_route_12``), along the edge from
-the die's south-west corner. M5 and M4 pins are 24 nm wide and M6 pins
-32 nm.
+centres of the first and last bit as placed in ``top_route_17``, from the
+pin table of its hand-off views, along the edge from the die's south-west
+corner. M5 and M4 pins are 24 nm wide and M6 pins 32 nm.
 
 South edge, M5, west to east:
 
@@ -121,16 +143,16 @@ West edge, south to north:
 ===============  =====  ===  ========================================  ================
 port             width  dir  layer                                     y (um)
 ===============  =====  ===  ========================================  ================
-``reg_rdata``    32     out  M4 for even bits, M6 for odd bits         1.020 to 10.384
-``reg_ack``      1      out  M4                                        10.668
-``reg_rst_n``    1      in   M6                                        10.960
-``reg_clk``      1      in   M4                                        11.244
-``reg_req``      1      in   M6                                        11.600
-``reg_write``    1      in   M4                                        11.868
-``reg_addr``     16     in   M6 for even bits, M4 for odd bits         12.176 to 16.716
-``reg_wdata``    32     in   M6 for even bits, M4 for odd bits         16.976 to 26.364
-``scan_in[8]``   1      in   M6                                        26.640
-``scan_out[8]``  1      out  M4                                        26.988
+``reg_rdata``    32     out  M4 for even bits, M6 for odd bits         1.020 to 12.688
+``reg_ack``      1      out  M4                                        13.068
+``reg_rst_n``    1      in   M6                                        13.456
+``reg_clk``      1      in   M4                                        13.836
+``reg_req``      1      in   M6                                        14.224
+``reg_write``    1      in   M4                                        14.604
+``reg_addr``     16     in   M6 for even bits, M4 for odd bits         14.992 to 20.604
+``reg_wdata``    32     in   M6 for even bits, M4 for odd bits         21.008 to 32.700
+``scan_in[8]``   1      in   M6                                        33.104
+``scan_out[8]``  1      out  M4                                        33.468
 ===============  =====  ===  ========================================  ================
 
 The floorplan places these pins from the pin table
@@ -142,13 +164,13 @@ Clocks
 
 The two clocks are asynchronous to each other. Both have 38 ps of setup and
 8 ps of hold uncertainty and 5% of on-chip variation in the constraints.
-The input capacitance is that of the top's models.
+The input capacitance is that of the hand-off models of ``top_route_17``.
 
 ===========  ============  ============  =======================
 clock        function      shift         input capacitance
 ===========  ============  ============  =======================
-``clk``      1.25 ns       10 ns         10.8 fF SS, 11.6 fF FF
-``reg_clk``  10 ns         10 ns         3.8 fF SS, 4.2 fF FF
+``clk``      1.25 ns       10 ns         11.8 fF SS, 12.6 fF FF
+``reg_clk``  10 ns         10 ns         3.1 fF SS, 3.5 fF FF
 ===========  ============  ============  =======================
 
 The top's ``clk`` tree delays its own flops to meet the slices' flops, each
@@ -156,34 +178,35 @@ of which also sits behind its slice's own tree. The figures below are the
 flow's own, from the final database of each run, and count a ``BUFx2``
 driving the clock port, as the constraints set for every input.
 
-========================================  ==============================  ==============================  =================
+========================================  ==============================  ==============================  ==================
 ``clk`` arrival after the port (ps)        slow                            fast                            run
-========================================  ==============================  ==============================  =================
-top's 7,494 flops                         672.6 to 771.5, mean 713.5       310.9 to 378.0, mean 338.2      ``top_route_8``
-top's skew                                98.9                            67.0                            ``top_route_8``
-furthest slice's flops from the top mean  -86.5 (slice 4)                 +28.7 (slice 7)                 ``top_route_8``
-inside a slice, after its clock pin       236.4 to 324.7, skew 88.3       123.2 to 173.3, skew 50.2       ``slice_final_2``
-========================================  ==============================  ==============================  =================
+========================================  ==============================  ==============================  ==================
+top's 7,494 flops                         624.6 to 811.3, mean 708.1       287.2 to 404.2, mean 330.8      ``top_route_17``
+top's skew                                186.7                           116.9                           ``top_route_17``
+furthest slice's flops from the top mean  -86.0 (slice 0)                 +39.2 (slice 7)                 ``top_route_17``
+inside a slice, after its clock pin       216.5 to 327.6, skew 111.0      115.8 to 175.2, skew 59.4       ``slice_final_3``
+========================================  ==============================  ==============================  ==================
 
-The 77 ``reg_clk`` flops see their clock 96.9 to 105.8 ps after the port at
-the slow corner (skew 8.9 ps) and 42.9 to 49.8 ps at the fast corner (skew
-7.0 ps), on ``top_route_8``.
+The 77 ``reg_clk`` flops see their clock 87.4 to 94.5 ps after the port at
+the slow corner (skew 7.0 ps) and 37.8 to 42.7 ps at the fast corner (skew
+5.0 ps), on ``top_route_17``.
 
-The hand-off models take an ideal edge at the clock port instead, which is
-about 62 ps earlier at the slices' clock pins at the slow corner (slice 4's
-pin at 315.0 against 376.8 ps on ``top_route_8``). The models made from
-``top_route_8`` and ``slice_final_2`` give these clock tree paths, without
-on-chip variation:
+The hand-off models take an ideal edge at the clock port instead. At the
+slow corner this puts the ``clk`` paths of ``top_route_17`` about 90 to
+105 ps earlier than the flow's figures above (278.3 against 365.8 ps at the
+earliest slice clock pin, 707.1 against 811.3 ps at the latest top flop).
+The models made from ``top_route_17`` and ``slice_final_3`` give these
+clock tree paths for a rising edge, without on-chip variation:
 
 ============  ==================  ==================  ==================
 path (ps)     slow                typical             fast
 ============  ==================  ==================  ==================
-``clk``       294.2 to 673.1      227.6 to 492.7      177.0 to 387.4
-``reg_clk``   61.8 to 75.8        45.1 to 58.1        35.8 to 48.0
+``clk``       278.3 to 707.1      209.2 to 524.4      168.2 to 415.4
+``reg_clk``   56.9 to 69.1        41.2 to 51.1        32.1 to 41.2
 ============  ==================  ==================  ==================
 
-The shortest ``clk`` path ends at slice 4's clock pin, and the slice's own
-tree (195.2 to 250.2 ps in its slow model) comes after it. The longest ends
+The shortest ``clk`` path ends at a slice's clock pin, and the slice's own
+tree (178.2 to 256.3 ps in its slow model) comes after it. The longest ends
 at the top's own flops.
 
 Resets
@@ -210,10 +233,10 @@ later.
 
 The release of ``rst_n`` is timed like any other ``clk`` input. The release
 of ``reg_rst_n`` is timed on ``reg_clk``, and into ``clk`` it is bounded by
-one period of ``clk`` in each mode, with no hold relation. The full sign-off
-run of ``top_route_8`` still bounded it by 1.25 ns in shift mode as well,
-which left -2.93 ns of recovery slack against the port's 4 ns budget. With
-the present constraints the same database meets it.
+one period of ``clk`` in each mode, with no hold relation. The sign-off run
+of ``top_route_17`` meets all recovery and removal checks in both modes,
+the closest being the removal of ``reg_rst_n`` at its first synchronizer
+flop (+17.4 ps at FF).
 
 Power
 -----
@@ -234,15 +257,16 @@ top of these figures.
 ========  ====================  ====================  =================
 rail      slice                 top                   sum
 ========  ====================  ====================  =================
-``VDD``   0.337% (2.36 mV)      1.087% (7.61 mV)      1.424%
-``VSS``   0.321% (2.25 mV)      0.822% (5.75 mV)      1.143%
+``VDD``   0.342% (2.39 mV)      1.119% (7.83 mV)      1.461%
+``VSS``   0.321% (2.25 mV)      0.881% (6.17 mV)      1.202%
 ========  ====================  ====================  =================
 
-The slice's figures come from the sign-off run of ``slice_final_2`` and the
-top's from that of ``top_route_8``. The block draws 127.3 mW in the top's
-sign-off power check, 120.5 mW of it in the eight slices. The register
-files' power comes from their typical view alone, so the slice's share of
-power and IR drop is an estimate.
+The slice's figures come from the sign-off run of ``slice_final_3`` and the
+top's from that of ``top_route_17``. The block draws 127.7 mW in the top's
+sign-off power check on ``top_route_17``, 120.5 mW of it in the eight
+slices at the 15.06 mW of ``slice_final_3``'s own run. The register files'
+power comes from their typical view alone, so the slice's share of power
+and IR drop is an estimate.
 
 Timing views
 ------------
@@ -276,8 +300,9 @@ corner       standard cells          register files                slice model
   the final database. Port budgets count from the clock edge at the
   register whose arrival is nearest the mean of the block's registers, named
   by ``-reference_pin``, and not from the clock port.
-- The models' area is the sum of their cells' area (29,249.7 um2 for the
-  top, 2,992.0 um2 for the slice). The abstract gives the outline.
+- The models' area is the sum of their cells' area (29,216.5 um2 for
+  ``top_route_17``, 2,998.2 um2 for ``slice_final_3``). The abstract gives
+  the outline.
 
 Port budgets, in ps, as the time outside the block (all minimum delays are
 0):
@@ -328,22 +353,25 @@ Inputs are driven by a ``BUFx2`` and outputs load 5 fF. The timing figures
 are below. A figure marked *estimate* includes paths to or from the register
 files, so it rests on their typical view.
 
-===============================  ===============================================  ==============================================
+===============================  ===============================================  ===============================================
 figure                           value                                            run
-===============================  ===============================================  ==============================================
-slice, every mode and corner     setup +15.6 ps at SS, hold +4.2 ps at FF          ``slice_final_2``, sign-off (*estimate*)
-top, function                    setup -6.8 ps at SS, hold -29.8 ps at FF          ``top_route_8``, sign-off
-top, shift                       hold -29.8 ps at FF                               ``top_route_8``, sign-off
-flat, function                   setup -101.0 ps at SS, hold -26.4 ps at SS and   flat timing on both sign-off runs (*estimate*)
-                                 -29.8 ps at FF
-flat, shift                      hold -22.9 ps at SS, -21.4 ps at FF               flat timing on both sign-off runs (*estimate*)
-===============================  ===============================================  ==============================================
+===============================  ===============================================  ===============================================
+slice, every mode and corner     setup +15.5 ps at SS, hold +9.9 ps at FF          ``slice_final_3``, sign-off (*estimate*)
+top, function                    setup +6.6 ps at SS, hold +2.0 ps at FF           ``top_route_17``, sign-off
+top, shift                       setup +441.4 ps at SS, hold +2.0 ps at FF         ``top_route_17``, sign-off
+flat, function                   setup +9.8 ps at SS, hold +14.2 ps at SS and     flat timing on ``top_route_17`` and
+                                 -1.8 ps at FF                                    ``slice_final_3`` (*estimate*)
+flat, shift                      setup +441.4 ps at SS, hold +14.8 ps at SS and   flat timing on ``top_route_17`` and
+                                 +2.2 ps at FF                                    ``slice_final_3`` (*estimate*)
+===============================  ===============================================  ===============================================
 
-The flat setup miss is on the broadcast of the refresh device into the
-slices, whose buffer drives six slices with no repeater. Slice 7's pin sees
-1,649 ps of slew there, far outside the slice model's tables, so the top's
-own timing reads +103.6 ps on that path while flat timing follows the slow
-edge into the slice.
+The flat hold miss is on scan links inside slices 7 and 4, from
+``u_picker.precedence[25]`` into the scan input of ``row_data_q[3]``.
+After the tree stage of ``top_route_17``, one leaf buffer 145 um away drove
+the clock pins of both slices, which saw 288 ps of clock slew at TT
+against 26 to 74 ps at the other six. Their flops come about 39 ps after
+the top's mean at the fast corner. These paths lie inside the slices,
+which the top's sign-off times only through the slice models.
 
 Scan
 ----
@@ -355,27 +383,27 @@ high. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 and chain 8 shifts on ``reg_clk``. No chain mixes clocks, and the reset
 synchronizers are on no chain. Every scan flop passes the inverse of its
 scan input to its only output, so a chain with an odd count of flops
-inverts.
+inverts. Each slice stands at the head of its chain, right after
+``scan_in[k]`` as the RTL connects it, with all of the chain's top flops
+after its ``scan_out``.
 
 =====  ===========  =====  ===============================  =========
 chain  clock        flops  of which                         inverting
 =====  ===========  =====  ===============================  =========
-0      ``clk``      3,094  697 top, 2,027 slice, 370 top    no
-1      ``clk``      3,313  955 top, 2,027 slice, 331 top    yes
-2      ``clk``      2,660  408 top, 2,027 slice, 225 top    no
-3      ``clk``      2,785  631 top, 2,027 slice, 127 top    yes
-4      ``clk``      3,094  719 top, 2,027 slice, 348 top    no
-5      ``clk``      3,313  1,091 top, 2,027 slice, 195 top  yes
-6      ``clk``      2,661  435 top, 2,027 slice, 199 top    yes
-7      ``clk``      2,786  657 top, 2,027 slice, 102 top    no
+0      ``clk``      2,631  2,027 slice, then 604 top        yes
+1      ``clk``      3,394  2,027 slice, then 1,367 top      no
+2      ``clk``      3,300  2,027 slice, then 1,273 top      no
+3      ``clk``      2,527  2,027 slice, then 500 top        yes
+4      ``clk``      2,632  2,027 slice, then 605 top        no
+5      ``clk``      3,395  2,027 slice, then 1,368 top      yes
+6      ``clk``      3,300  2,027 slice, then 1,273 top      no
+7      ``clk``      2,527  2,027 slice, then 500 top        yes
 8      ``reg_clk``  75     75 top                           yes
 =====  ===========  =====  ===============================  =========
 
-These chains are those of ``top_route_8`` and ``slice_final_2``, through
-which the block's scan shift test passed 36,429 bits. The chains are
+These chains are those of ``top_route_17`` with ``slice_final_3``, through
+which the block's scan shift test passed 37,905 bits. The chains are
 stitched during placement, so a rebuilt top has chains of other lengths,
-which the test's chain trace reads from the netlist. The present flow puts
-each slice at the head of its chain, right after ``scan_in[k]`` as the RTL
-connects it, with all of the chain's top flops after its ``scan_out``. Shift gives every port
+which the test's chain trace reads from the netlist. Shift gives every port
 4 ns of the 10 ns period. Neither mode times ``scan_en`` at 800 MHz, since
 the enable settles at the tester's pace between shift and capture.
