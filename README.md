@@ -198,8 +198,9 @@ off. `make model` also needs Debian's `rumur`.
 
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
-with its floorplan check, and the early sign-off of both levels. It took
-492 s from an empty HOME on this machine at commit `77593ec`.
+with its floorplan check, and the early sign-off of both levels. It passed
+from an empty HOME on a clone at commit `271d20c` in about 9 minutes on
+this machine.
 
     make signoff
 
