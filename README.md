@@ -71,6 +71,7 @@ and sign-off's figures are in `runs/signoff.csv`.
 | macros | 16 | 16 (two in each slice) | sign-off `macros` | `a735d11` |
 | bench | every run passes | 12 of 12; coverage 100% of lines and branches; mutants 29 of 30 at both levels | the top's sign-off run | `a735d11` |
 | scan | every chain shifts | slice: 2,091 bits through 2,027 flops; block: 37,905 bits through all nine chains (2,631, 3,394, 3,300, 2,527, 2,632, 3,395, 3,300, 2,527 and 75 flops), 48 minutes of Icarus | `make scan-shift-tdu_slice`, `make scan-shift-tdu` on `slice_final_3` and `top_route_17` | `a735d11` |
+| | | ECO levels: the same 2,091 bits in the slice and 37,905 bits through the block | `make scan-shift-tdu_slice_eco`, `make scan-shift-tdu_eco` on `slice_eco_2` and `top_eco_2` | `a735d11` |
 | own checks | all pass | 6 of 6 | `make checks` on `slice_final_3` and `top_route_17` | `a735d11` |
 | register access | 5 `reg_clk` edges from `reg_req` to `reg_ack`, 13 for a POOL read (interface note) | held in every bench run; the mutant that made reads wait for the sweep is caught | `signoff run --only lock,design,bench,mutants` | `7091f47` |
 | kit update by ECO, slice | every target under the new kit, no withdrawn cell | SIGNOFF PASS, 29 checks: setup +8.0 ps, hold +10.0 ps, IR 0.34%; 16 instances touched, all resized in place | `slice_eco_2` on `slice_final_3`, `make signoff-tdu_slice_eco` with `--record`, `make eco-diff-tdu_slice_eco` | `5e7d7fd` |
