@@ -304,12 +304,18 @@ The flow's own timing after the ECO (``kit_final_summary.txt``): setup
 all. With the slice's 16 in each of its eight copies, the block has
 334.
 
-Sign-off (``build/signoff/tdu_eco``) gave SIGNOFF FAIL with 20 checks
-passed. ``routing``, ``drc``, ``lvs``, ``equiv`` and ``rtl`` failed only on
-their rows in ``signoff/pending``, which the run found stale, and those
-rows are removed. ``levels`` failed because the slice ECO's GDS had been
-written again since its own run. Its database was byte-identical, and
-``make signoff-tdu_slice_eco`` was run again. What is left:
+Sign-off (``build/signoff/tdu_eco``) first gave SIGNOFF FAIL with 20
+checks passed. ``routing``, ``drc``, ``lvs``, ``equiv`` and ``rtl`` failed
+only on their rows in ``signoff/pending``, which the run found stale, and
+those rows are removed. ``levels`` failed because the slice ECO's GDS had
+been written again since its own run (its database was byte-identical),
+and without that level the run gave 7.37 mW of power, the top's own cells
+alone. ``make signoff-tdu_slice_eco`` with ``--record`` passed again, and
+the top's ECO run, started by the same ``signoff run`` command as its make
+rule, then gave SIGNOFF OPEN with 26 checks passed, 128.2 mW and every
+failure on a pending row (lines in ``reports/signoff_tdu_eco.txt``). The
+own checks on the ECO levels pass 6 of 6, with IR drop 0.342% + 1.122% =
+1.464%. What is left:
 
 * ``slack``: setup -47.7 ps at SS from ``token_in_valid`` to the enable
   of ``u_intake.u_token_second_gate``. The port's path reaches the gate

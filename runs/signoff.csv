@@ -30,7 +30,7 @@ tdu_eco,exceptions,8
 tdu_eco,hold_slack_ns,0.003241
 tdu_eco,max_delays_ns,11.25
 tdu_eco,period_ns,1.25
-tdu_eco,power_mw,7.36692
+tdu_eco,power_mw,128.205
 tdu_eco,setup_slack_ns,-0.047747
 tdu_eco,synth_cells,26965
 tdu_eco,timed_endpoints,21650

@@ -40,8 +40,10 @@ ended in SIGNOFF FAIL with 21 checks passed:
   route, and the top has not been built again with it.
 
 The top's ECO level `tdu_eco` ran on that top (`top_eco_2`,
-`runs/kit_eco_try.rst`). It fails setup by 47.7 ps on one clock-gate
-enable, has three slew pins, and carries the frozen tree's misses. Release
+`runs/kit_eco_try.rst`), and its sign-off ended in SIGNOFF OPEN with 26
+checks passed. It misses setup by 47.7 ps on one clock-gate enable and has
+three slew pins. It also carries the frozen tree's clock misses and 17
+moved cells that its `[frozen]` table does not list. Release
 1.0 is not declared.
 
 The RTL is frozen at commit `2c51b56` (see the plan, *RTL freeze*, which
@@ -75,7 +77,7 @@ and sign-off's figures are in `runs/signoff.csv`.
 | own checks | all pass | 6 of 6 | `make checks` on `slice_final_3` and `top_route_17` | `a735d11` |
 | register access | 5 `reg_clk` edges from `reg_req` to `reg_ack`, 13 for a POOL read (interface note) | held in every bench run; the mutant that made reads wait for the sweep is caught | `signoff run --only lock,design,bench,mutants` | `7091f47` |
 | kit update by ECO, slice | every target under the new kit, no withdrawn cell | SIGNOFF PASS, 29 checks: setup +8.0 ps, hold +10.0 ps, IR 0.34%; 16 instances touched, all resized in place | `slice_eco_2` on `slice_final_3`, `make signoff-tdu_slice_eco` with `--record`, `make eco-diff-tdu_slice_eco` | `5e7d7fd` |
-| kit update by ECO, top | every target under the new kit, no withdrawn cell | SIGNOFF FAIL, 20 checks passed: setup -47.7 ps at SS, hold +3.2 ps; route, deck, LVS, equivalence and RTL pass; 206 instances touched (150 added, 56 resized, 17 moved); own checks 6 of 6 (`make checks-eco`) | `top_eco_2` on `top_route_17`, `make signoff-tdu_eco` with `--record`, `make eco-diff-tdu_eco` | `a735d11` |
+| kit update by ECO, top | every target under the new kit, no withdrawn cell | SIGNOFF OPEN, 26 checks passed: setup -47.7 ps at SS, hold +3.2 ps, open on clocks, electrical and frozen too; 206 instances touched (150 added, 56 resized, 17 moved); own checks 6 of 6 (`make checks-eco`, IR 0.342% + 1.122% = 1.464%) | `top_eco_2` on `top_route_17`, `make signoff-tdu_eco` with `--record`, `make eco-diff-tdu_eco` | `a735d11` |
 | kit update by ECO, block | instances touched | 334 (8 x 16 in the slices and 206 at the top) | `make eco-diff` | `a735d11` |
 | | | flat, both ECO levels: function setup -18.5 ps at SS (`token_in_valid` into the enable of `u_intake.u_token_second_gate`) and hold -2.2 ps at FF (inside slice 4); shift hold +17.2 ps at SS and +3.0 ps at FF | `make flat-timing-eco` | `a735d11` |
 
@@ -150,7 +152,7 @@ Open, each listed in `signoff/pending`:
   4. The clock pins of those slices were driven from 145 um away, with
   288 ps of slew at TT, which the new tree stage gives a buffer beside the
   pin.
-- **Top kit ECO** (`top_eco_2`): setup -47.7 ps at SS through two swapped
+- **Top kit ECO** (`top_eco_2`, SIGNOFF OPEN): setup -47.7 ps at SS through two swapped
   `HB2xp67` cells, 3 slew pins, the frozen tree's clock misses, and 17
   moved cells that `[frozen]` does not list. All of these go back to the
   frozen top.
@@ -175,11 +177,10 @@ Weaknesses found and not yet answered:
 - On the global route the slices' clock pins spread over 434 to 540 ps at
   SS in `top_route_22`, against 423 to 446 ps after the tree. The balance
   is made on placement parasitics.
-- `tdu_eco`'s sign-off timed 21,650 endpoints and gave 7.37 mW of power,
-  against 32,990 endpoints and 127.7 mW for `tdu` on the same top. The own
-  `ir` check on the ECO levels then reads 0.685% at the top against 1.119%
-  on the frozen one. This has not been explained, so the ECO level's power
-  and IR figures are not relied on.
+- `tdu_eco`'s sign-off times 21,650 endpoints against 32,990 for `tdu` on
+  the same top, which has not been explained. Its first run gave 7.37 mW of
+  power, since the slice ECO's level had failed and its power was left out.
+  Run again after that level passed, it gave 128.2 mW.
 - The top's `clk` tree is about 700 ps long at the slow corner, since it
   delays the top's flops to meet the slices' own trees.
 - Four mutants survive, each with its reason in `runs/mutants.rst`.
