@@ -464,7 +464,7 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 0 after four passes
      - not read
      - 33,912
-     - FAIL, 20 checks: slack, electrical, clocks, frozen
+     - OPEN, 26 checks (run again after the slice ECO level): slack, electrical, clocks, frozen
    * - ``top_route_19``
      - ``tdu``
      - tree trials on ``top_route_17``'s placement, own folder
