@@ -140,9 +140,11 @@ dont-use list only around each hold repair (``repair_hold_with_delay_cells``
 in ``flow/top_clock.tcl``). This answers ``top_route_17``'s electrical
 misses.
 
-``top_route_22``'s flow is the one committed. Its detailed route was
-started after these figures and had not ended when this record was
-written. No sign-off run has been made of these trees. Still open:
+``top_route_22``'s flow is the one committed. Its route stage was run
+again in its own folder through the detailed route, which reported 20,119
+violations after the first pass and 3,980 after the second, against 19,270
+and 3,870 for ``top_route_17``. It had not ended when this record was
+written, and its ECO stage and sign-off are still to come. No sign-off run has been made of these trees. Still open:
 
 * the slices' spread on the global route;
 * the -7.4 ps setup on the global route, which the route stage's repair
