@@ -497,7 +497,7 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - as ``top_route_21`` with macro sinks within 20 um, own folder
      - -7.4 (global route)
      - -9.2 (global route)
-     - 20,119 after the first pass, 3,980 after the second, not ended
+     - 20,119, 3,980, 3,151, 112, 8 and 8 after six passes, not ended
      - 73.5%
      - 33,733
      - not run

@@ -142,9 +142,10 @@ misses.
 
 ``top_route_22``'s flow is the one committed. Its route stage was run
 again in its own folder through the detailed route, which reported 20,119
-violations after the first pass and 3,980 after the second, against 19,270
-and 3,870 for ``top_route_17``. It had not ended when this record was
-written, and its ECO stage and sign-off are still to come. No sign-off run has been made of these trees. Still open:
+violations after its first six passes as 20,119, 3,980, 3,151, 112, 8 and
+8, against 19,270, 3,870, 3,321, 149, 11 and 2 for ``top_route_17``. It had
+not ended when this record was written, and its ECO stage and sign-off are
+still to come. No sign-off run has been made of these trees. Still open:
 
 * the slices' spread on the global route;
 * the -7.4 ps setup on the global route, which the route stage's repair

@@ -143,9 +143,9 @@ Open, each listed in `signoff/pending`:
     slice to the ungated flops. In `top_route_22` this took skew after the
     tree from 127.6 / 78.2 ps to 75.8 / 49.8 ps, and on the global route
     to 95.6 / 63.8 ps, with setup -7.4 ps and hold -9.2 ps. Its detailed
-    route reported 20,119 and 3,980 violations after its first two passes,
-    against 19,270 and 3,870 for `top_route_17`, and had not ended at the
-    last commit.
+    route reported 20,119, 3,980, 3,151, 112, 8 and 8 violations after its
+    first six passes, against 19,270, 3,870, 3,321, 149, 11 and 2 for
+    `top_route_17`, and had not ended at the last commit.
 - **Top electrical** (`top_route_17`): 58 pins over 320 ps at SS (worst
   742.5 ps) and 14 drivers over their capacitance limit. Slew repair had
   taken the `HB1xp67` delay cells as wire buffers on the 82 to 94 um nets
