@@ -14,10 +14,12 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # CONTENT STAMPS
 # A stage is redone when the sha1 of one of its inputs changes. Each stamp is
 # rewritten only when its content differs, so a new date alone redoes nothing.
+# The new sums go to a file of the shell's own, since the steps of the
+# sign-off target check the same stamps side by side.
 define stamp
 	@mkdir -p $(dir $@) $(dir $@)../logs $(dir $@)../reports
-	@sha1sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha1sum $(filter-out FORCE,$^) > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Runtimes go beside the reports.
