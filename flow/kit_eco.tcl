@@ -296,17 +296,97 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+
+# A frozen cell that took a larger outline, by a swap or by the repair's
+# resizing, keeps its origin where the new outline stays inside its row and
+# overlaps no other cell of the start (the fillers are out), and is locked
+# there too: the frozen placement is signed off as it was. Only a cell whose
+# new outline does not fit is legalized and moves. On top_eco_2 the
+# legalizer had moved 17 such cells, every one of them a frozen cell.
+proc outline_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_of {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_of [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set in_rows {}
+set others {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        continue
+    }
+    lassign [outline_of $inst] x0 y0 x1 y1
+    if {[[$inst getMaster] isBlock] || ![dict exists $row_of $y0]} {
+        lappend others [list $x0 $y0 $x1 $y1 $inst]
+    } else {
+        dict lappend in_rows $y0 [list $x0 $x1 $inst]
+    }
+}
+proc outline_free {inst} {
+    upvar #0 row_of row_of in_rows in_rows others others
+    lassign [outline_of $inst] x0 y0 x1 y1
+    set inside 0
+    if {[dict exists $row_of $y0]} {
+        foreach span [dict get $row_of $y0] {
+            if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+                set inside 1
+            }
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    set row_cells {}
+    if {[dict exists $in_rows $y0]} {
+        set row_cells [dict get $in_rows $y0]
+    }
+    foreach cell $row_cells {
+        lassign $cell a0 a1 other
+        if {$other ne $inst && $a0 < $x1 && $a1 > $x0} {
+            return 0
+        }
+    }
+    foreach cell $others {
+        lassign $cell a0 b0 a1 b1 other
+        if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
+            return 0
+        }
+    }
+    return 1
+}
+set kept 0
+foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+            || [lindex [dict get $cells_before $name] 0] ne [$inst getLocation]
+            || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[outline_free $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        incr kept
+    }
+}
+utl::info FLW 211 "$kept resized or reshaped frozen cells keep their origin"
+
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-foreach inst $reshaped {
+set moved 0
+foreach inst $changed {
     set name [$inst getName]
-    if {[dict get $cells_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        utl::info FLW 206 "[$inst getName] moved to fit [[$inst getMaster] getName]"
+    if {[dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] ne [$inst getLocation]} {
+        utl::info FLW 206 "$name moved to fit [[$inst getMaster] getName]"
+        incr moved
     }
 }
-utl::info FLW 207 "[llength $changed] cells added, resized, reshaped or moved"
+utl::info FLW 207 "[llength $changed] cells added, resized, reshaped or moved, $moved frozen cells of them moved"
 
 # REROUTE
 set rerouted 0
