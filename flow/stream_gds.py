@@ -52,5 +52,9 @@ for cell in result.each_cell():
 if errors:
     raise RuntimeError("%d cells without layout or placement" % errors)
 
-result.write(gds_file)
+# The stream carries no date, so that the same layout always writes the
+# same file, and a sign-off run that read the earlier one still matches it.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
 print("%s: %d cells under %s" % (gds_file, result.cells(), top_name))
