@@ -333,3 +333,32 @@ own checks on the ECO levels pass 6 of 6, with IR drop 0.342% + 1.122% =
 Every one of these goes back to the frozen top's use of delay cells as
 wire buffers, or to its tree. The frozen flow's fixes
 (``top_route_19.rst``) need a new frozen top before this ECO runs again.
+
+top_eco_3 (trial, in-place rule)
+--------------------------------
+
+The kit ECO of ``top_route_17`` again, in a worktree at commit
+``b9a7b9f`` with the legalization rule of ``c54a55b``: a frozen cell
+that a swap or the repair gave a larger outline keeps its origin, locked,
+wherever the new outline stays in its row without overlapping another
+cell of the start (the fillers are out). The script was run by hand with
+``START_DIR`` on a copy of ``top_route_17`` and the slice ECO's views of
+``slice_eco_2``, at the script's four threads; it was not signed off.
+
+* 34 withdrawn cells swapped, 23 of them to another outline, as before.
+* 38 resized or reshaped frozen cells kept their origin. 7 did not fit
+  and were legalized: ``wire8979`` and ``wire8970`` (to ``HB2xp67``),
+  ``wire8977``, ``wire8976``, ``wire8968``, ``wire8962`` (resized to
+  ``BUFx2``) and ``wire7603`` (to ``BUFx3``). ``top_eco_2`` had moved 17.
+* 197 cells added, resized, reshaped or moved; 250 nets routed again.
+* Detailed route: 4,593, 90, 45, 2, 1, 1 and **0** violations after seven
+  passes.
+* The ECO's own timing (``kit_final_summary.txt``): setup **+5.0 ps** at
+  SS and hold +3.1 ps at FF, against -42.0 ps and +3.2 ps in
+  ``top_eco_2``: the swapped buffers on ``token_in_valid``'s path now stay
+  where they were. 3 pins are still over the slew limit in the ECO's
+  report.
+
+The rule is kept. The cells that still move are the ones whose right
+neighbour abuts; ``[frozen]`` lists such cells under ``except`` by name
+once the frozen top that signs off is known.

@@ -212,9 +212,14 @@ rebuilds both levels from their sources to GDS, runs the sign-off of each
 with `--record`, the scan shift of the slice and of the whole block, flat
 timing over both levels and the own checks of `doc/checks.rst`, then takes
 both levels through the kit update by ECO and runs the same sign-offs,
-scan shifts, flat timing and checks on them. It has not yet run end to end
-as one command; its steps ran one by one for the figures above. At 8
-threads:
+scan shifts, flat timing and checks on them, and last builds the hand-off
+views of all four levels. Its steps run side by side where their inputs
+allow (the Makefile lists what each step waits for): the block's scan
+shifts, the kit ECO of the slice and the slice's runs go on beside the
+top's detailed route and sign-off. Each step writes its output to
+`build/signoff_steps/STEP.log`, and the target names every failed step at
+the end. It has not yet run end to end as one command; its steps ran one
+by one for the figures above. At 8 threads, one step at a time:
 
 - The slice took about 35 minutes from its sources to its views, and its
   sign-off run about 12 minutes.
@@ -223,3 +228,9 @@ threads:
   40 minutes, and its sign-off run about 30 minutes.
 - The top's kit ECO took 33 minutes.
 - The block's scan shift took about 48 minutes.
+
+Side by side, the longest chain is the slice's build, the top's build,
+the top's kit ECO and the block's scan shift on it: about 5 hours from an
+empty build folder if the top's ECO stage has nothing to repair, and
+about 6 hours 40 minutes if it repairs and routes again. These are sums
+of the times above, not a measured run.
