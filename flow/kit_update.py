@@ -3,6 +3,7 @@ import argparse
 import gzip
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -357,7 +358,10 @@ def main():
 def derive(arguments):
     platform = Path(arguments.platform)
     out = Path(arguments.out)
-    (out / "lib").mkdir(parents=True, exist_ok=True)
+    # An earlier derivation's libraries go first, since the sign-off
+    # configurations read every file in the folder.
+    shutil.rmtree(out / "lib", ignore_errors=True)
+    (out / "lib").mkdir(parents=True)
 
     # LAYERS
     layers = routing_layers(platform / "lef/asap7_tech_1x_201209.lef")
@@ -403,10 +407,15 @@ def derive(arguments):
             for name, start, end, _ in sorted(cell_groups(text), key=lambda group: -group[1]):
                 if name in withdrawn:
                     kept = kept[:start] + kept[end:].lstrip("\n")
-            name = path.name if path.suffix == ".gz" else path.name + ".gz"
-            with gzip.open(out / "lib" / name, "wt", compresslevel=1) as handle:
-                handle.write(kept)
-            files.setdefault(role, []).append(out / "lib" / name)
+            # Each library keeps its source's compression. Sign-off mends the
+            # clock gates' scan-enable arc in plain Liberty only, and a gzipped
+            # copy of the sequential cells left every gate closed in shift mode.
+            if path.suffix == ".gz":
+                with gzip.open(out / "lib" / path.name, "wt", compresslevel=1) as handle:
+                    handle.write(kept)
+            else:
+                (out / "lib" / path.name).write_text(kept)
+            files.setdefault(role, []).append(out / "lib" / path.name)
     corners_seen = {corner: sorted(found) for corner, found in withdrawn_by_corner.items()}
     if len({tuple(found) for found in corners_seen.values()}) != 1:
         raise KitError("the corners' Liberty withdraws different cells")

@@ -67,5 +67,5 @@ tdu_slice_eco,period_ns,1.25
 tdu_slice_eco,power_mw,15.1047
 tdu_slice_eco,setup_slack_ns,0.00799
 tdu_slice_eco,synth_cells,19773
-tdu_slice_eco,timed_endpoints,6808
+tdu_slice_eco,timed_endpoints,8646
 tdu_slice_eco,wire_length_um,117760

@@ -14,17 +14,17 @@ gds = "build/tdu_slice_eco/6_final.gds"
 
 [[corner]]
 name = "SS"
-lib = ["build/kit/lib/*_SS_nldm_*.lib.gz"]
+lib = ["build/kit/lib/*_SS_nldm_*.lib.gz", "build/kit/lib/*_SS_nldm_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-lib = ["build/kit/lib/*_TT_nldm_*.lib.gz"]
+lib = ["build/kit/lib/*_TT_nldm_*.lib.gz", "build/kit/lib/*_TT_nldm_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-lib = ["build/kit/lib/*_FF_nldm_*.lib.gz"]
+lib = ["build/kit/lib/*_FF_nldm_*.lib.gz", "build/kit/lib/*_FF_nldm_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
 # FROZEN SLICE

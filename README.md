@@ -179,10 +179,14 @@ Weaknesses found and not yet answered:
 - On the global route the slices' clock pins spread over 434 to 540 ps at
   SS in `top_route_22`, against 423 to 446 ps after the tree. The balance
   is made on placement parasitics.
-- `tdu_eco`'s sign-off times 21,650 endpoints against 32,990 for `tdu` on
-  the same top, which has not been explained. Its first run gave 7.37 mW of
-  power, since the slice ECO's level had failed and its power was left out.
-  Run again after that level passed, it gave 128.2 mW.
+- The ECO levels' sign-off had timed fewer endpoints than the frozen
+  levels' (6,808 against 8,646 in the slice, 21,650 against 32,990 at the
+  top), all of them in shift mode. The kit's sequential cells were written
+  gzipped, and sign-off's timer mends the clock gates' scan-enable arc in
+  plain Liberty only, so with `scan_en` held high every gated flop lost its
+  clock. Function mode timed every one of them. The kit now keeps the
+  platform's plain files for those cells, and `make signoff-tdu_slice_eco`
+  on `slice_eco_2` with that kit times 8,646 endpoints (SIGNOFF PASS).
 - The top's `clk` tree is about 700 ps long at the slow corner, since it
   delays the top's flops to meet the slices' own trees.
 - Four mutants survive, each with its reason in `runs/mutants.rst`.
