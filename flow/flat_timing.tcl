@@ -49,8 +49,35 @@ if {$missing} {
 if {[info exists ::env(KIT_DIR)]} {
     source $::env(KIT_DIR)/kit.tcl
 }
+
+# The sequential cells are read from copies whose clock gates have no
+# condition on the falling-only CLK to GCLK arc, as sign-off reads them.
+# Shift holds the scan enable high, which makes that condition true and
+# disables the default arc, and the gate then passes no rising edge.
+set liberty_dir $output_dir/liberty
+file mkdir $liberty_dir
+set mended 0
 foreach lib [concat [set ${corner}_libs] $macro_libs] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        set pattern {(combinational_fall;)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+        if {![regsub -all $pattern $text {\1} text]} {
+            puts "FAIL flat timing: no clock gate arc to mend in $lib"
+            exit 1
+        }
+        set lib $liberty_dir/[file tail $lib]
+        set channel [open $lib w]
+        puts -nonewline $channel $text
+        close $channel
+        incr mended
+    }
     read_liberty $lib
+}
+if {!$mended} {
+    puts "FAIL flat timing: no sequential Liberty to mend"
+    exit 1
 }
 
 # NETLISTS
@@ -141,6 +168,33 @@ if {[llength $unannotated]} {
     exit 1
 }
 puts "flat timing: $listed unannotated drivers, $unloaded of them with no load"
+
+# CLOCKS
+# A register whose clock pin misses either edge of its clock has no checks
+# and drops out of the slacks below without a word.
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+    set clocked [llength [get_property $pin clocks]]
+    foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            set clocked 0
+        }
+    }
+    if {!$clocked} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {![llength $clock_pins]} {
+    puts "FAIL flat timing: no register clock pins in $mode"
+    exit 1
+}
+if {[llength $unclocked]} {
+    puts "FAIL flat timing: [llength $unclocked] of [llength $clock_pins] register clock pins without a clock in $mode, for example [lrange $unclocked 0 4]"
+    exit 1
+}
+puts "flat timing: [llength $clock_pins] register clock pins, all clocked in $mode"
 
 # REPORTS
 set lines {}
