@@ -125,17 +125,6 @@ global_route -end_incremental -congestion_report_file $reports_dir/congestion_ec
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
-# At the top, the access points that the route stage stored are dropped, so
-# that the router works from its own pin access around the new and moved
-# cells, as the kit ECO does. With them, top_route_17's ECO route held 398
-# M1 and 848 M2 spacing markers through its second and third passes (1,314
-# and 1,281 in all); the kit ECO of the same top, without them, stood at 109
-# after its second pass.
-if {$level eq "tdu"} {
-    foreach point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $point
-    }
-}
 # The detailed route takes up every net again in its first pass, so the
 # top's ECO route gets the passes of the top's route stage (19), which its
 # full route needed nine of; it goes on with what is left. Bounded at 8, the
