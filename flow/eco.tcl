@@ -101,6 +101,21 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+# At the top the repair's new cells keep a site clear on each side. Without
+# it, top_route_23's ECO route stopped in its third pass on a flop's D pin
+# that had lost its access point (DRT-1231), with and without the access
+# points stored by the route stage.
+if {$level eq "tdu"} {
+    set added {}
+    foreach inst $changed {
+        if {![dict exists $cells_before [$inst getName]]} {
+            lappend added [$inst getName]
+        }
+    }
+    if {[llength $added]} {
+        set_placement_padding -instances [get_cells $added] -left 1 -right 1
+    }
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -125,6 +140,7 @@ global_route -end_incremental -congestion_report_file $reports_dir/congestion_ec
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
+write_db $build_dir/5_3_eco_placed.odb
 # The detailed route takes up every net again in its first pass, so the
 # top's ECO route gets the passes of the top's route stage (19), which its
 # full route needed nine of; it goes on with what is left. Bounded at 8, the
