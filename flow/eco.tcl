@@ -101,21 +101,6 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-# At the top the repair's new cells keep a site clear on each side. Without
-# it, top_route_23's ECO route stopped in its third pass on a flop's D pin
-# that had lost its access point (DRT-1231), with and without the access
-# points stored by the route stage.
-if {$level eq "tdu"} {
-    set added {}
-    foreach inst $changed {
-        if {![dict exists $cells_before [$inst getName]]} {
-            lappend added [$inst getName]
-        }
-    }
-    if {[llength $added]} {
-        set_placement_padding -instances [get_cells $added] -left 1 -right 1
-    }
-}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -136,6 +121,27 @@ foreach inst $changed {
 }
 utl::info FLW 61 "$rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+
+# At the top every signal net is then routed afresh from a new global
+# route, with the route stage's margin, and the router finds its own pin
+# access. Around the kept wires, top_route_23's ECO route stopped twice in
+# its third pass on a flop's D pin that neither the repair nor legalization
+# had come near (DRT-1231), with and without the route stage's access
+# points, where its full route had passed. The detailed route takes up
+# every net in its first pass anyway, so this costs one global route.
+if {$level eq "tdu"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+    set_global_routing_layer_adjustment M2-M6 0.25
+    global_route -congestion_iterations 30 -allow_congestion \
+        -congestion_report_file $reports_dir/congestion_eco_full.rpt -verbose
+}
 
 filler_placement $fill_cells
 connect_supplies
