@@ -501,6 +501,24 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 73.5%
      - 33,733
      - not run
+   * - ``top_route_23``
+     - ``tdu``
+     - ``271d20c`` flow, as ``top_route_22``, in the project's build folder
+     - -12.1 (extracted route)
+     - -6.9 (extracted route)
+     - 20,119, 3,980, 3,151, 112, 8, 8 and 0 after seven passes
+     - 73.6%
+     - 33,733
+     - not run: the ECO stage stopped twice on DRT-1231
+   * - ``top_eco_3``
+     - ``tdu_eco``
+     - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
+     - +5.0 (ECO's own timing)
+     - +3.1 (ECO's own timing)
+     - 0 after seven passes
+     - not read
+     - not read
+     - not run
 
 ``slice_route_1`` and ``slice_route_2`` have their records. ``slice_final``
 is ``slice_route_2`` routed again with 20 ps of setup margin and 10% of slew
@@ -533,7 +551,10 @@ finish-tdu`` and ``make signoff-tdu`` with ``--record`` took, recorded in
 ``reports/signoff_tdu.txt``. ``top_eco_2`` is the kit ECO of it, recorded
 in ``kit_eco_try.rst`` with its lines in ``reports/signoff_tdu_eco.txt``.
 ``top_route_19`` to ``top_route_22`` are tree stages tried on its placement,
-recorded in ``top_route_19.rst``.
+recorded in ``top_route_19.rst``. ``top_route_23`` is ``top_route_22`` built again by ``make
+finish-tdu`` in the project's build folder, recorded in
+``top_route_23.rst``, and ``top_eco_3`` is the kit ECO's in-place rule
+tried on ``top_route_17``, recorded in ``kit_eco_try.rst``.
 
 ``top_route_5`` to ``top_route_8`` stand on the views of ``slice_final_2``
 and its 30 um strip, and have their record in ``top_route_5.rst``.

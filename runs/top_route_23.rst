@@ -44,9 +44,42 @@ passes. It did not clear them, and it broke the route::
     [ERROR DRT-1231] Pin u_intake.load_head_data\[22\]$_DFF_P_/D does not have access point
     Error: eco.tcl, 148 DRT-1231
 
-The change is reverted (``6536a06``) and the stage was started again,
-this time as a step of ``make signoff``. A worktree trial of the same
-change on ``top_route_17``'s routed database had been killed by the
-kernel for memory while the main route ran beside it, so the change went
-into the main run untried. Two top routes need about 40 GB together and
-this machine has 47 GB, so two top routes are never run side by side.
+The change was reverted (``6536a06``) and the stage started again as a
+step of ``make signoff``, with the stored access points. It went the same
+way, 4,179 and 1,329 violations, and stopped at the same pin in its third
+pass::
+
+    [ERROR DRT-1231] Pin u_intake.load_head_data\[22\]$_DFF_P_/D does not have access point
+    Error: eco.tcl, 137 DRT-1231
+
+So the access points are not the cause, and the revert's message says
+more than the run showed. The router's pin access found a point for that
+pin, and its third pass then lost it. This is a known class of router
+failure, in which a pin that pin access served has no access point during
+the detailed route.
+
+Commit ``7b2334d`` had the top's ECO stage keep one site clear on each
+side of every new cell. Before its run got far, a copy of the unpadded
+stage wrote its placed database for a look at the pin. Within 3 um of the
+flop the placement after the repair equals the routed database's, and
+the pin's net (``_18102_`` from ``_34798_``) was not among those routed
+again. Nothing that the ECO changed came near the pin, so the padding
+could not have helped. That run was stopped.
+
+The route stage's full route of the same placement had passed the pin in
+every pass, so commit ``d025869`` has the top's ECO stage route every
+signal net afresh after its repair: the wires and the stored access points
+go, and a new global route with the route stage's 25% margin gives the
+detailed route its guides. The first pass of the ECO route had taken up
+every net anyway, so this adds one global route, about 10 minutes, to a
+stage of about two hours. The stage was started again on
+``top_route_23``'s routed database at 21:25 by the make rule's own
+command, with the stamp written as the rule writes it, while
+``make eco-tdu_slice`` ran the slice's ECO stage again beside it, since
+the stage's script is one of its inputs too.
+
+A worktree trial of the dropped access points on ``top_route_17``'s
+routed database had been killed by the kernel for memory while the main
+route ran beside it, so that change went into the main run untried. Two
+top routes need about 40 GB together and this machine has 47 GB, so two
+top routes are never run side by side.
