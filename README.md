@@ -35,9 +35,14 @@ ended in SIGNOFF FAIL with 21 checks passed:
 - Two checks are left: `clocks` (one flop at 81.8 ps of clock slew at TT,
   and the port registers' skew) and `electrical` (slew and capacitance on
   the nets to the north row of slices, buffered with delay cells).
-- A new tree stage for both is in the flow (`top_route_22`,
-  `runs/top_route_19.rst`). It has been judged only up to the global
-  route, and the top has not been built again with it.
+- A new tree stage for both is in the flow. The top built with it
+  (`top_route_23`, `runs/top_route_23.rst`) routes with no violation after
+  seven passes, with clock skew of 104.2 ps at SS and 70.5 ps at FF on
+  the extracted route (184.2 and 115.4 ps on `top_route_17`). Its ECO
+  stage stopped twice in the detailed route on a pin without an access
+  point (DRT-1231). The stage now routes the top afresh after its repair,
+  and that run had not ended at this commit, so the top has no new
+  sign-off run.
 
 The top's ECO level `tdu_eco` ran on that top (`top_eco_2`,
 `runs/kit_eco_try.rst`), and its sign-off ended in SIGNOFF OPEN with 26
@@ -59,7 +64,7 @@ and sign-off's figures are in `runs/signoff.csv`.
 |---|---|---|---|---|
 | clock | 800 MHz (1.25 ns) | slice: setup +15.5 ps, hold +9.9 ps, worst over both modes and every corner | `slice_final_3`, sign-off | `5e7d7fd` |
 | | | top: setup +6.6 ps, hold +2.0 ps, worst over both modes and every corner; clock slew and port-register skew fail (see *Open items*) | `top_route_17`, sign-off | `a735d11` |
-| | | flat, both levels: function setup +9.8 ps and hold +14.2 ps at SS, hold -1.8 ps at FF (inside slices 4 and 7); shift hold +14.8 ps at SS and +2.2 ps at FF | `make flat-timing` on the sign-off runs of `slice_final_3` and `top_route_17` | `a735d11` |
+| | | flat, both levels: function setup +9.8 ps and hold +14.2 ps at SS, hold -1.8 ps at FF (inside slices 4 and 7); shift hold +14.2 ps at SS and -1.8 ps at FF on the same path, once the gated flops are timed in shift | `make flat-timing` on the sign-off runs of `slice_final_3` and `top_route_17` (shift figures with the check of `368f83d`) | `a735d11` |
 | throughput | 1000 tokens a kcycle | 1000 | bench `workload` in sign-off | `a735d11` |
 | hot expert | 1000 choices a kcycle | 1000 | bench `hot` in sign-off | `a735d11` |
 | latency | at most 14 cycles | 11 | bench `workload` in sign-off | `a735d11` |
@@ -151,21 +156,31 @@ Open, each listed in `signoff/pending`:
   taken the `HB1xp67` delay cells as wire buffers on the 82 to 94 um nets
   to the north row. The flow now makes them usable for hold repair alone.
 - **Flat timing** (`top_route_17`): hold -1.8 ps at FF inside slices 7 and
-  4. The clock pins of those slices were driven from 145 um away, with
-  288 ps of slew at TT, which the new tree stage gives a buffer beside the
-  pin.
+  4, in function and in shift mode. The clock pins of those slices were
+  driven from 145 um away, with 288 ps of slew at TT, which the new tree
+  stage gives a buffer beside the pin. Until `368f83d` the check left the
+  gated flops untimed in shift mode (12,443 of 23,803 register clock
+  pins), since the clock gates' Liberty passes no rising edge with the
+  scan enable held high. It now reads those cells as sign-off does and
+  fails on any flop without its clock.
 - **Top kit ECO** (`top_eco_2`, SIGNOFF OPEN): setup -47.7 ps at SS through two swapped
   `HB2xp67` cells, 3 slew pins, the frozen tree's clock misses, and 17
-  moved cells that `[frozen]` does not list. All of these go back to the
-  frozen top.
+  moved cells that `[frozen]` does not list. The kit ECO now keeps a
+  swapped or resized frozen cell at its origin wherever its new outline
+  fits (`c54a55b`). Tried on the same top (`top_eco_3`), it moved 7 cells
+  instead of 17 and its own timing read setup +5.0 ps at SS. The cells
+  that still move are listed under `except` once the frozen top that
+  signs off is known.
 - **Release 1.0** is not declared, since the frozen top and its ECO do not
   sign off.
-- **`make signoff` end to end** has not run as one command. With the
-  content stamps a run at a commit whose databases are built takes the
-  sign-off steps only. From an empty build folder the top alone needs
-  about 2 h of detailed route and, if its ECO stage repairs anything,
-  about as long again, since that stage's detailed route takes up every
-  net again in its first pass.
+- **`make signoff` end to end** has not run from a clean checkout. Its
+  steps now run side by side (`b9a7b9f`). One run on this session's build
+  folder (log `build/signoff_steps`, commit `6536a06`) passed the slice's
+  build, both slice sign-offs (SIGNOFF PASS, 28 and 29 checks, recorded)
+  and both slice scan shifts, and stopped where the top's ECO stage failed.
+  The steps that needed the top were not started, as intended. From an
+  empty build folder the top needs about 2 h 10 min of detailed route, and
+  its ECO stage, which now routes the top afresh, about as long again.
 
 Weaknesses found and not yet answered:
 
