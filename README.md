@@ -222,7 +222,7 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It passed
-from an empty HOME on a clone at commit `271d20c` in about 9 minutes on
+from an empty HOME on a clone at commit `f022f6c` in about 7.5 minutes on
 this machine.
 
     make signoff
