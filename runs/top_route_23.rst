@@ -83,3 +83,20 @@ routed database had been killed by the kernel for memory while the main
 route ran beside it, so that change went into the main run untried. Two
 top routes need about 40 GB together and this machine has 47 GB, so two
 top routes are never run side by side.
+
+ECO stage, fresh route
+----------------------
+
+The repair was the same as before (50 buffers, 29 hold buffers, 115 cells
+changed). The new global route ended with no overflow, 500,068 um and
+29,610 nets, in 2 minutes. The detailed route, read from the stage's
+output while it ran::
+
+    pass    0       1      2     3    4    5
+    ECO     19,741  3,929  3,542  205  41   35
+    route   20,119  3,980  3,151  112   8    8
+
+It passed the third pass, where the routes around kept wires had
+stopped, and at the last landing it was in its seventh pass with 35
+violations left, converging more slowly than the route stage's own
+detailed route of nearly the same placement.
