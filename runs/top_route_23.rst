@@ -92,11 +92,13 @@ changed). The new global route ended with no overflow, 500,068 um and
 29,610 nets, in 2 minutes. The detailed route, read from the stage's
 output while it ran::
 
-    pass    0       1      2     3    4    5
-    ECO     19,741  3,929  3,542  205  41   35
-    route   20,119  3,980  3,151  112   8    8
+    pass    0       1      2     3    4    5    6    7
+    ECO     19,741  3,929  3,542  205  41   35   16   15
+    route   20,119  3,980  3,151  112   8    8    0
 
 It passed the third pass, where the routes around kept wires had
-stopped, and at the last landing it was in its seventh pass with 35
-violations left, converging more slowly than the route stage's own
-detailed route of nearly the same placement.
+stopped. At the last landing it was in its ninth pass with 15 violations
+left, converging more slowly than the route stage's own detailed route of
+nearly the same placement. The top's finish, its sign-off, the kit ECO on
+it and the block's scan shift were set to start when the stage ends; none
+had started.
