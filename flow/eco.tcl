@@ -5,6 +5,7 @@ source flow/common.tcl
 # (flow/top_clock.tcl) and keeps the hold margin of its route stage.
 if {$level eq "tdu"} {
     source flow/top_clock.tcl
+    source flow/top_groute.tcl
     set eco_hold_margin 3
     set eco_hold_args {-max_buffer_percent 40}
 } else {
@@ -143,7 +144,7 @@ if {$level eq "tdu"} {
         odb::dbAccessPoint_destroy $point
     }
     set_global_routing_layer_adjustment M2-M6 0.25
-    global_route -congestion_iterations 30 -allow_congestion \
+    top_global_route -congestion_iterations 30 -allow_congestion \
         -congestion_report_file $reports_dir/congestion_eco_full.rpt -verbose
 }
 

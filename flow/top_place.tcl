@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top_groute.tcl
 
 read_db $build_dir/3_pdn.odb
 set_thread_count $threads
@@ -144,6 +145,92 @@ foreach buffer $broadcast_buffers {
     $buffer setPlacementStatus PLACED
 }
 
+# FLOPS BY THEIR LOGIC
+# Global placement weighs a flop's D and Q nets alike. It put
+# u_link_alloc.pool_saturated 194 um from the logic that makes its D, beside
+# its one load in the register file, and that path was the top's worst on
+# every global route of top_route_23 and top_route_25 (-10 to -15 ps at SS),
+# with two repeaters on the wire. Four of u_link_alloc.rank_ones stood
+# about 70 um from theirs. A flop whose D path has less than 50 ps
+# of setup slack on the placement estimate, whose Q paths have at least
+# 200 ps more, and that stands more than 20 um from the logic that drives
+# its D goes beside that logic. The buffers between them that drive
+# nothing else are taken out, and repair buffers the Q net instead.
+estimate_parasitics -placement
+set flop_moves {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] ne "D"} {
+        continue
+    }
+    set d_slack [get_property $pin slack_max]
+    if {$d_slack eq "" || $d_slack eq "INF" || $d_slack >= 50} {
+        continue
+    }
+    set flop [get_cells -of_objects $pin]
+    set q_slack INF
+    foreach q [get_pins -of_objects $flop -filter "direction==output"] {
+        set slack [get_property $q slack_max]
+        if {$slack ne "" && $slack ne "INF" && ($q_slack eq "INF" || $slack < $q_slack)} {
+            set q_slack $slack
+        }
+    }
+    if {$q_slack ne "INF" && $q_slack < $d_slack + 200} {
+        continue
+    }
+    # The logic is the first driver back from D that is not a buffer.
+    set buffers {}
+    set sink $pin
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction==output"]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]
+                || [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]] != 1
+                || [get_ports -quiet -of_objects [get_nets -of_objects $driver]] ne ""} {
+            break
+        }
+        lappend buffers $cell
+        set sink [get_pins -of_objects $cell -filter "direction==input"]
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    set logic [[sta::sta_to_db_pin $driver] getInst]
+    set db_flop [sta::sta_to_db_inst $flop]
+    if {[$db_flop isFixed]} {
+        continue
+    }
+    lassign [$logic getLocation] x y
+    lassign [$db_flop getLocation] flop_x flop_y
+    set distance [expr {double(abs($x - $flop_x) + abs($y - $flop_y)) / [$block getDbUnitsPerMicron]}]
+    if {$distance <= 20} {
+        continue
+    }
+    lappend flop_moves [list $db_flop $x $y [lmap cell $buffers {sta::sta_to_db_inst $cell}]]
+    utl::info FLW 184 [format "%s: D slack %.1f ps, Q slack %s ps, %.1f um from %s, %d buffers between" \
+        [get_full_name $flop] $d_slack [expr {$q_slack eq "INF" ? "INF" : [format %.1f $q_slack]}] \
+        $distance [$logic getName] [llength $buffers]]
+}
+foreach move $flop_moves {
+    lassign $move db_flop x y buffers
+    if {[llength $buffers]} {
+        set d [$db_flop findITerm D]
+        set logic_net [[[lindex $buffers end] findITerm A] getNet]
+        $d disconnect
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        $d connect $logic_net
+    }
+    $db_flop setLocation $x $y
+    $db_flop setPlacementStatus PLACED
+}
+utl::info FLW 185 "[llength $flop_moves] flops moved beside the logic of their D"
+
 # TIE CELLS
 foreach {cell pin} [concat $tie_high $tie_low] {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
@@ -181,7 +268,7 @@ estimate_parasitics -placement
 # The placement estimate misses the detours of the crowded strip, most of all
 # on the scan enable's tree of 7,600 loads, which read 70 ps worse on the
 # global route. Timing is repaired once more on its parasitics.
-global_route -allow_congestion
+top_global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement {500 150}
@@ -189,10 +276,9 @@ check_placement -verbose
 
 # CONGESTION
 # A fresh global route of the final placement gives the congestion of the
-# strip and the channels, and the timing below. FastRoute takes M7 over a
-# slice as blocked, since the slice obstructs M6, so the far row's nets run
-# down the channels.
-global_route -allow_congestion -verbose -congestion_report_file $reports_dir/place_congestion.rpt
+# strip and the channels, and the timing below. Both routes of this stage
+# cross the slices on M7 (flow/top_groute.tcl).
+top_global_route -allow_congestion -verbose -congestion_report_file $reports_dir/place_congestion.rpt
 
 # CHECKS
 connect_supplies

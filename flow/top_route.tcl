@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top_clock.tcl
+source flow/top_groute.tcl
 
 read_db $build_dir/5_cts.odb
 set_thread_count $threads
@@ -18,9 +19,10 @@ set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 # the detailed route with 29,358 violations after its first pass. The strip
 # of 36 um routes with the full margin. A route that still overflows after
 # 30 rounds is taken as it is, and the detailed route then shows what is
-# left.
+# left. Every global route of the top crosses the slices on M7
+# (flow/top_groute.tcl).
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_iterations 30 -allow_congestion \
+top_global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_summary $reports_dir/global_route_summary.txt [top_clock_summary]
@@ -35,10 +37,26 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_hold_with_delay_cells -hold_margin 3 -max_buffer_percent 40
 detailed_placement -max_displacement {500 150}
 check_placement -verbose
-global_route -congestion_iterations 30 -allow_congestion \
+top_global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports_dir/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_summary $reports_dir/global_route_repair_summary.txt [top_clock_summary]
+
+# SECOND REPAIR
+# The detailed route follows the last global route, and the route after
+# repair reads its own misses: on top_route_25's placement, setup +5.2 ps,
+# hold -0.7 ps and 4 slew violations at SS. A second, smaller round on it,
+# with the flow's setup margin, and a third route took these to +1.6 ps,
+# -0.4 ps and none, with 40 cells added (runs/top_route_25.rst).
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_hold_with_delay_cells -hold_margin 3 -max_buffer_percent 40
+detailed_placement -max_displacement {500 150}
+check_placement -verbose
+top_global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $reports_dir/congestion_second_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_summary $reports_dir/global_route_second_repair_summary.txt [top_clock_summary]
 write_db $build_dir/5_2_route_repair.odb
 
 # The detailed route takes most of an hour. A global route far from closure

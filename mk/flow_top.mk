@@ -34,7 +34,7 @@ build/tdu/stamps/pdn.sha1: build/tdu/2_floorplan.odb flow/top_pdn.tcl $(FLOW_COM
 build/tdu/3_pdn.odb: build/tdu/stamps/pdn.sha1
 	$(call TOP_OPENROAD,pdn,3_pdn) flow/top_pdn.tcl
 
-build/tdu/stamps/place.sha1: build/tdu/3_pdn.odb $(slice_views) constraints/tdu.sdc flow/top_place.tcl flow/top_scan.tcl flow/top_datapath.tcl \
+build/tdu/stamps/place.sha1: build/tdu/3_pdn.odb $(slice_views) constraints/tdu.sdc flow/top_place.tcl flow/top_scan.tcl flow/top_datapath.tcl flow/top_groute.tcl \
 		$(FLOW_COMMON) FORCE
 	$(stamp)
 
@@ -47,7 +47,7 @@ build/tdu/stamps/cts.sha1: build/tdu/4_place.odb constraints/tdu.sdc flow/top_ct
 build/tdu/5_cts.odb: build/tdu/stamps/cts.sha1
 	$(call TOP_OPENROAD,cts,5_cts) flow/top_cts.tcl
 
-build/tdu/stamps/route.sha1: build/tdu/5_cts.odb constraints/tdu.sdc flow/top_route.tcl flow/top_clock.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+build/tdu/stamps/route.sha1: build/tdu/5_cts.odb constraints/tdu.sdc flow/top_route.tcl flow/top_clock.tcl flow/top_groute.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/tdu/5_route.odb: build/tdu/stamps/route.sha1
@@ -55,7 +55,7 @@ build/tdu/5_route.odb: build/tdu/stamps/route.sha1
 
 # The ECO stage repairs what the extracted route still misses, or takes the
 # routed database as it is.
-build/tdu/stamps/eco.sha1: build/tdu/5_route.odb constraints/tdu.sdc flow/eco.tcl flow/top_clock.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+build/tdu/stamps/eco.sha1: build/tdu/5_route.odb constraints/tdu.sdc flow/eco.tcl flow/top_clock.tcl flow/top_groute.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/tdu/5_eco.odb: build/tdu/stamps/eco.sha1

@@ -1,0 +1,134 @@
+top_route_25: the top's global route crosses the slices on M7
+==============================================================
+
+The top's remaining sign-off misses after ``top_route_23`` were the slew
+of the nets from the strip to the north row of slices, the hold of the
+paths into slice 6 and the port skew at ``u_reorder.dispatch_valid``
+(``top_route_23.rst``). This record follows the first two to one cause in
+the global router, and ``top_route_25`` is the top built again with the
+fix, from its placement on.
+
+The cause
+---------
+
+The plan (*Floorplan*, *Risks*) runs the far row's nets on M7 straight
+down across the near row, which uses M6 at most, and keeps most M7 tracks
+free of supply straps for them. The route did not. Probes read
+``top_route_24``'s database before its detailed route
+(``5_2_route_repair.odb``, the route stage's second global route). The
+probe scripts are not part of the flow.
+
+- Of the top's 29,531 routed nets, none had an M7 guide that crosses a
+  slice. 660 nets reach the north row, and their guides run through the
+  channels between the slices on M3 and M5. The worst slew net of
+  ``top_route_23``, ``net5576`` (``place5576`` to slice 6's
+  ``row_data[7]`` at x = 216.0 um), was guided from the strip 66 um east
+  to the channel at x = 281.6 um, up that channel on M5 from y = 35.9 to
+  107.2 um, and back west on M4 to its pin. The detailed route followed:
+  251.7 um of wire and 104 vias for 85 um of span.
+- The router's resources: M7 has 586,278 on the top, and 1,753,996 with
+  the eight slices taken out of the database. The straps on M7 cost
+  10,396. At a gcell over the middle of slice 2 the router's grid reads
+  M7 as full (capacity 9, usage 9) with no guide there, so the slice
+  takes M7 away.
+- The slice's abstract obstructs M1 to M6 over its whole area. The same
+  database read with copies of that abstract gave M7 these resources:
+
+  ===============================================  ==========
+  slice abstract                                   M7
+  ===============================================  ==========
+  as written by the flow                           586,278
+  M6 obstruction inset by 0.6 um on every side     622,349
+  M6 obstruction in ten strips with 0.5 um gaps    655,708
+  no M6 obstruction                                1,753,996
+  no obstruction at all                            1,753,996
+  ===============================================  ==========
+
+  So the router takes M7 away wherever the slice obstructs M6 under it.
+  Raising the top's highest routing layer to M8 did not change it.
+- The router's other engine (``global_route -use_cugr``) did cross the
+  slices (411 long M7 guides), but it found no clock nets under the
+  route's settings and left 11,925 nets with overflow, so it was not
+  taken.
+
+The fix
+-------
+
+``flow/top_groute.tcl`` makes each full global route of the top (two in
+the placement stage, two in the route stage and the ECO stage's fresh
+one) with the slices standing on a copy of their abstract that obstructs
+M1 to M5 only, and an obstruction of the whole slice on M6 in the block
+instead, which the router keeps to without taking M7 away. The detailed
+route sees the abstract as it is. The first try swapped the slices onto a
+copy without timing views, and the timer stopped on signal 11
+(``sta::equivCellsArcs`` under ``dbStaCbk::inDbInstSwapMasterBefore``), so
+the copy now carries the slice's Liberty under its own name.
+
+On ``top_route_24``'s database before its detailed route, the route
+stage's second global route made again with and without the fix:
+
+==========================================  ===================  ===================
+measure                                     as in the flow       slices crossed
+==========================================  ===================  ===================
+M7 guides across a slice                    0                    370
+wire length                                 499,179 um           480,602 um
+overflow                                    0                    0
+setup at SS                                 -29.1 ps             -14.4 ps
+hold at FF                                  -11.2 ps             -12.2 ps
+slew violations                             7                    3
+slice clock pins at SS                      433.9 to 539.9 ps    433.8 to 447.8 ps
+slice 6's flops from the top's mean, SS     +79.5 ps             -13.6 ps
+==========================================  ===================  ===================
+
+Slice 6's clock feed had run round through a channel like the data nets.
+On the fixed route all eight slice clock pins lie within 14 ps at SS.
+
+The worst setup path then left was the one that had held every top route
+of the last two builds: ``u_link_alloc.sweep_select[34]`` to
+``u_link_alloc.pool_saturated``, -10.0 ps at SS on a global route of the
+fixed placement. Global placement had put the flop at x = 67.8 um, beside
+its one load in the register file, 194 um from ``_43155_``, the AO22 that
+makes its D, and repair had put two ``BUFx6f`` on the wire between them.
+Its Q paths have about 1,000 ps of slack. ``flow/top_place.tcl`` now puts
+a flop whose D path has less than 50 ps of setup slack on the placement
+estimate, whose Q paths have at least 200 ps more, and that stands more
+than 20 um from the logic that drives its D, beside that logic, and takes
+out the buffers between them that drive nothing else (``FLW-0184``). It
+moved five flops: ``pool_saturated`` and four of ``u_link_alloc.rank_ones``
+(65.6 to 71.2 um, D slack -12.0 to -18.3 ps on the placement estimate).
+A first version called ``remove_buffers`` with the buffers as a list; the
+resizer read the list as one name it could not find, removed all 11,435
+buffers of the top and stopped on signal 6, so the buffers are now taken
+out by the database.
+
+``top_route_25``
+----------------
+
+Placement and tree stage of the fixed flow, in a worktree's build folder,
+from the same floorplan as ``top_route_24`` (the slice's views unchanged):
+
+============================================  ==================  ==================
+measure                                       ``top_route_24``    ``top_route_25``
+============================================  ==================  ==================
+placement stage, global route wire length     457,908 um          426,637 um
+placement stage, setup on the global route    -2.1 ps             +2.1 ps
+after the tree, setup / hold                  +2.7 / +2.4 ps      +1.9 / +2.9 ps
+============================================  ==================  ==================
+
+The route stage's second global route (the one its detailed route used to
+follow), and a second, smaller repair round on it followed by a third
+route, read at SS (setup, slew) and FF (hold), in a probe of the route
+stage up to its detailed route:
+
+==========================================  ==============  ==============
+measure                                     second route    third route
+==========================================  ==============  ==============
+setup                                       +5.2 ps         +1.6 ps
+hold                                        -0.7 ps         -0.4 ps
+slew violations                             4               0
+M7 guides across a slice                    571             576
+cells added by the second round                             40
+==========================================  ==============  ==============
+
+The route stage now makes that second round and routes from the third
+global route.
