@@ -528,6 +528,24 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 73.6%
      - 33,733
      - not run: ECO stage started at the end of the session
+   * - ``top_route_24`` ECO
+     - ``tdu``
+     - its ECO stage with the clock wires kept (``f4516c5``), started again by ``make signoff`` on the build folder
+     - not read
+     - not read
+     - 22,585, 4,072 and 3,172 after three passes; stopped for ``top_route_25``
+     - 73.6%
+     - not read
+     - not run
+   * - ``top_route_25``
+     - ``tdu``
+     - ``2bff129`` flow (global routes cross the slices on M7, flops by their D logic, second repair), placement on, worktree then the build folder
+     - +1.6 (third global route, probe)
+     - -0.4 (third global route, probe)
+     - running (``make signoff``, started 10:09)
+     - 73.5%
+     - not read
+     - not run yet
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder

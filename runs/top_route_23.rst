@@ -131,6 +131,13 @@ these detours near the north slices' pins, where the global route sees
 none. A larger driver does not cure it: with ``BUFx12f`` in place of the
 ``BUFx2`` the same pin reads 595.2 ps.
 
+*Correction* (``top_route_25.rst``): the detour is not the detailed
+route's. The global route's own guides for ``net5576`` on
+``top_route_24``'s database, whose global route repeats this one, already
+run 66 um east to the channel at x = 281.6 um, up it and back west to the
+pin. The global router had no M7 over any slice. The 227.5 ps above is
+its estimate of that detoured route.
+
 *Timing.* The route stage repairs on its first global route and then
 routes afresh, and the second global route, which the detailed route
 follows, is not repaired again. On it, setup was -29.1 ps at SS

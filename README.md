@@ -58,6 +58,34 @@ passed:
   such nets read far less: the worst net of the route stage read 227.5 ps
   there and 742.0 ps once routed.
 
+The hold miss into slice 6 and the slew misses have one cause, found
+after that run (`runs/top_route_25.rst`). The global router took M7
+away over every slice, because the slice's abstract obstructs M6 under
+it, so no guide crossed a slice on M7. The plan (*Floorplan*) runs the
+far row's nets on M7 across the near row. Instead they went round
+through the channels between the slices: `net5576`, for example, had
+251.7 um of wire and 104 vias for 85 um of span. Slice 6's clock feed
+went round the same way, which put slice 6's clock pin 79.5 ps after
+the top's mean at SS on the global route.
+
+Commit `2bff129` does three things:
+
+- Each full global route of the top swaps the slices onto a copy of
+  their abstract without the M6 obstruction, with an obstruction of the
+  whole slice on M6 in the block in its place. On `top_route_24`'s
+  database this gave 370 guides across a slice, and the slice clock pins
+  came within 14 ps of each other at SS (106 ps before).
+- Placement puts five flops beside the logic of their D. Among them is
+  `pool_saturated`, which was the top's worst setup path on every route
+  and stood 194 um away.
+- The route stage repairs its second global route once more and routes
+  from a third. That route reads setup +1.6 ps, hold -0.4 ps and no slew
+  violation (`top_route_25`, probe of the route stage).
+
+`make signoff` was started on the build folder at 10:09 with this flow,
+from `top_route_25`'s placement and tree. Its results are not in this
+commit.
+
 The top's ECO level `tdu_eco` was not built on `top_route_23`. The kit
 ECO stopped in legalization (DPL-0033): its repair had grown a FIRM flop
 of the reorder buffer's datapath one site into its neighbour, and the
@@ -164,22 +192,28 @@ Open, each listed in `signoff/pending`:
   `g_slice[6].strip_req_row[0]` into slice 6, 6 endpoints. The ECO stage
   repairs hold before its fresh route and does not look again after it,
   and that route moved slice 6's clock. The stage now keeps the clock
-  nets' wires (not yet run). That holds slice 6 where the route stage
-  left it, +73.4 ps from the mean at SS, since its long clock net detours
-  in the channel too (191.6 um of wire for about 90 um of span).
+  nets' wires. That alone would hold slice 6 where the route stage left
+  it, +73.4 ps from the mean at SS, since its long clock net detours in
+  the channel too (191.6 um of wire for about 90 um of span). The cause
+  of the detour is the global router's loss of M7 over the slices, fixed
+  in `2bff129` (see *Status*); `top_route_25` is being built with it.
 - **Top clocks** (`top_route_23`): port skew 64.0 ps at SS against
   62.5 ps, at `u_reorder.dispatch_valid`. The clock slew of 81.8 ps at TT
   and the 156 port registers outside the bound on `top_route_17` are gone
   with the new tree stage.
 - **Top electrical** (`top_route_23`): 33 pins over 320 ps at SS (worst
   398.5 ps at `g_slice[4].u_slice/refresh_valid`), 4 at TT and 1 at FF.
-  The detailed route detours nets of 85 to 120 um from the strip to the
-  north row of slices near the slices' pins, up to three times their
-  span (about 250 um of wire and 104 vias for 85 um). The global route
-  sees none of it, so a margin there does not help (tried, see
-  `runs/top_route_23.rst`). The ECO stage's repair on the extracted route
-  left 13 of those pins over the limit once routed again, and its fresh
-  route pushed 20 more over.
+  The nets of 85 to 120 um from the strip to the north row of slices
+  run up to three times their span (about 250 um of wire and 104 vias
+  for 85 um). The global route's estimate read them far lower (227.5 ps
+  against 742.0 ps for the worst), so a margin there did not help
+  (tried, see `runs/top_route_23.rst`). The ECO stage's repair on the
+  extracted route left 13 of those pins over the limit once routed
+  again, and its fresh route pushed 20 more over. The record
+  `runs/top_route_23.rst` put the detours on the detailed route. In
+  fact they follow the global route's own guides, which had no M7 over
+  any slice (`runs/top_route_25.rst`). `2bff129` gives the global route
+  M7 there (see *Status*).
 - **Flat timing** (`top_route_23`): fails with 254 drivers without
   parasitics, from the name clash. The last figures are `top_route_17`'s.
 - **Top kit ECO**: not built on `top_route_23` (DPL-0033 on a FIRM
