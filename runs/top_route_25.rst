@@ -140,9 +140,9 @@ Sign-off's port skew had failed at ``u_reorder.dispatch_valid`` on
 ``top_route_23`` (64.0 ps from the mean of the port registers, against
 62.5 ps). A probe listed the registers on port paths (``get_fanout`` from
 the data inputs, ``get_fanin`` to the outputs, clock gates left out) with
-their clock arrival at SS on ``top_route_25``'s third global route: 583
-flops from -14.4 to +22.9 ps of their mean, and then ``skid_valid`` and
-``dispatch_valid`` at +72.3 and +72.4 ps. The two share
+their clock arrival at SS on ``top_route_25``'s third global route: 581
+flops from 702.6 to 740.1 ps, and then ``skid_valid`` and
+``dispatch_valid`` at 789.3 and 789.4 ps, about 72 ps after the mean. The two share
 ``clkbuf_leaf_173_clk_regs``, which stands far from its parent: 137.8 ps
 from ``clkbuf_4_9__f_clk_regs``'s output to the leaf's, against 39.3 ps
 for the parent itself. After the tree, on the placement estimate, the two
@@ -153,6 +153,7 @@ port register more than 30 ps from the mean moves to a leaf of ungated
 flops within 25 um whose flops are nearest to the mean, if that leaf is
 within 15 ps of it (``FLW-0187``). Run on ``top_route_25``'s placement,
 it moved both registers to ``clkbuf_leaf_177_clk_regs`` (696.9 ps against
-a mean of 699.9 ps). On a global route of that tree, the port registers
-lie within -14.6 and +18.0 ps of their mean. ``top_route_25`` itself was
+a mean of 699.9 ps over 583 port registers). On a global route of that
+tree, without the route stage's repair, the flops on port paths lie from
+695.7 to 728.3 ps at SS, within 15 and 18 ps of the probe's mean. ``top_route_25`` itself was
 built before this rule, so its sign-off should still show the miss.
