@@ -157,3 +157,26 @@ a mean of 699.9 ps over 583 port registers). On a global route of that
 tree, without the route stage's repair, the flops on port paths lie from
 695.7 to 728.3 ps at SS, within 15 and 18 ps of the probe's mean. ``top_route_25`` itself was
 built before this rule, so its sign-off should still show the miss.
+
+Kit ECO with the route's copy of the abstract (``top_eco_4``)
+-------------------------------------------------------------
+
+Commit ``1b3bf78`` also has the top's kit ECO hold the slices on the
+route's copy of their abstract, with the ECO slice's views, from before
+its repair to the end of its incremental route. It was run by hand with
+its make rule's environment on ``top_route_23``'s final database (the
+frozen top of the last sign-off) and ``slice_eco_2``'s views, in a
+worktree's folder, at four threads:
+
+- 15 withdrawn cells swapped, none to another outline. 179 cells added,
+  resized, reshaped or moved; one frozen cell moved (the datapath flop
+  that stopped the stage in DPL-0033 before ``f4516c5``). 185 nets were
+  routed again, and 134 M7 guides of them cross a slice.
+- Detailed route: 895, 39, 32 and 0 violations over four passes.
+- ECO's own timing on the new kit: setup +9.6 ps at SS (-2.3 ps before
+  the ECO), hold +3.1 ps at FF (-21.7 ps before), one pin over 320 ps
+  (``g_slice[5].u_slice/cost_write``, 325.2 ps) on a net that the ECO did
+  not route again.
+
+Its sign-off was not run: ``top_route_23``'s netlist has the name clash
+of ``top_route_23.rst``.
