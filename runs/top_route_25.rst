@@ -175,8 +175,8 @@ worktree's folder, at four threads:
 - Detailed route: 895, 39, 32 and 0 violations over four passes.
 - ECO's own timing on the new kit: setup +9.6 ps at SS (-2.3 ps before
   the ECO), hold +3.1 ps at FF (-21.7 ps before), one pin over 320 ps
-  (``g_slice[5].u_slice/cost_write``, 325.2 ps) on a net that the ECO did
-  not route again.
+  (``g_slice[5].u_slice/cost_write``, 325.2 ps). Whether the ECO routed
+  that net again was not read.
 
 Its sign-off was not run: ``top_route_23``'s netlist has the name clash
 of ``top_route_23.rst``.
