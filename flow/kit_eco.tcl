@@ -251,7 +251,15 @@ report_watched $reports_dir/kit_before_watch.txt
 report_electrical $reports_dir/kit_before_electrical.txt
 
 # REPAIR
-# Buffers of the start stay, so that no frozen cell is removed.
+# Buffers of the start stay, so that no frozen cell is removed. At the top
+# the incremental route of the changed nets crosses the slices on M7, as
+# the flow's routes do (flow/top_groute.tcl): the slices stand on the
+# route's copy of their abstract, with the ECO's slice views, from before
+# the cells are listed until the route has ended.
+if {$level eq "tdu"} {
+    source flow/top_groute.tcl
+    set swapped [slices_on_route_abstract $slice_views]
+}
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -422,6 +430,9 @@ foreach inst $changed {
 }
 utl::info FLW 208 "$rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports_dir/kit_congestion.rpt
+if {$level eq "tdu"} {
+    slices_on_own_abstract $swapped
+}
 
 filler_placement $fill_cells
 connect_supplies

@@ -322,6 +322,111 @@ detailed_placement
 estimate_parasitics -placement
 report_top_clocks $reports_dir/cts_clocks_before_repair.txt
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean of them all at the slow corner. On top_route_23 it failed at
+# u_reorder.dispatch_valid, 64.0 ps late, and on top_route_25's global
+# route dispatch_valid and skid_valid read +72 ps. They share a leaf,
+# clkbuf_leaf_173_clk_regs, that stands far from its parent: 137.8 ps from
+# the parent's output to the leaf's. A port register more than 30 ps from
+# the mean after the balance moves to the leaf of ungated flops nearest to
+# the mean's arrival among those within 25 um of it, if that brings it
+# within 15 ps.
+proc port_registers {} {
+    set cells {}
+    foreach port [all_inputs] {
+        if {[regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|scan_in)} [get_full_name $port]]} {
+            continue
+        }
+        lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells -flat]
+    }
+    foreach port [all_outputs] {
+        if {[string match scan_out* [get_full_name $port]]} {
+            continue
+        }
+        lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    set registers {}
+    foreach cell [lsort -unique $cells] {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+            lappend registers $pin
+        }
+    }
+    return $registers
+}
+set port_pins [port_registers]
+set port_arrivals {}
+foreach pin $port_pins {
+    set arrival [pin_arrival $pin clk slow max]
+    if {$arrival ne ""} {
+        lappend port_arrivals [list $pin $arrival]
+    }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[lmap item $port_arrivals {lindex $item 1}]] / [llength $port_arrivals]}]
+# Leaves of ungated flops, with the mean arrival at their flops.
+set leaf_pins [dict create]
+set leaf_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [get_property $pin lib_pin_name] ne "CLK"} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict lappend leaf_pins [get_full_name $net] $pin
+    dict set leaf_nets [get_full_name $net] $net
+}
+set leaves {}
+dict for {name pins} $leaf_pins {
+    set net [dict get $leaf_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]
+            || [clock_gate_of [lindex $pins 0]] ne ""} {
+        continue
+    }
+    # Flops of reg_clk have no arrival of clk.
+    set arrivals [lsearch -all -inline -not -exact [lmap pin $pins {pin_arrival $pin clk slow max}] ""]
+    if {![llength $arrivals]} {
+        continue
+    }
+    lappend leaves [list [sta::sta_to_db_net $net] [[sta::sta_to_db_pin $driver] getInst] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+set units [$block getDbUnitsPerMicron]
+set port_moves 0
+foreach item $port_arrivals {
+    lassign $item pin arrival
+    if {abs($arrival - $port_mean) <= 30} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net driver leaf_arrival
+        lassign [$driver getLocation] leaf_x leaf_y
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > 25 * $units} {
+            continue
+        }
+        if {$best eq "" || abs($leaf_arrival - $port_mean) < abs([lindex $best 2] - $port_mean)} {
+            set best $leaf
+        }
+    }
+    if {$best eq "" || abs([lindex $best 2] - $port_mean) > 15 || [lindex $best 0] eq [$iterm getNet]} {
+        utl::warn FLW 186 [format "%s at %.1f ps, %+.1f ps from the port registers' mean, has no leaf to move to" \
+            [get_full_name $pin] $arrival [expr {$arrival - $port_mean}]]
+        continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    incr port_moves
+    utl::info FLW 187 [format "%s at %.1f ps, %+.1f ps from the port registers' mean, moves to %s (%.1f ps)" \
+        [get_full_name $pin] $arrival [expr {$arrival - $port_mean}] [[lindex $best 1] getName] [lindex $best 2]]
+}
+utl::info FLW 188 [format "%d port registers, mean %.1f ps at the slow corner: %d moved to another leaf" \
+    [llength $port_arrivals] $port_mean $port_moves]
+estimate_parasitics -placement
+
 # REPAIR
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal

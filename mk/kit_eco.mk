@@ -64,7 +64,7 @@ signoff-tdu_slice_eco: eco-tdu_slice_eco
 # TOP
 # The frozen step reads the frozen slice's views, the ECO the new ones.
 $(ECO_TOP)/stamps/eco.sha1: $(FROZEN_TOP)/6_final.odb $(ECO_SLICE)/stamps/views.sha1 constraints/tdu.sdc \
-		flow/top_clock.tcl $(KIT_COMMON) FORCE
+		flow/top_clock.tcl flow/top_groute.tcl $(KIT_COMMON) FORCE
 	$(stamp)
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/eco.sha1
