@@ -86,6 +86,21 @@ Commit `2bff129` does three things:
 from `top_route_25`'s placement and tree. Its results are not in this
 commit.
 
+Commit `1b3bf78` adds two more fixes. Neither is in `top_route_25`'s
+placement, tree or route.
+
+- The tree stage moves a port register more than 30 ps from the mean of
+  the port registers to a leaf near that mean. `dispatch_valid` and
+  `skid_valid` shared a leaf 137.8 ps from its parent, and read +72 ps on
+  `top_route_25`'s global route. With the rule they move, and the port
+  registers lie from 695.7 to 728.3 ps at SS on a global route of the
+  tree.
+- The kit ECO's incremental route crosses the slices on M7 too. Tried on
+  `top_route_23`'s final database (`top_eco_4`): setup +9.6 ps, hold
+  +3.1 ps and one slew pin at 325.2 ps in its own timing, with the route
+  at 0 violations after four passes. The DPL-0033 stop of the last
+  session is gone.
+
 The top's ECO level `tdu_eco` was not built on `top_route_23`. The kit
 ECO stopped in legalization (DPL-0033): its repair had grown a FIRM flop
 of the reorder buffer's datapath one site into its neighbour, and the
@@ -198,7 +213,9 @@ Open, each listed in `signoff/pending`:
   of the detour is the global router's loss of M7 over the slices, fixed
   in `2bff129` (see *Status*); `top_route_25` is being built with it.
 - **Top clocks** (`top_route_23`): port skew 64.0 ps at SS against
-  62.5 ps, at `u_reorder.dispatch_valid`. The clock slew of 81.8 ps at TT
+  62.5 ps, at `u_reorder.dispatch_valid`. Cause: its leaf stands 137.8 ps
+  from its parent. The tree-stage rule of `1b3bf78` moves it (see
+  *Status*), and has not been through a sign-off yet. The clock slew of 81.8 ps at TT
   and the 156 port registers outside the bound on `top_route_17` are gone
   with the new tree stage.
 - **Top electrical** (`top_route_23`): 33 pins over 320 ps at SS (worst
