@@ -297,8 +297,8 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It passed
-from an empty HOME on a clone at commit `f4516c5` in about 11 minutes on
-this machine, beside a top detailed route at 8 threads.
+from an empty HOME on a clone at commit `f85e45a` in 611 s on this
+machine, beside a top detailed route at 8 threads.
 
     make signoff
 
