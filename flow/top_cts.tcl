@@ -331,11 +331,12 @@ report_top_clocks $reports_dir/cts_clocks_before_repair.txt
 # the parent's output to the leaf's. A port register more than 30 ps from
 # the mean after the balance moves to the leaf of ungated flops nearest to
 # the mean's arrival among those within 25 um of it, if that brings it
-# within 15 ps.
+# within 15 ps. The reset synchronizers count too: the probe sign-off of
+# top_route_25 found its core reset synchronizer 80 ps late as well.
 proc port_registers {} {
     set cells {}
     foreach port [all_inputs] {
-        if {[regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|scan_in)} [get_full_name $port]]} {
+        if {[regexp {^(clk|reg_clk|scan_en|scan_in)} [get_full_name $port]]} {
             continue
         }
         lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells -flat]
