@@ -180,3 +180,62 @@ worktree's folder, at four threads:
 
 Its sign-off was not run: ``top_route_23``'s netlist has the name clash
 of ``top_route_23.rst``.
+
+Route stage
+-----------
+
+``make signoff`` on the build folder (started 10:09) took
+``top_route_25``'s placement and tree, built in a worktree by the flow of
+``2bff129``, and ran the route stage of that commit at eight threads. The
+third global route repeated the probe exactly (setup +1.6 ps, hold
+-0.4 ps, 576 M7 guides across a slice).
+
+- Detailed route: 18,209, 3,532, 3,051, 134, 1, 1 and **0** violations
+  over seven passes (``top_route_24``: 20,119, 3,980, 3,151, 112, 8, 8
+  and 0). The stage ended at 12:44, 2 h 35 min after it started.
+- On its own extraction (``route_summary.txt``): setup +19.9 ps at SS,
+  hold -0.9 ps at FF (4 endpoints from -0.2 to -0.9 ps) and 3 pins over
+  320 ps at SS (330.3, 323.9 and 323.9 ps, all in the strip). On
+  ``top_route_24``'s extraction these were -12.1 ps, -5.8 ps and 44.
+- The slice clock pins lie at 384.2 to 417.4 ps at SS, slice 6 at +4.1 ps
+  from the top's mean (397.5 to 490.2 ps and +73.4 ps on ``top_route_23``).
+  The picture is ``runs/top_route_25_final.png``: the far row's nets run
+  on M7 straight across the near row.
+
+The ECO stage then found those misses and repaired them (26 cells, 28
+nets), and started its fresh route of every signal net. That route takes
+about 3 h 20 min, which would end after the session, so it was stopped at
+12:53.
+
+Probe sign-off of the route stage's database
+--------------------------------------------
+
+Not a flow result: the route stage's database was copied into a
+worktree's folder as the ECO stage's output, finished by the flow's
+finish script and GDS rule of ``7bd3165``, and signed off there with the
+slice's recorded run beside it (``runs/reports/signoff_tdu_route25_probe.txt``).
+
+- Pass, among others: routing, drc, lvs, corners, macros, grid, size,
+  placement, design, bench, coverage, constrained, exceptions, sdc.
+- The checks that ``top_route_23`` failed on the name clash (gatesim,
+  equiv, rtl, structure, crossings, power, ir, parasitics) fail only on
+  their pending rows: nothing fails under them, and sign-off asks for
+  the rows to go. They were removed.
+- Open on their pending rows:
+
+  - slack: hold -0.9 ps at FF in both modes, 4 of 16,314 endpoints,
+    2.5 ps in all, from ``u_intake.issue_data[6]`` to
+    ``g_slice[4].strip_row_data[2]``'s scan input;
+  - electrical: the same 3 slew pins, worst 330.3 ps;
+  - clocks: port skew 83.2 ps at SS at ``dispatch_valid``, 4 of 593 port
+    registers over. The four are ``dispatch_valid``, ``skid_valid`` and
+    the core reset synchronizer's two flops, all on one leaf. The rule
+    of ``1b3bf78`` had skipped the reset ports. ``2bfd55f`` counts them,
+    and on ``top_route_25``'s placement the rule then moves all four
+    (``FLW-0187``).
+
+The run ended in SIGNOFF FAIL with 17 checks passed. The failures are the
+eight stale pending rows above and ``record``, since the probe's figures
+are not recorded (wire length 398,850 um against 435,640 um recorded for
+``top_route_23``; power 128.51 mW with the slices counted). It ran for
+22 minutes.
