@@ -239,3 +239,14 @@ eight stale pending rows above and ``record``, since the probe's figures
 are not recorded (wire length 398,850 um against 435,640 um recorded for
 ``top_route_23``; power 128.51 mW with the slices counted). It ran for
 22 minutes.
+
+Incremental ECO route (probe, running at the end of the session)
+----------------------------------------------------------------
+
+The ECO stage's fresh route of every signal net (``d025869``) came in
+because its incremental route of ``top_route_23`` had stopped on
+DRT-1231. A copy of ``flow/eco.tcl`` without the fresh route was started
+at 12:57 in a worktree on ``top_route_25``'s routed database. It repairs
+as the stage does (26 cells added, resized or moved, 28 nets routed
+again), and then routes those nets alone around the kept wires. Its
+result was not in when this record was written.

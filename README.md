@@ -82,9 +82,30 @@ Commit `2bff129` does three things:
   from a third. That route reads setup +1.6 ps, hold -0.4 ps and no slew
   violation (`top_route_25`, probe of the route stage).
 
-`make signoff` was started on the build folder at 10:09 with this flow,
-from `top_route_25`'s placement and tree. Its results are not in this
-commit.
+`make signoff` on the build folder built `top_route_25` with this flow
+(record `runs/top_route_25.rst`). Its route stage ended with 0 violations
+after seven passes. On its own extraction it reads:
+
+- setup +19.9 ps at SS;
+- hold -0.9 ps at FF, at 4 endpoints;
+- 3 pins over 320 ps at SS, worst 330.3 ps, all in the strip.
+
+`top_route_24` read -12.1 ps, -5.8 ps and 44 pins. The slice clock pins
+lie within 33 ps at SS, against 93 ps before. The ECO stage found those
+misses and started its fresh route of the whole top, which takes about
+3 h 20 min, so it was stopped.
+
+The route stage's database was then signed off as it was, in a worktree:
+a probe, not a flow result (`runs/reports/signoff_tdu_route25_probe.txt`).
+It passed 17 checks, among them routing, drc, lvs, levels, mutants and
+every check that the name clash had failed. What is open is on pending
+rows:
+
+- hold -0.9 ps;
+- the 3 slew pins;
+- port skew 83.2 ps at SS against 62.5 ps. Four port registers share one
+  late leaf: `dispatch_valid`, `skid_valid` and the core reset
+  synchronizer's two flops.
 
 Commit `1b3bf78` adds two more fixes. Neither is in `top_route_25`'s
 placement, tree or route.
@@ -94,7 +115,9 @@ placement, tree or route.
   `skid_valid` shared a leaf 137.8 ps from its parent, and read +72 ps on
   `top_route_25`'s global route. With the rule they move, and the port
   registers lie from 695.7 to 728.3 ps at SS on a global route of the
-  tree.
+  tree. Commit `2bfd55f` counts the reset synchronizers too, which the
+  probe sign-off found on the same leaf. On `top_route_25`'s placement
+  the rule then moves all four.
 - The kit ECO's incremental route crosses the slices on M7 too. Tried on
   `top_route_23`'s final database (`top_eco_4`): setup +9.6 ps, hold
   +3.1 ps and one slew pin at 325.2 ps in its own timing, with the route
@@ -198,44 +221,37 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 
-- **Top netlist** (`top_route_23`): gatesim, equiv, rtl, structure,
-  crossings, power, ir and parasitics fail on the clash of 118 clock net
-  names with their buffers' names (see *Status*). The block scan shift
-  and flat timing fail on it too. Fixed in the tree stage (`39726c7`); a
-  top built with it had not passed its ECO stage at this commit.
-- **Top hold** (`top_route_23`): -13.2 ps at FF from
-  `g_slice[6].strip_req_row[0]` into slice 6, 6 endpoints. The ECO stage
-  repairs hold before its fresh route and does not look again after it,
-  and that route moved slice 6's clock. The stage now keeps the clock
-  nets' wires. That alone would hold slice 6 where the route stage left
-  it, +73.4 ps from the mean at SS, since its long clock net detours in
-  the channel too (191.6 um of wire for about 90 um of span). The cause
-  of the detour is the global router's loss of M7 over the slices, fixed
-  in `2bff129` (see *Status*); `top_route_25` is being built with it.
-- **Top clocks** (`top_route_23`): port skew 64.0 ps at SS against
-  62.5 ps, at `u_reorder.dispatch_valid`. Cause: its leaf stands 137.8 ps
-  from its parent. The tree-stage rule of `1b3bf78` moves it (see
-  *Status*), and has not been through a sign-off yet. The clock slew of 81.8 ps at TT
-  and the 156 port registers outside the bound on `top_route_17` are gone
-  with the new tree stage.
-- **Top electrical** (`top_route_23`): 33 pins over 320 ps at SS (worst
-  398.5 ps at `g_slice[4].u_slice/refresh_valid`), 4 at TT and 1 at FF.
-  The nets of 85 to 120 um from the strip to the north row of slices
-  run up to three times their span (about 250 um of wire and 104 vias
-  for 85 um). The global route's estimate read them far lower (227.5 ps
-  against 742.0 ps for the worst), so a margin there did not help
-  (tried, see `runs/top_route_23.rst`). The ECO stage's repair on the
-  extracted route left 13 of those pins over the limit once routed
-  again, and its fresh route pushed 20 more over. The record
-  `runs/top_route_23.rst` put the detours on the detailed route. In
-  fact they follow the global route's own guides, which had no M7 over
-  any slice (`runs/top_route_25.rst`). `2bff129` gives the global route
-  M7 there (see *Status*).
-- **Flat timing** (`top_route_23`): fails with 254 drivers without
-  parasitics, from the name clash. The last figures are `top_route_17`'s.
-- **Top kit ECO**: not built on `top_route_23` (DPL-0033 on a FIRM
-  datapath flop that its repair grew; the stage now legalizes such a cell,
-  tried up to the detailed route). Its last run, `top_eco_2` on `top_route_17`, was SIGNOFF
+- **Top netlist**: closed. The clash of 118 clock net names with their
+  buffers' names (`top_route_23`) is fixed in the tree stage (`39726c7`).
+  The probe sign-off of `top_route_25`'s route passes gatesim, equiv,
+  rtl, structure, crossings, power, ir and parasitics, and their pending
+  rows are gone.
+- **Top hold** (probe sign-off of `top_route_25`'s route): -0.9 ps at FF,
+  4 endpoints. Before, `top_route_23` read -13.2 ps into slice 6, whose
+  clock feed detoured through a channel. With the global routes across
+  the slices (`2bff129`) slice 6 sits +4.1 ps from the mean. The ECO
+  stage repairs the rest, but its fresh route of the whole top takes
+  about 3 h 20 min. It has not run on `top_route_25`.
+- **Top clocks** (same probe): port skew 83.2 ps at SS against 62.5 ps.
+  Four port registers share one leaf that stands 137.8 ps from its
+  parent. The tree-stage rule of `1b3bf78` and `2bfd55f` moves all four
+  on `top_route_25`'s placement. It has not been routed or signed off.
+- **Top electrical** (same probe): 3 pins over 320 ps at SS, worst
+  330.3 ps, in the strip. `top_route_23` had 33. Those were the nets of
+  85 to 120 um from the strip to the north row, which ran up to three
+  times their span through the channels. Their global route had no M7
+  over any slice (`runs/top_route_25.rst`), not detours of the detailed
+  route as `runs/top_route_23.rst` first said. `2bff129` gives the
+  global route M7 there.
+- **Flat timing**: not run on `top_route_25`. On `top_route_23` it failed
+  with 254 drivers without parasitics, from the name clash. The last
+  figures are `top_route_17`'s.
+- **Top kit ECO**: not signed off on a top of the current flow. Run by
+  hand on `top_route_23`'s final database with the flow of `1b3bf78`
+  (`top_eco_4`), it got past the DPL-0033 stop and its route ended at 0
+  violations. Its own timing read setup +9.6 ps, hold +3.1 ps and one
+  pin at 325.2 ps. No sign-off ran, since that netlist has the name
+  clash. Its last sign-off, `top_eco_2` on `top_route_17`, was SIGNOFF
   OPEN with setup -47.7 ps at SS, 3 slew pins, the frozen tree's clock
   misses and 17 moved cells. The in-place rule moves 7 there instead
   (`top_eco_3`).
@@ -247,19 +263,21 @@ Open, each listed in `signoff/pending`:
   sign-offs (SIGNOFF PASS, recorded), both slice scan shifts and the
   top's finish, failed the top's sign-off, block scan shift, flat timing,
   own checks and kit ECO as above, and did not start the steps that read
-  the kit ECO. From an empty build folder the top needs about 2 h 10 min
-  of detailed route and 3 h 22 min for its ECO stage (`top_route_23`),
-  about 7 hours 40 minutes in all (see *Test*).
+  the kit ECO. From an empty build folder the top's route stage takes
+  about 2 h 35 min (`top_route_25`), and an ECO stage that repairs
+  anything takes about 3 h 20 min more. With the ECO stage, the whole
+  run takes about 8 hours; without it, about 5 hours (see *Test*).
 
 Weaknesses found and not yet answered:
 
-- The route stage repairs on its first global route and routes from a
-  second one that nobody repairs: on `top_route_23` that second route read
-  setup -29.1 ps and hold -11.2 ps. A second repair round there, tried at
-  the global route, met hold but not setup (`runs/top_route_23.rst`), and
-  the detours are not seen there at all. So the ECO stage, and with it a
-  second detailed route of the whole top (ten passes, 3 h 22 min on
-  `top_route_23`), stays in every build.
+- The ECO stage routes every signal net of the top afresh once it
+  repairs anything, about 3 h 20 min. It did so since its incremental
+  route stopped on DRT-1231 (`runs/top_route_23.rst`). On `top_route_25`
+  the route stage now repairs its route twice. Even so, its extraction
+  still missed by 0.9 ps of hold and three slew pins, and a miss that
+  small costs the full reroute. An incremental ECO route of
+  `top_route_25`'s 28 changed nets was started as a probe in a worktree
+  at the end of this session (`runs/top_route_25.rst`).
 - The ECO stage repairs once, on the route before its own, and does not
   time the route it makes: on `top_route_23` it ended with hold -13.2 ps
   and new slew pins.
