@@ -540,12 +540,12 @@ count. Sign-off is the last line of ``signoff run`` on that database.
    * - ``top_route_25``
      - ``tdu``
      - ``2bff129`` flow (global routes cross the slices on M7, flops by their D logic, second repair), placement on, worktree then the build folder
-     - +1.6 (third global route, probe)
-     - -0.4 (third global route, probe)
-     - running (``make signoff``, started 10:09)
+     - +19.9 (extracted route)
+     - -0.9 (extracted route; probe sign-off -0.9 at FF)
+     - 18,209, 3,532, 3,051, 134, 1, 1 and 0 after seven passes
      - 73.5%
-     - not read
-     - not run yet
+     - 33,388
+     - probe of the route stage's database without the ECO stage: FAIL, 17 passed; open hold, 3 slew pins, port skew; ECO stage's fresh route stopped for time
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
