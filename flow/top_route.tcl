@@ -47,10 +47,13 @@ report_summary $reports_dir/global_route_repair_summary.txt [top_clock_summary]
 # repair reads its own misses: on top_route_25's placement, setup +5.2 ps,
 # hold -0.7 ps and 4 slew violations at SS. A second, smaller round on it,
 # with the flow's setup margin, and a third route took these to +1.6 ps,
-# -0.4 ps and none, with 40 cells added (runs/top_route_25.rst).
+# -0.4 ps and none, with 40 cells added (runs/top_route_25.rst). Its
+# extraction then read hold -0.9 ps at 4 endpoints, and 60 pins had less
+# than 6 ps, so this round keeps 6 ps of hold in hand: a hold miss left
+# to the ECO stage costs a fresh route of the whole top.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_hold_with_delay_cells -hold_margin 3 -max_buffer_percent 40
+repair_hold_with_delay_cells -hold_margin 6 -max_buffer_percent 40
 detailed_placement -max_displacement {500 150}
 check_placement -verbose
 top_global_route -congestion_iterations 30 -allow_congestion \

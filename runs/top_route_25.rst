@@ -249,4 +249,31 @@ DRT-1231. A copy of ``flow/eco.tcl`` without the fresh route was started
 at 12:57 in a worktree on ``top_route_25``'s routed database. It repairs
 as the stage does (26 cells added, resized or moved, 28 nets routed
 again), and then routes those nets alone around the kept wires. Its
-result was not in when this record was written.
+detailed route's first pass took 25 min 34 s and left 1,228 violations
+(the fresh route's first pass: 18,209 on the route stage, about 20,000 in
+the ECO stages of ``top_route_23`` and ``top_route_24``). The passes after
+it were running when this record was written.
+
+Two changes for the next build (``flow/eco.tcl``, ``flow/top_route.tcl``)
+----------------------------------------------------------------------
+
+- *In-place slew repair in the ECO stage.* The three slew pins of the
+  route stage are all on one net, ``_04307_``, driven by
+  ``u_reorder.g_entry[19].g_side[0].entry_result[4]``'s QN
+  (``SDFHx1_ASAP7_75t_R``, FIRM). The platform's R, L and SL cells share
+  their layouts but for the implant layers. In a probe on the route
+  stage's extraction, the flop's L twin cleared all three pins with setup
+  (+19.9 ps) and hold (-0.9 ps) unchanged. The ECO stage now gives each R
+  driver of a pin over the limit its L twin of the same outline before
+  it decides whether to repair. Its front part, run on
+  ``top_route_25``'s routed database, made that one swap (``FLW-0190``)
+  and then read 0 slew violations. If the report of slew violators
+  yields no pin, the stage stops (``FLW-0189``). The pattern was seen to
+  find the three pins in the real report and none in a copy whose
+  verdict word was changed.
+- *Hold margin of the route stage's second repair round: 6 ps* instead
+  of 3 ps. The extraction read -0.9 ps at 4 endpoints after a round with
+  3 ps. On that extraction 21 data pins had less than 2 ps, 37 less than
+  4 ps and 60 less than 6 ps.
+
+Neither has been through a route yet.
