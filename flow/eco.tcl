@@ -44,9 +44,10 @@ report_summary $reports_dir/eco_before_summary.txt [eco_clock_summary]
 # one net from a flop of the reorder buffer, and that flop's L twin
 # cleared them with setup and hold as they were (runs/top_route_25.rst).
 # Each R driver of a pin over the limit takes its L twin of the same
-# outline; whatever is left goes to the repair below.
+# outline; whatever is left goes to the repair below. The slice, whose ECO
+# route is short, repairs as it did for its sign-off.
 set twins 0
-if {[sta::max_slew_violation_count]} {
+if {$level eq "tdu" && [sta::max_slew_violation_count]} {
     set report $reports_dir/eco_slew_before.txt
     report_check_types -max_slew -violators > $report
     set channel [open $report]
