@@ -275,9 +275,17 @@ Weaknesses found and not yet answered:
   route stopped on DRT-1231 (`runs/top_route_23.rst`). On `top_route_25`
   the route stage now repairs its route twice. Even so, its extraction
   still missed by 0.9 ps of hold and three slew pins, and a miss that
-  small costs the full reroute. An incremental ECO route of
-  `top_route_25`'s 28 changed nets was started as a probe in a worktree
-  at the end of this session (`runs/top_route_25.rst`).
+  small costs the full reroute. Two changes aim to leave the ECO stage
+  nothing on the next build; neither has been through a route yet:
+  - The ECO stage first gives an R driver of a slew miss its L twin of
+    the same outline, which keeps every wire (`b686f12`). On
+    `top_route_25` that cleared all three pins.
+  - The route stage's second round keeps 6 ps of hold (`db76000`).
+
+  An incremental ECO route of `top_route_25`'s 28 changed nets ran as a
+  probe in a worktree. Its first pass took 25.5 min and left 1,228
+  violations, against about 20,000 for a fresh route
+  (`runs/top_route_25.rst`).
 - The ECO stage repairs once, on the route before its own, and does not
   time the route it makes: on `top_route_23` it ended with hold -13.2 ps
   and new slew pins.
