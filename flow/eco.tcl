@@ -38,46 +38,16 @@ foreach corner {slow fast} {
 report_summary $reports_dir/eco_before_summary.txt [eco_clock_summary]
 
 # IN-PLACE SLEW REPAIR
-# The platform's R, L and SL cells share their layouts but for the implant
-# layers, so a driver that takes its L twin keeps every wire as routed. On
-# top_route_25 the route stage left three pins over the slew limit, all on
-# one net from a flop of the reorder buffer, and that flop's L twin
+# On top_route_25 the route stage left three pins over the slew limit, all
+# on one net from a flop of the reorder buffer, and that flop's L twin
 # cleared them with setup and hold as they were (runs/top_route_25.rst).
-# Each R driver of a pin over the limit takes its L twin of the same
-# outline; whatever is left goes to the repair below. The slice, whose ECO
-# route is short, repairs as it did for its sign-off.
+# So at the top a slew miss first takes the driver's L twin
+# (slew_twins in flow/top_clock.tcl), which keeps every wire; whatever is
+# left goes to the repair below. The slice, whose ECO route is short,
+# repairs as it did for its sign-off.
 set twins 0
-if {$level eq "tdu" && [sta::max_slew_violation_count]} {
-    set report $reports_dir/eco_slew_before.txt
-    report_check_types -max_slew -violators > $report
-    set channel [open $report]
-    set pins [regexp -all -inline -line {^\S+(?=\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\))} [read $channel]]
-    close $channel
-    if {![llength $pins]} {
-        utl::error FLW 189 "$report: no pin read for [sta::max_slew_violation_count] slew violations"
-    }
-    set drivers [dict create]
-    foreach name $pins {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
-        if {$driver ne ""} {
-            set cell [get_cells -of_objects $driver]
-            dict set drivers [get_full_name $cell] $cell
-        }
-    }
-    dict for {name cell} $drivers {
-        set master [get_property $cell ref_name]
-        if {![regsub {_R$} $master _L twin]} {
-            continue
-        }
-        set own [[ord::get_db] findMaster $master]
-        set other [[ord::get_db] findMaster $twin]
-        if {$other eq "NULL" || [$other getWidth] != [$own getWidth] || [$other getHeight] != [$own getHeight]} {
-            continue
-        }
-        replace_cell $cell $twin
-        incr twins
-        utl::info FLW 190 "$name: $master to $twin in place"
-    }
+if {$level eq "tdu"} {
+    set twins [slew_twins $reports_dir/eco_slew_before.txt]
     if {$twins} {
         foreach corner {slow fast} {
             read_spef -reduce -corner $corner $build_dir/5_route.spef

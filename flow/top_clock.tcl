@@ -115,3 +115,47 @@ proc repair_hold_with_delay_cells {args} {
     repair_timing -hold {*}$args
     set_dont_use [get_lib_cells $hold_cells]
 }
+
+# SLEW TWINS
+# The platform's R, L and SL cells share their layouts but for the implant
+# layers, so a driver that takes its L twin keeps its pins where they were
+# and every wire as routed. Each R driver of a pin over the slew limit
+# takes its L twin of the same outline; the number of swaps is returned.
+# The violators are read from report_check_types, written to the file
+# given, and a report that yields no pin for a nonzero count stops the stage.
+proc slew_twins {report} {
+    if {![sta::max_slew_violation_count]} {
+        return 0
+    }
+    report_check_types -max_slew -violators > $report
+    set channel [open $report]
+    set pins [regexp -all -inline -line {^\S+(?=\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\))} [read $channel]]
+    close $channel
+    if {![llength $pins]} {
+        utl::error FLW 189 "$report: no pin read for [sta::max_slew_violation_count] slew violations"
+    }
+    set drivers [dict create]
+    foreach name $pins {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+        if {$driver ne ""} {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    set twins 0
+    dict for {name cell} $drivers {
+        set master [get_property $cell ref_name]
+        if {![regsub {_R$} $master _L twin]} {
+            continue
+        }
+        set own [[ord::get_db] findMaster $master]
+        set other [[ord::get_db] findMaster $twin]
+        if {$other eq "NULL" || [$other getWidth] != [$own getWidth] || [$other getHeight] != [$own getHeight]} {
+            continue
+        }
+        replace_cell $cell $twin
+        incr twins
+        utl::info FLW 190 "$name: $master to $twin in place"
+    }
+    return $twins
+}

@@ -59,6 +59,9 @@ check_placement -verbose
 top_global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports_dir/congestion_second_repair.rpt -verbose
 estimate_parasitics -global_routing
+# A slew miss on the route that the detailed route follows takes its
+# driver's L twin, which moves nothing (flow/top_clock.tcl).
+slew_twins $reports_dir/global_route_slew.txt
 report_summary $reports_dir/global_route_second_repair_summary.txt [top_clock_summary]
 write_db $build_dir/5_2_route_repair.odb
 

@@ -276,4 +276,17 @@ Two changes for the next build (``flow/eco.tcl``, ``flow/top_route.tcl``)
   3 ps. On that extraction 21 data pins had less than 2 ps, 37 less than
   4 ps and 60 less than 6 ps.
 
-Neither has been through a route yet.
+Neither has been through a detailed route yet. Probes:
+
+- The route stage of the current flow was run up to its detailed route
+  in a worktree, on ``top_route_25``'s placement with the tree stage of
+  ``2bfd55f`` (four port registers moved). Its third global route read
+  setup +8.8 ps, hold +4.7 ps and 3 slew violations at the global route,
+  with 33,443 cells (55 more than ``top_route_25``'s route). The same
+  database routed again in a process of its own read +7.9 ps, +5.0 ps
+  and none, so the global route differs from one session to another by
+  a few ps and a few slew pins.
+- The swap is now a procedure, ``slew_twins`` in ``flow/top_clock.tcl``.
+  The route stage also calls it on the route that its detailed route
+  follows. Run on ``top_route_25``'s extraction, it made the one swap and
+  left 0 slew violations.
