@@ -278,9 +278,13 @@ Weaknesses found and not yet answered:
   small costs the full reroute. Two changes aim to leave the ECO stage
   nothing on the next build; neither has been through a route yet:
   - The ECO stage first gives an R driver of a slew miss its L twin of
-    the same outline, which keeps every wire (`b686f12`). On
-    `top_route_25` that cleared all three pins.
-  - The route stage's second round keeps 6 ps of hold (`db76000`).
+    the same outline, which keeps every wire (`b686f12`, a procedure since
+    `c87d301`). On `top_route_25` that cleared all three pins. The route
+    stage does the same on the global route that its detailed route
+    follows.
+  - The route stage's second round keeps 6 ps of hold (`db76000`). A
+    probe of the current route stage up to its detailed route read setup
+    +8.8 ps and hold +4.7 ps on its last global route.
 
   An incremental ECO route of `top_route_25`'s 28 changed nets ran as a
   probe in a worktree. Its first pass took 25.5 min and left 1,228
@@ -323,7 +327,7 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It passed
-from an empty HOME on a clone at commit `f85e45a` in 611 s on this
+from an empty HOME on a clone at commit `b686f12` in 604 s on this
 machine, beside a top detailed route at 8 threads.
 
     make signoff
