@@ -146,18 +146,35 @@ foreach inst $changed {
 utl::info FLW 61 "$rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
 
-# At the top every signal net is then routed afresh from a new global
-# route, with the route stage's margin, and the router finds its own pin
-# access. Around the kept wires, top_route_23's ECO route stopped twice in
-# its third pass on a flop's D pin that neither the repair nor legalization
-# had come near (DRT-1231), with and without the route stage's access
-# points, where its full route had passed. The detailed route takes up
-# every net in its first pass anyway, so this costs one global route.
-# The clock nets keep their wires: the repair does not touch them, and
-# routed afresh on top_route_23 they moved slice 6's clock pin from 490.2
-# to 543.3 ps at SS in the flow's own timing, and sign-off read a hold
-# miss of 14.2 ps into that slice. This rule has not yet been run.
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+write_db $build_dir/5_3_eco_placed.odb
+
+# DETAILED ROUTE
+# The changed nets are routed around the kept wires. In a probe of this
+# stage on top_route_25, without the in-place slew repair, this took
+# 1 h 31 min with its pin access: 1,481, 1,228, 1,229, 38, 11, 11 and
+# 0 violations over seven passes, and then setup +19.8 ps, hold +2.4 ps and
+# no slew violation on its extraction (runs/top_route_25.rst). The top's
+# route gets the passes of its route stage (19). On top_route_23, whose
+# global routes kept off the slices, this route stopped twice in its third
+# pass on a flop's D pin that neither the repair nor legalization had come
+# near (DRT-1231). So at the top a route that stops is followed by a fresh
+# one: every signal net but the clock's loses its wires and its access
+# points, and the top is routed again from a new global route with the
+# route stage's margin, about 3 h 20 min on top_route_23. That fallback
+# has not been run since it was written this way.
 if {$level eq "tdu"} {
+    set eco_route_args {-droute_end_iter 19 -drc_report_iter_step 1}
+} else {
+    set eco_route_args {}
+}
+if {[catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1 {*}$eco_route_args} message]} {
+    if {$level ne "tdu"} {
+        error $message
+    }
+    utl::warn FLW 191 "the ECO route around the kept wires stopped ($message): routing every signal net afresh"
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -169,22 +186,8 @@ if {$level eq "tdu"} {
     set_global_routing_layer_adjustment M2-M6 0.25
     top_global_route -congestion_iterations 30 -allow_congestion \
         -congestion_report_file $reports_dir/congestion_eco_full.rpt -verbose
+    detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1 {*}$eco_route_args
 }
-
-filler_placement $fill_cells
-connect_supplies
-check_placement -verbose
-write_db $build_dir/5_3_eco_placed.odb
-# The detailed route takes up every net again in its first pass, so the
-# top's ECO route gets the passes of the top's route stage (19), which its
-# full route needed nine of; it goes on with what is left. Bounded at 8, the
-# ECO route on top_route_17 stood at 1,314 violations after its second pass.
-if {$level eq "tdu"} {
-    set eco_route_args {-droute_end_iter 19 -drc_report_iter_step 1}
-} else {
-    set eco_route_args {}
-}
-detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1 {*}$eco_route_args
 connect_supplies
 write_db $build_dir/5_4_eco.odb
 

@@ -249,10 +249,19 @@ DRT-1231. A copy of ``flow/eco.tcl`` without the fresh route was started
 at 12:57 in a worktree on ``top_route_25``'s routed database. It repairs
 as the stage does (26 cells added, resized or moved, 28 nets routed
 again), and then routes those nets alone around the kept wires. Its
-detailed route's first pass took 25 min 34 s and left 1,228 violations
-(the fresh route's first pass: 18,209 on the route stage, about 20,000 in
-the ECO stages of ``top_route_23`` and ``top_route_24``). The passes after
-it were running when this record was written.
+detailed route left 1,481, 1,228, 1,229, 38, 11, 11 and **0** violations
+over seven passes, with no DRT-1231. The fresh route's first pass had
+left 18,209 on the route stage and about 20,000 in the ECO stages of
+``top_route_23`` and ``top_route_24``. From the written placement to the
+end of the route it took 1 h 31 min, against about 3 h 20 min for the
+fresh route. On its own extraction it reads setup +19.8 ps at SS, hold
++2.4 ps at FF and no slew violation (full RC networks, read by a probe).
+
+So ``flow/eco.tcl`` routes the changed nets around the kept wires again,
+at both levels. At the top, a route that stops is followed by the fresh
+route, with every signal net but the clock's stripped of its wires and
+access points. That fallback has not been run in this form. The finish
+and sign-off of the probe's database were not run.
 
 Two changes for the next build (``flow/eco.tcl``, ``flow/top_route.tcl``)
 ----------------------------------------------------------------------
