@@ -264,32 +264,34 @@ Open, each listed in `signoff/pending`:
   top's finish, failed the top's sign-off, block scan shift, flat timing,
   own checks and kit ECO as above, and did not start the steps that read
   the kit ECO. From an empty build folder the top's route stage takes
-  about 2 h 35 min (`top_route_25`), and an ECO stage that repairs
-  anything takes about 3 h 20 min more. With the ECO stage, the whole
-  run takes about 8 hours; without it, about 5 hours (see *Test*).
+  about 2 h 35 min (`top_route_25`). An ECO stage that repairs anything
+  takes about 1 h 30 min more with the incremental route of `ada3f10`,
+  and about 3 h 20 min if that route stops and the fresh one follows. The
+  whole run then takes about 5, 6 or 8 hours (see *Test*).
 
 Weaknesses found and not yet answered:
 
-- The ECO stage routes every signal net of the top afresh once it
-  repairs anything, about 3 h 20 min. It did so since its incremental
-  route stopped on DRT-1231 (`runs/top_route_23.rst`). On `top_route_25`
-  the route stage now repairs its route twice. Even so, its extraction
-  still missed by 0.9 ps of hold and three slew pins, and a miss that
-  small costs the full reroute. Two changes aim to leave the ECO stage
-  nothing on the next build; neither has been through a route yet:
-  - The ECO stage first gives an R driver of a slew miss its L twin of
-    the same outline, which keeps every wire (`b686f12`, a procedure since
-    `c87d301`). On `top_route_25` that cleared all three pins. The route
-    stage does the same on the global route that its detailed route
-    follows.
-  - The route stage's second round keeps 6 ps of hold (`db76000`). A
-    probe of the current route stage up to its detailed route read setup
-    +8.8 ps and hold +4.7 ps on its last global route.
-
-  An incremental ECO route of `top_route_25`'s 28 changed nets ran as a
-  probe in a worktree. Its first pass took 25.5 min and left 1,228
-  violations, against about 20,000 for a fresh route
-  (`runs/top_route_25.rst`).
+- The ECO stage routed every signal net of the top afresh once it
+  repaired anything, about 3 h 20 min, since its incremental route had
+  stopped on DRT-1231 (`runs/top_route_23.rst`). On `top_route_25` the
+  route stage repairs its route twice, and its extraction still missed by
+  0.9 ps of hold and three slew pins.
+  - An incremental ECO route of that database, tried as a probe, ended
+    with 0 violations after seven passes. It took 1 h 31 min and read
+    setup +19.8 ps, hold +2.4 ps and no slew violation
+    (`runs/top_route_25.rst`).
+  - So the stage routes around the kept wires again, and falls back to
+    the fresh route only if that route stops (`ada3f10`). The fallback
+    has not been run in that form.
+  - Two changes aim to leave the ECO stage nothing; neither has been
+    through a detailed route yet:
+    - An R driver of a slew miss first takes its L twin of the same
+      outline, which keeps every wire (`b686f12`, a procedure since
+      `c87d301`), in the ECO stage and on the route stage's last global
+      route. On `top_route_25` that cleared all three pins.
+    - The route stage's second round keeps 6 ps of hold (`db76000`). A
+      probe of the current route stage up to its detailed route read
+      setup +8.8 ps and hold +4.7 ps on its last global route.
 - The ECO stage repairs once, on the route before its own, and does not
   time the route it makes: on `top_route_23` it ended with hold -13.2 ps
   and new slew pins.
@@ -327,7 +329,7 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It passed
-from an empty HOME on a clone at commit `b686f12` in 604 s on this
+from an empty HOME on a clone at commit `e53f28b` in 546 s on this
 machine, beside a top detailed route at 8 threads.
 
     make signoff
@@ -348,13 +350,17 @@ ECO stage (see *Open items*). At 8 threads, one step at a time:
 
 - The slice took about 35 minutes from its sources to its views, and its
   sign-off run about 10 minutes.
-- The top took about 2 hours 20 minutes to its routed database, most of
-  it in the detailed route, and its ECO stage 3 hours 22 minutes
-  (`top_route_23`). Its sign-off run took about 22 minutes.
+- The top took about 3 hours to its routed database, most of it in the
+  route stage (2 h 35 min on `top_route_25`). Its ECO stage took
+  3 h 22 min with the fresh route (`top_route_23`); the incremental route
+  took 1 h 31 min in a probe (`top_route_25`). Its sign-off run took about
+  22 minutes.
 - The top's kit ECO took 33 minutes (`top_eco_2`).
 - The block's scan shift took about 48 minutes (`top_route_17`).
 
 Side by side, the longest chain is the slice's build, the top's build
-and ECO stage, the top's kit ECO and the block's scan shift on it: about
-7 hours 40 minutes from an empty build folder. This is a sum of the
-times above, not a measured run.
+and ECO stage, the top's kit ECO and the block's scan shift on it. From
+an empty build folder that is about 5 hours if the ECO stage has nothing
+to repair, about 6 hours 30 minutes with its incremental route, and
+about 8 hours 20 minutes with the fresh one. These are sums of the times
+above, not measured runs.
