@@ -299,3 +299,23 @@ Neither has been through a detailed route yet. Probes:
   The route stage also calls it on the route that its detailed route
   follows. Run on ``top_route_25``'s extraction, it made the one swap and
   left 0 slew violations.
+
+Probe sign-off after the incremental ECO route
+----------------------------------------------
+
+The incremental ECO probe's database was finished and signed off in the
+same worktree as the first probe, whose ``signoff/pending`` still held
+the rows removed since (``runs/reports/signoff_tdu_route25_eco_probe.txt``).
+It is not a flow result.
+
+- Routing, drc, lvs, levels and mutants pass, among 17 checks.
+- ``slack`` and ``electrical`` fail only on their pending rows: nothing
+  fails under them. Hold and slew are met at every corner in both modes.
+- Open: port skew 85.2 ps at SS, 4 of 593 port registers over, as on the
+  route stage's database. The tree rule of ``2bfd55f`` moves all four on
+  this placement but is not in this build.
+- ``record`` fails because a probe's figures are not recorded (wire
+  length 399,140 um).
+
+With the tree rule in, the current flow is expected to close every open
+check of the top. Only a clean run can show that.
