@@ -107,6 +107,12 @@ rows:
   late leaf: `dispatch_valid`, `skid_valid` and the core reset
   synchronizer's two flops.
 
+A second probe took that database through the ECO stage with the
+changed nets routed around the kept wires, and then signed it off
+(`runs/reports/signoff_tdu_route25_eco_probe.txt`). That route ended at
+0 violations in 1 h 31 min. Hold and slew were then met at every corner,
+and port skew was the one check open (85.2 ps).
+
 Commit `1b3bf78` adds two more fixes. Neither is in `top_route_25`'s
 placement, tree or route.
 
