@@ -495,6 +495,24 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 extract_kit $build_dir/6_final.odb $build_dir/6_final.spef
 
+# IN-PLACE SLEW REPAIR
+# As in the flow's ECO stage (flow/eco.tcl): at the top, a pin that the
+# routed ECO leaves over the slew limit under the kit's capacitance first
+# takes its driver's L twin of the same outline, which keeps every wire and
+# every origin, unless the kit withdraws that twin. On top_eco_2 three pins
+# stayed over the limit on the routed ECO database. The database is written
+# and extracted again after a swap.
+if {$level eq "tdu"} {
+    set kit_twins [slew_twins $reports_dir/kit_final_slew_before.txt [dict keys $rule_of]]
+    utl::info FLW 212 "$kit_twins drivers of slew misses took their L twin on the routed ECO database"
+    if {$kit_twins} {
+        write_db $build_dir/6_final.odb
+        write_def $build_dir/6_final.def
+        write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+        extract_kit $build_dir/6_final.odb $build_dir/6_final.spef
+    }
+}
+
 # REPORTS
 if {$level eq "tdu"} {
     report_top_clocks $reports_dir/kit_final_clocks.txt

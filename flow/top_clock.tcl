@@ -120,10 +120,11 @@ proc repair_hold_with_delay_cells {args} {
 # The platform's R, L and SL cells share their layouts but for the implant
 # layers, so a driver that takes its L twin keeps its pins where they were
 # and every wire as routed. Each R driver of a pin over the slew limit
-# takes its L twin of the same outline; the number of swaps is returned.
+# takes its L twin of the same outline, unless that twin is among the
+# masters barred; the number of swaps is returned.
 # The violators are read from report_check_types, written to the file
 # given, and a report that yields no pin for a nonzero count stops the stage.
-proc slew_twins {report} {
+proc slew_twins {report {barred {}}} {
     if {![sta::max_slew_violation_count]} {
         return 0
     }
@@ -150,7 +151,8 @@ proc slew_twins {report} {
         }
         set own [[ord::get_db] findMaster $master]
         set other [[ord::get_db] findMaster $twin]
-        if {$other eq "NULL" || [$other getWidth] != [$own getWidth] || [$other getHeight] != [$own getHeight]} {
+        if {$other eq "NULL" || [lsearch -exact $barred $twin] >= 0
+                || [$other getWidth] != [$own getWidth] || [$other getHeight] != [$own getHeight]} {
             continue
         }
         replace_cell $cell $twin
