@@ -39,11 +39,29 @@ if {$mode eq "shift"} {
 }
 
 # DERATES
-# The register files sit inside the slices, whose views carry their derate.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+
+# The slices' timing views carry no derate. write_timing_model writes each
+# arc as the delay of the slice's maximum analysis, without the derates that
+# the slice's constraints set (its register files' included): views written
+# with and without them came out the same. The top derates those arcs like
+# its own cells, which holds for setup. For hold the views read late. On
+# top_route_25 after its ECO probe, flat timing of both netlists failed
+# four paths from slice outputs into the strip at FF (worst -2.85 ps) and
+# two at SS (worst -1.18 ps), which the views read 5.4 and 12.5 ps better.
+# With an early derate of 0.91 on the slices' arcs the views read each of
+# those six at least 0.4 ps below its flat slack (0.915 left 0.1 ps, 0.92
+# read one FF path 0.6 ps above it). The derate applies where a slice is a
+# leaf, that is, to its view; flat timing reads the slice's own cells and
+# gets none.
+foreach cell [get_cells -quiet g_slice*] {
+    if {[get_property $cell ref_name] eq "tdu_slice" && [get_property $cell liberty_cell] ne ""} {
+        set_timing_derate -early -cell_delay 0.91 $cell
+    }
+}
 
 # PORTS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
