@@ -275,9 +275,26 @@ Each corner's model is written in a session with that corner's libraries
 alone, from the final database and its SPEF. The standard cells take the
 platform's RVT, LVT and SLVT libraries at that corner. The register files
 (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have a typical view only,
-which stands in at every corner with a derate of 10% instead of the 5% of
-the other cells (0.90 early, 1.10 late), so the read data comes 240 ps after
-the clock instead of 218 ps.
+which stands in at every corner. The slice's own sign-off and flat timing
+derate them by 10% instead of the 5% of the other cells (0.90 early, 1.10
+late), so that the read data comes 240 ps after the clock instead of 218 ps.
+
+The models carry no derate. OpenROAD's write_timing_model writes each arc as
+the delay of the level's maximum analysis, without the derates that its
+constraints set: slice views written with all of the slice's derates, with
+only the register files' and with none came out the same. So:
+
+- A user's late derate applies to the arcs as it does to its own cells.
+- For hold the arcs read late. The top's constraints (*DERATES*) put an
+  early derate of 0.91 on the slices' views in place of the 0.95 of its own
+  cells. On ``top_route_25`` after its ECO probe, flat timing of both
+  netlists failed six paths from slice outputs into the strip by up to
+  2.85 ps at FF and 1.18 ps at SS. With the views derated by 0.95, sign-off
+  read those paths 5.4 and 12.5 ps better than flat timing did. With 0.91,
+  it read each at least 0.4 ps worse.
+- The top's own models come from the same command. No factor was measured
+  for them. An integrator who times hold at the block's ports from these
+  models should allow for the same effect.
 
 ===========  ======================  ============================  ====================
 corner       standard cells          register files                slice model

@@ -546,6 +546,33 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 73.5%
      - 33,388
      - probe of the route stage's database without the ECO stage: FAIL, 17 passed; open hold, 3 slew pins, port skew; ECO stage's fresh route stopped for time
+   * - ``top_route_25`` ECO probe
+     - ``tdu``
+     - ``ada3f10`` ECO stage (incremental route) on the route stage's database, worktree
+     - +19.8 (extracted route)
+     - +2.4 (probe sign-off, FF); flat timing -2.8 at FF and -1.2 at SS, from slice outputs (``slice_view_derate.rst``)
+     - 1,481, 1,228, 1,229, 38, 11, 11 and 0 after seven passes
+     - 73.5%
+     - not read
+     - probe sign-off: FAIL, only port skew (85.2 ps) open
+   * - ``top_route_26`` (``clean_1``)
+     - ``tdu``
+     - ``cbc6bc9``, ``make signoff`` from an empty build folder
+     - +27.3 (sign-off)
+     - +3.5 (sign-off); flat timing +3.7 at FF
+     - route stage 17,961, 3,576, 3,098, 113, 5, 2, 2 and 0; ECO stage 1,549, 1,256, 1,254, 19 and 0
+     - 73.5%
+     - 28,679 placed
+     - FAIL, 28 checks passed: electrical (12 slew pins, worst 637 ps, and 2 capacitance pins on the ECO stage's hold buffers)
+   * - ``top_eco_5`` (``clean_1``)
+     - ``tdu_eco``
+     - ``cbc6bc9``, kit ECO of ``top_route_26``
+     - +12.6 (sign-off)
+     - +3.6 (sign-off)
+     - 0 after its route
+     - 73.5%
+     - 37 instances touched
+     - PASS, 30 checks
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
@@ -604,3 +631,11 @@ and ``slice_eco_1`` is ``make signoff-tdu_slice_eco`` with ``--record`` on
 ``slice_final_2`` and the kit of ``runs/kit_update.rst``.
 ``top_route_8`` is the first top with a
 final database and GDS; its figures are the flow's on the extracted route.
+
+``clean_1`` is ``make signoff`` at ``cbc6bc9`` from an empty build folder,
+recorded in ``clean_1.rst`` with its lines in
+``reports/signoff_clean_1.txt``. It built the slice again from its sources
+with ``slice_final_3``'s figures (SIGNOFF PASS, setup +15.5 ps, hold
++9.9 ps) and its ECO level (SIGNOFF PASS), and the top as
+``top_route_26`` with its kit ECO ``top_eco_5``. ``top_route_25`` ECO
+probe has its flat timing in ``slice_view_derate.rst``.
