@@ -30,8 +30,13 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # EXTRACTED WIRES
-# The route stage's extraction of this database. The resizer stopped on
-# signal 11 with the full RC networks, so they are read reduced.
+# The route stage's extraction of this database, read over an estimate from
+# the placement. The resizer stopped on signal 11 with the full RC networks,
+# so they are read reduced. Nets that the repair makes are timed on the
+# estimate. Without one they had no wire at all, and on clean_1 the hold
+# buffers of this stage went in at the slice outputs and drove the whole
+# net to the strip, up to 637 ps of slew once routed.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -reduce -corner $corner $build_dir/5_route.spef
 }
@@ -104,6 +109,7 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {$level eq "tdu"} {
     repair_hold_with_delay_cells -hold_margin $eco_hold_margin {*}$eco_hold_args
+    repair_design -slew_margin 10
 } else {
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
 }
