@@ -30,13 +30,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # EXTRACTED WIRES
-# The route stage's extraction of this database, read over an estimate from
-# the placement. The resizer stopped on signal 11 with the full RC networks,
-# so they are read reduced. Nets that the repair makes are timed on the
-# estimate. Without one they had no wire at all, and on clean_1 the hold
-# buffers of this stage went in at the slice outputs and drove the whole
-# net to the strip, up to 637 ps of slew once routed.
-estimate_parasitics -placement
+# The route stage's extraction of this database. The resizer stopped on
+# signal 11 with the full RC networks, so they are read reduced.
 foreach corner {slow fast} {
     read_spef -reduce -corner $corner $build_dir/5_route.spef
 }
@@ -103,6 +98,18 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Nets that the repair makes are timed on an estimate from the placement,
+# and every other net keeps its extraction, read again over the estimate.
+# Without an estimate the new nets had no wire at all. On clean_1 this
+# stage's hold buffers then went in at slice outputs and drove the whole net
+# to the strip, up to 637 ps of slew once routed. An estimate made before
+# the incremental route stopped the repair (EST-0104), as the kit ECO found.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -reduce -corner $corner $build_dir/5_route.spef
+}
+
 # A slice's buffer of 86 loads read 321 ps of slew at the far pins once
 # extracted, against 320 ps.
 repair_design -slew_margin 10
