@@ -98,12 +98,28 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# At the top, nets that the repair makes are timed on an estimate from the
+# placement, and every other net keeps its extraction, read again over the
+# estimate. Without an estimate the new nets had no wire at all. On clean_1
+# the top's hold buffers then went in at slice outputs and drove the whole
+# net to the strip, up to 637 ps of slew once routed. An estimate made
+# before the incremental route stopped the repair (EST-0104), as in the kit
+# ECO. The slice repairs as it did for its sign-off.
+if {$level eq "tdu"} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -reduce -corner $corner $build_dir/5_route.spef
+    }
+}
+
 # A slice's buffer of 86 loads read 321 ps of slew at the far pins once
 # extracted, against 320 ps.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {$level eq "tdu"} {
     repair_hold_with_delay_cells -hold_margin $eco_hold_margin {*}$eco_hold_args
+    repair_design -slew_margin 10
 } else {
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
 }
