@@ -9,11 +9,12 @@ or model that covers it. Every bench run named below passed in the sign-off
 command's bench, coverage and mutants checks of the RTL frozen at commit
 ``2c51b56``, in the slice's sign-off run ``slice_final`` and in CI, and again
 on the RTL of commit ``4bc59ec`` (the freeze with its listed changes) in the
-sign-off runs of ``slice_final_2`` and ``top_route_8``, and in those of
-``slice_final_3`` and ``top_route_17``. The models passed as
+sign-off runs of ``slice_final_2`` and ``top_route_8``, in those of
+``slice_final_3`` and ``top_route_17``, and last in the four sign-off runs
+of ``clean_1`` (``make signoff`` at ``cbc6bc9``). The models passed as
 ``doc/models.rst`` records. The floorplan findings are covered by the own
-checks of ``doc/checks.rst`` on the final layouts of ``slice_final_3`` and
-``top_route_17``, which passed 6 of 6.
+checks of ``doc/checks.rst`` on the final layouts of ``clean_1``, which
+passed 6 of 6 at the frozen and at the ECO levels.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,7 @@ checks of ``doc/checks.rst`` on the final layouts of ``slice_final_3`` and
      - The relation ``s = 2(w - h) + 6`` is in the plan, and slices of
        89 x 82 um with a 20 um strip give 396 x 198 um. The final slices of
        85.104 x 69.93 um give a 36.45 um strip and 380.7 x 190.35 um.
-     - own check ``outline`` on ``top_route_17``
+     - own check ``outline`` on ``clean_1``
    * - S1
      - A refresh that replaces the quota before the reclaimed remainders
        reach the pool leaves every slice without credit every other window

@@ -10,56 +10,37 @@ resets and nine scan chains. The ports and their protocols are given in the
 implementation plan*. This note gives what the chip needs to place, power,
 clock and time the block.
 
-Every figure below names the run that made it. The top's final layout is
-``top_route_17`` after its ECO stage, built by the flow of commit
-``a735d11``, and the slice's is ``slice_final_3``. The ECO levels on the
-kit update are ``top_eco_2`` and ``slice_eco_2``.
+Every figure below names the run that made it. The hand-off views come
+from run ``clean_1``, one ``make signoff`` from a clean checkout at commit
+``cbc6bc9``. Its top is ``top_route_26``, its top ECO level ``top_eco_5``,
+and its slice repeats ``slice_final_3``. The sections on pins, clocks,
+power and port budgets still give the figures of ``top_route_17``, an
+earlier top on the same floorplan, and have not been read again on
+``top_route_26``.
 
 Sign-off status
 ---------------
 
-=================  ==================================  ======================  =========  ========
-level              run                                 sign-off                setup      hold
-=================  ==================================  ======================  =========  ========
-``tdu_slice``      ``slice_final_3``                   PASS, 28 checks         +15.5 ps   +9.9 ps
-``tdu``            ``top_route_17`` after its ECO      FAIL, 21 checks passed  +6.6 ps    +2.0 ps
-``tdu_slice_eco``  ``slice_eco_2``                     PASS, 29 checks         +8.0 ps    +10.0 ps
-``tdu_eco``        ``top_eco_2``                       FAIL, 20 checks passed  -47.7 ps   +3.2 ps
-=================  ==================================  ======================  =========  ========
+=================  ==========================  ======================  =========  ========
+level              run                         sign-off                setup      hold
+=================  ==========================  ======================  =========  ========
+``tdu_slice``      ``clean_1``                 PASS, 28 checks         +15.5 ps   +9.9 ps
+``tdu``            ``clean_1`` (top_route_26)  FAIL, 28 checks passed  +27.3 ps   +3.5 ps
+``tdu_slice_eco``  ``clean_1``                 PASS, 29 checks         +8.0 ps    +10.0 ps
+``tdu_eco``        ``clean_1`` (top_eco_5)     PASS, 30 checks         +12.6 ps   +3.6 ps
+=================  ==========================  ======================  =========  ========
 
-Setup and hold are the worst over both modes and all three corners. The
-slice is signed off. The top is not. In its run, routing, DRC, LVS,
-slack, equivalence and the RTL comparison pass all of their own items.
-They are listed as failed only because their rows in the sign-off's list
-of pending failures had gone stale, and those rows have since been
-removed. Two checks stand open on ``top_route_17``:
+Setup and hold are the worst over both modes and all three corners. Flat
+timing over both levels meets setup and hold in both modes at SS and FF
+(hold +3.7 ps at FF), and so does flat timing over both ECO levels.
 
-- Clocks. One flop (``strip_rsp_status[15]``) sees 81.8 ps of clock slew
-  at TT against 60 ps. The registers on port paths must stand within
-  62.5 ps of the mean clock arrival, and at SS 156 of the 593 do not, the
-  worst being ``u_reorder.dispatch_valid``, 95.9 ps late. At TT and FF,
-  4 are outside.
-- Electrical. At SS, 58 pins are over the 320 ps slew limit, the worst at
-  742.5 ps, and 14 drivers are over their capacitance limit, the worst
-  with 34.2 fF against 23.04 fF. These are the nets between the strip and
-  the north row of slices, which slew repair buffered with ``HB1xp67``
-  delay cells.
-
-Flat timing over ``top_route_17`` and ``slice_final_3`` also misses hold
-by 1.8 ps at FF inside slices 7 and 4 (see *Timing views*). The flow's
-tree stage and its use of delay cells have since been changed (the
-*top_route_19 to top_route_22* record), but no top has been rebuilt with
-the changes. Views made from ``top_route_17`` are therefore for
-floorplanning, power planning and early timing at the chip level only.
-
-``top_eco_2`` keeps ``top_route_17``'s tree, so it has the same clock
-misses (slew 90.6 ps at TT, port skew 101.2 ps at SS). Its setup miss is
-on the path from ``token_in_valid`` to the enable of the intake's clock
-gate ``u_intake.u_token_second_gate``, through two ``HB2xp67`` cells, one
-of them a wire buffer that the kit's swap made out of an ``HB1xp67``. It
-also leaves 3 pins over 320 ps of slew at SS and 17 moved cells that its
-frozen check does not excuse. Its views carry the same restriction as
-those of ``top_route_17``.
+The frozen top is not signed off. One check fails, ``electrical``. At SS,
+12 pins are over the 320 ps slew limit (worst 637 ps), and two hold
+buffers are over their capacitance limit (25.08 fF against 23.04 fF). All
+of them lie on six nets from slice outputs to strip flops, behind hold
+buffers that the flow's ECO stage placed at the slice pins. The ECO stage
+has since been changed, and the top has not been rebuilt with the change.
+The top's ECO level passes, since its own repair took those nets up.
 
 Hand-off views
 --------------
@@ -373,22 +354,19 @@ files, so it rests on their typical view.
 ===============================  ===============================================  ===============================================
 figure                           value                                            run
 ===============================  ===============================================  ===============================================
-slice, every mode and corner     setup +15.5 ps at SS, hold +9.9 ps at FF          ``slice_final_3``, sign-off (*estimate*)
-top, function                    setup +6.6 ps at SS, hold +2.0 ps at FF           ``top_route_17``, sign-off
-top, shift                       setup +441.4 ps at SS, hold +2.0 ps at FF         ``top_route_17``, sign-off
-flat, function                   setup +9.8 ps at SS, hold +14.2 ps at SS and     flat timing on ``top_route_17`` and
-                                 -1.8 ps at FF                                    ``slice_final_3`` (*estimate*)
-flat, shift                      setup +441.4 ps at SS, hold +14.8 ps at SS and   flat timing on ``top_route_17`` and
-                                 +2.2 ps at FF                                    ``slice_final_3`` (*estimate*)
+slice, every mode and corner     setup +15.5 ps at SS, hold +9.9 ps at FF          ``clean_1``, sign-off (*estimate*)
+top, function                    setup +27.3 ps at SS, hold +3.5 ps at FF          ``clean_1``, sign-off
+top, shift                       setup +444.2 ps at SS, hold +3.5 ps at FF         ``clean_1``, sign-off
+flat, function                   setup +15.5 ps at SS, hold +12.1 ps at SS and     ``clean_1``, flat timing (*estimate*)
+                                 +3.7 ps at FF
+flat, shift                      setup +444.2 ps at SS, hold +12.1 ps at SS and    ``clean_1``, flat timing (*estimate*)
+                                 +3.7 ps at FF
 ===============================  ===============================================  ===============================================
 
-The flat hold miss is on scan links inside slices 7 and 4, from
-``u_picker.precedence[25]`` into the scan input of ``row_data_q[3]``.
-After the tree stage of ``top_route_17``, one leaf buffer 145 um away drove
-the clock pins of both slices, which saw 288 ps of clock slew at TT
-against 26 to 74 ps at the other six. Their flops come about 39 ps after
-the top's mean at the fast corner. These paths lie inside the slices,
-which the top's sign-off times only through the slice models.
+On ``top_route_17`` flat timing had missed hold by 1.8 ps at FF on scan
+links inside slices 7 and 4, whose clock pins saw up to 288 ps of clock
+slew from one far leaf. The tree stage has since been rebuilt, and
+``clean_1`` meets hold flat at every corner.
 
 Scan
 ----
