@@ -138,7 +138,7 @@ Open, each listed in `signoff/pending`:
   fix is being tried on a copy of `clean_1`'s route, and has not been
   through a clean run.
 - **Release 1.0** waits for a clean `make signoff` in which the frozen top
-  signs off too. From an empty build folder that run took 5 h 10 min.
+  signs off too. From an empty build folder that run took 5 h 8 min.
 
 Weaknesses found and not yet answered:
 
