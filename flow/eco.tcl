@@ -119,6 +119,45 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {$level eq "tdu"} {
     repair_hold_with_delay_cells -hold_margin $eco_hold_margin {*}$eco_hold_args
+
+    # HOLD BUFFERS BESIDE THEIR LOAD
+    # The resizer puts a hold buffer at the driver. On the nets from a slice
+    # output to the strip that left an HB4xp67 in the channel between the
+    # slice rows, driving 80 um of wire to its flop: 637 ps of slew and
+    # 25 fF once routed, which the estimate had read as within the limits
+    # (clean_1 and its ECO probe). A new hold buffer more than 20 um from its
+    # one load goes beside that load, and the slice's output drives the
+    # long wire.
+    set moved_holds 0
+    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells_before [$inst getName]] || ![string match hold* [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isInputSignal]} {
+                        lappend loads [$other getInst]
+                    }
+                }
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [[lindex $loads 0] getLocation] load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) > $reach} {
+            $inst setLocation $load_x $load_y
+            incr moved_holds
+        }
+    }
+    utl::info FLW 213 "$moved_holds hold buffers moved beside their load"
+    if {$moved_holds} {
+        repair_hold_with_delay_cells -hold_margin $eco_hold_margin {*}$eco_hold_args
+    }
     repair_design -slew_margin 10
 } else {
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
