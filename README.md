@@ -41,9 +41,13 @@ not declared. The frozen top's one miss comes from its ECO stage:
   in at the slice pin and drove the whole net.
 
 Commits `6d72c94` to `f80f770` give the top's ECO stage the kit ECO's
-estimate and a slew repair after the hold buffers. At this commit they are
-being tried on a copy of `clean_1`'s routed top, and are not in a clean
-run yet.
+estimate and a slew repair after the hold buffers. Tried on a copy of
+`clean_1`'s routed top, they left the miss as it was
+(`runs/top_route_26_eco.rst`). The hold buffers had gone in at the slice
+pins, in the channel between the slice rows, 80 um from their flops, and
+the estimate read those nets within the limits. Commit `82ea8d1` moves
+each new hold buffer beside its one load. Its trial on the same copy had
+not ended at this commit.
 
 Two changes made before `clean_1` closed what `top_route_25` had left
 open:
@@ -134,9 +138,10 @@ Open, each listed in `signoff/pending`:
 
 - **Top electrical** (`tdu:electrical`). `clean_1`'s frozen top has 12
   pins over the slew limit at SS (worst 637 ps) and 2 hold buffers over
-  their capacitance limit. The cause and the fix are in *Status*. The
-  fix is being tried on a copy of `clean_1`'s route, and has not been
-  through a clean run.
+  their capacitance limit. The cause is in *Status*. A first fix, the
+  placement estimate, did not clear it on a copy of `clean_1`'s route. The
+  second, hold buffers beside their load (`82ea8d1`), is under trial and
+  has not been through a clean run.
 - **Release 1.0** waits for a clean `make signoff` in which the frozen top
   signs off too. From an empty build folder that run took 5 h 8 min.
 
