@@ -57,22 +57,23 @@ Cause of the electrical fail
 
 All 12 slew pins and both capacitance pins sit on six nets from slice
 outputs to strip flops, each driven by a hold buffer of the ECO stage
-(``hold8622`` to ``hold8635``). The stage read only the route's reduced
-SPEF, with no estimate under it, so the nets that its repair made had no
-wire at all. Each hold buffer went in at the slice pin and then drove the
-whole net to the strip. The kit ECO had met the same fault earlier and
-places an estimate after the incremental route's start, with the SPEF
-read again over it.
+(``hold8622`` to ``hold8635``). The resizer put each buffer at its driver,
+the slice pin, so the buffer drove the whole net to the strip. The stage
+also read only the route's reduced SPEF, with no estimate under it, so
+the nets that its repair made had no wire at all. The kit ECO had met that
+second fault earlier and places an estimate after the incremental route's
+start, with the SPEF read again over it.
 
-The ECO stage now does the same at the top and repairs slew again after
-its hold buffers (commits ``6d72c94``, ``ca7cd74`` and ``f80f770``). The slice's
-ECO stage is left as it signed off. A first version made the estimate
-before the stage's decision and stopped on EST-0104, which is why the
-estimate now comes after ``global_route -start_incremental``.
+The ECO stage first took the kit ECO's estimate and a second slew repair
+after its hold buffers (commits ``6d72c94``, ``ca7cd74`` and ``f80f770``).
+The slice's ECO stage is left as it signed off. A first version made the
+estimate before the stage's decision and stopped on EST-0104, which is why
+the estimate now comes after ``global_route -start_incremental``. On a
+copy of this run's route the estimate alone changed nothing: the buffers
+still went in at the slice pins (``top_route_26_eco.rst``). Commit
+``82ea8d1`` moves each new hold buffer beside its one load.
 
 Not yet done
 ------------
 
-The fix was started on a copy of this run's route (``top_route_26`` ECO
-probe, the ECO stage onward). No clean run has been made at a commit with
-the fix.
+No clean run has been made at a commit with either fix.

@@ -36,9 +36,10 @@ not declared. The frozen top's one miss comes from its ECO stage:
 - All the over-limit pins sit on six nets from slice outputs to strip
   flops.
 - Each of those nets is driven by one of the stage's 20 hold buffers.
-- The stage timed the nets made by its repair with no wire, since it read
-  only the route's SPEF with no estimate beneath it. So each hold buffer went
-  in at the slice pin and drove the whole net.
+- The resizer put each of those hold buffers at its driver, the slice pin,
+  so the buffer drove the whole net to the strip. The stage also timed the
+  nets made by its repair with no wire, since it read only the route's
+  SPEF with no estimate beneath it.
 
 Commits `6d72c94` to `f80f770` give the top's ECO stage the kit ECO's
 estimate and a slew repair after the hold buffers. Tried on a copy of
