@@ -182,8 +182,9 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It passed
-from an empty HOME on a clone at commit `cbc6bc9` in 519 s on this
-machine, beside a top detailed route at 8 threads.
+from an empty HOME on a clone at commit `cbc6bc9` in 519 s, and at
+`6b67557` in 448 s, on this machine beside a top detailed route at
+8 threads.
 
     make signoff
 
