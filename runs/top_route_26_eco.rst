@@ -50,5 +50,31 @@ Probe 2: hold buffers beside their load (``82ea8d1``)
 After the hold repair, each new hold buffer that stands more than 20 um
 from its one load is moved beside that load, and hold is repaired again
 before the second slew repair. The long wire is then driven by the slice's
-output. This probe was started at 21:31 UTC and its result is not in this
-record yet.
+output. The stage moved 15 of its 18 hold buffers, and the second hold
+repair found no violation::
+
+    [INFO RSZ-0032] Inserted 18 hold buffers.
+    [INFO FLW-0213] 15 hold buffers moved beside their load
+    [INFO RSZ-0033] No hold violations found.
+
+The route ended at 0 violations after five passes (1,456, 1,250, 1,245,
+15 and 0), and the stage's extraction read setup +31.9 ps and hold
++3.3 ps. ``signoff run signoff/tdu.toml --only slack,clocks,electrical``
+on the finished database passed all three:
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+
+=====================  ==================  ==================
+figure                 ``clean_1``         probe 2
+=====================  ==================  ==================
+slew pins over, SS     12 (worst 637 ps)   0
+capacitance pins over  2                   0
+setup (sign-off)       +27.3 ps            +27.2 ps
+hold (sign-off)        +3.5 ps             +3.3 ps
+=====================  ==================  ==================
+
+Only those three checks were run on probe 2 when this was written. The
+full sign-off of the probe was started after them. The slice's ECO stage
+was held back, and no clean run has been made with ``82ea8d1``.

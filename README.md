@@ -47,8 +47,10 @@ estimate and a slew repair after the hold buffers. Tried on a copy of
 (`runs/top_route_26_eco.rst`). The hold buffers had gone in at the slice
 pins, in the channel between the slice rows, 80 um from their flops, and
 the estimate read those nets within the limits. Commit `82ea8d1` moves
-each new hold buffer beside its one load. Its trial on the same copy had
-not ended at this commit.
+each new hold buffer beside its one load. On the same copy it moved 15 of
+18, routed to 0 violations, and passed sign-off's electrical, slack and
+clocks checks (setup +27.2 ps, hold +3.3 ps), the only checks run on it at
+this commit. A clean run with it has not been made.
 
 Two changes made before `clean_1` closed what `top_route_25` had left
 open:
@@ -141,8 +143,9 @@ Open, each listed in `signoff/pending`:
   pins over the slew limit at SS (worst 637 ps) and 2 hold buffers over
   their capacitance limit. The cause is in *Status*. A first fix, the
   placement estimate, did not clear it on a copy of `clean_1`'s route. The
-  second, hold buffers beside their load (`82ea8d1`), is under trial and
-  has not been through a clean run.
+  second, hold buffers beside their load (`82ea8d1`), cleared it there
+  (electrical, slack and clocks pass). It has not been through a clean
+  run, so the row stays.
 - **Release 1.0** waits for a clean `make signoff` in which the frozen top
   signs off too. From an empty build folder that run took 5 h 8 min.
 
