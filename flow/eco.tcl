@@ -101,11 +101,10 @@ global_route -start_incremental
 
 # At the top, nets that the repair makes are timed on an estimate from the
 # placement, and every other net keeps its extraction, read again over the
-# estimate. Without an estimate the new nets had no wire at all. On clean_1
-# the top's hold buffers then went in at slice outputs and drove the whole
-# net to the strip, up to 637 ps of slew once routed. An estimate made
-# before the incremental route stopped the repair (EST-0104), as in the kit
-# ECO. The slice repairs as it did for its sign-off.
+# estimate. Without an estimate the new nets had no wire at all. An
+# estimate made before the incremental route stopped the repair
+# (EST-0104), as in the kit ECO. The slice repairs as it did for its
+# sign-off.
 if {$level eq "tdu"} {
     estimate_parasitics -placement
     foreach corner {slow fast} {

@@ -60,7 +60,7 @@ repair found no violation::
 The route ended at 0 violations after five passes (1,456, 1,250, 1,245,
 15 and 0), and the stage's extraction read setup +31.9 ps and hold
 +3.3 ps. ``signoff run signoff/tdu.toml --only slack,clocks,electrical``
-on the finished database passed all three:
+on the finished database passed all three::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        42 of 42 items passed
