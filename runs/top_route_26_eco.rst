@@ -75,6 +75,14 @@ setup (sign-off)       +27.3 ps            +27.2 ps
 hold (sign-off)        +3.5 ps             +3.3 ps
 =====================  ==================  ==================
 
-Only those three checks were run on probe 2 when this was written. The
-full sign-off of the probe was started after them. The slice's ECO stage
-was held back, and no clean run has been made with ``82ea8d1``.
+The full sign-off of the probe then ended with 28 checks passed and one
+failed, ``record``::
+
+    SIGNOFF FAIL tdu (not signed off): 28 passed; failed: record
+    fail wire_length_um: 3.99e+05, recorded as 4.3564e+05 (within 8.71e+03)
+
+``record`` compares the run's figures with ``runs/signoff.csv``, and the
+probe's worktree held that file as of ``cbc6bc9``, without ``clean_1``'s
+figures (``clean_1`` itself read 3.9912e+05). Every other check passed.
+The slice's ECO stage was held back, and no clean run has been made with
+``82ea8d1``.

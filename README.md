@@ -48,9 +48,10 @@ estimate and a slew repair after the hold buffers. Tried on a copy of
 pins, in the channel between the slice rows, 80 um from their flops, and
 the estimate read those nets within the limits. Commit `82ea8d1` moves
 each new hold buffer beside its one load. On the same copy it moved 15 of
-18, routed to 0 violations, and passed sign-off's electrical, slack and
-clocks checks (setup +27.2 ps, hold +3.3 ps), the only checks run on it at
-this commit. A clean run with it has not been made.
+18 and routed to 0 violations. Its sign-off passed 28 checks, electrical
+among them (setup +27.2 ps, hold +3.3 ps), and failed only `record`,
+since the probe's worktree held `runs/signoff.csv` as of `cbc6bc9`. A
+clean run with it has not been made.
 
 Two changes made before `clean_1` closed what `top_route_25` had left
 open:
