@@ -86,3 +86,21 @@ probe's worktree held that file as of ``cbc6bc9``, without ``clean_1``'s
 figures (``clean_1`` itself read 3.9912e+05). Every other check passed.
 The slice's ECO stage was held back, and no clean run has been made with
 ``82ea8d1``.
+
+Probe 3: kit ECO of probe 2
+---------------------------
+
+The kit ECO of the top then ran on probe 2's final database, with
+``clean_1``'s slice ECO level and kit beside it, by the same commands as
+``make eco-tdu_eco`` and then ``signoff run signoff/tdu_eco.toml`` at
+4 threads. It swapped 11 withdrawn cells, found 9 slew pins under the new
+capacitance at its start (9 buffers, 1 cell resized) and 1 hold endpoint
+(1 buffer), and routed 13 nets again to 0 violations::
+
+    [INFO FLW-0205] 11 withdrawn cells swapped, 0 of them to another outline
+    [INFO FLW-0207] 11 cells added, resized, reshaped or moved, 0 frozen cells of them moved
+    [INFO FLW-0208] 13 nets routed again
+
+Its sign-off passed 29 checks, with setup +12.6 ps and hold +3.7 ps, and
+failed only ``record`` on the worktree's old ``runs/signoff.csv``, as
+probe 2 did. So the hold buffers' move does not break the ECO level.
