@@ -4,37 +4,37 @@ tdu,bench_latency_max_cycles,11
 tdu,bench_sustained_from_ns,1269
 tdu,bench_sustained_to_ns,3285
 tdu,bench_tokens_per_kcycle,1000
-tdu,cell_area_um2,5216.16
+tdu,cell_area_um2,5216.51
 tdu,core_area_um2,72055.7
 tdu,die_area_um2,72466.2
 tdu,excepted_endpoints,296
 tdu,exceptions,8
-tdu,hold_slack_ns,0.003542
+tdu,hold_slack_ns,0.003272
 tdu,max_delays_ns,11.25
 tdu,period_ns,1.25
-tdu,power_mw,128.516
-tdu,setup_slack_ns,0.027274
+tdu,power_mw,128.514
+tdu,setup_slack_ns,0.027151
 tdu,synth_cells,26965
 tdu,timed_endpoints,32990
-tdu,wire_length_um,399119
+tdu,wire_length_um,399004
 tdu_eco,bench_hot_choices_per_kcycle,1000
 tdu_eco,bench_latency_max_cycles,11
 tdu_eco,bench_sustained_from_ns,1269
 tdu_eco,bench_sustained_to_ns,3285
 tdu_eco,bench_tokens_per_kcycle,1000
-tdu_eco,cell_area_um2,5218.63
+tdu_eco,cell_area_um2,5218.43
 tdu_eco,core_area_um2,72055.7
 tdu_eco,die_area_um2,72466.2
 tdu_eco,excepted_endpoints,296
 tdu_eco,exceptions,8
-tdu_eco,hold_slack_ns,0.00364
+tdu_eco,hold_slack_ns,0.003651
 tdu_eco,max_delays_ns,11.25
 tdu_eco,period_ns,1.25
-tdu_eco,power_mw,129.006
-tdu_eco,setup_slack_ns,0.012616
+tdu_eco,power_mw,129.002
+tdu_eco,setup_slack_ns,0.012559
 tdu_eco,synth_cells,26965
 tdu_eco,timed_endpoints,32990
-tdu_eco,wire_length_um,398886
+tdu_eco,wire_length_um,398802
 tdu_slice,bench_hot_choices_per_kcycle,1000
 tdu_slice,bench_latency_max_cycles,11
 tdu_slice,bench_sustained_from_ns,1269
