@@ -10,10 +10,11 @@ command's bench, coverage and mutants checks of the RTL frozen at commit
 ``2c51b56``, in the slice's sign-off run ``slice_final`` and in CI, and again
 on the RTL of commit ``4bc59ec`` (the freeze with its listed changes) in the
 sign-off runs of ``slice_final_2`` and ``top_route_8``, in those of
-``slice_final_3`` and ``top_route_17``, and last in the four sign-off runs
-of ``clean_1`` (``make signoff`` at ``cbc6bc9``). The models passed as
+``slice_final_3`` and ``top_route_17``, in the four sign-off runs of
+``clean_1`` (``make signoff`` at ``cbc6bc9``), and last in those of
+``clean_2`` (``make signoff`` at ``19b7ca2``). The models passed as
 ``doc/models.rst`` records. The floorplan findings are covered by the own
-checks of ``doc/checks.rst`` on the final layouts of ``clean_1``, which
+checks of ``doc/checks.rst`` on the final layouts of ``clean_2``, which
 passed 6 of 6 at the frozen and at the ECO levels.
 
 .. list-table::
@@ -111,7 +112,7 @@ passed 6 of 6 at the frozen and at the ECO levels.
      - The relation ``s = 2(w - h) + 6`` is in the plan, and slices of
        89 x 82 um with a 20 um strip give 396 x 198 um. The final slices of
        85.104 x 69.93 um give a 36.45 um strip and 380.7 x 190.35 um.
-     - own check ``outline`` on ``clean_1``
+     - own check ``outline`` on ``clean_2``
    * - S1
      - A refresh that replaces the quota before the reclaimed remainders
        reach the pool leaves every slice without credit every other window

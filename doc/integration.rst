@@ -11,45 +11,38 @@ implementation plan*. This note gives what the chip needs to place, power,
 clock and time the block.
 
 Every figure below names the run that made it. The hand-off views come
-from run ``clean_1``, one ``make signoff`` from a clean checkout at commit
-``cbc6bc9``. Its top is ``top_route_26``, its top ECO level ``top_eco_5``,
-and its slice repeats ``slice_final_3``. The sections on pins, clocks,
-power and port budgets still give the figures of ``top_route_17``, an
-earlier top on the same floorplan, and have not been read again on
-``top_route_26``.
+from run ``clean_2``, one ``make signoff`` from a clean checkout at commit
+``19b7ca2``, which is release 1.0. Its top is ``top_route_27``, its top ECO
+level ``top_eco_6``, and its slice repeats ``slice_final_3``. The sections
+on pins, clocks, power and port budgets still give the figures of
+``top_route_17``, an earlier top on the same floorplan, and have not been
+read again on ``top_route_27``.
 
 Sign-off status
 ---------------
 
-=================  ==========================  ======================  =========  ========
-level              run                         sign-off                setup      hold
-=================  ==========================  ======================  =========  ========
-``tdu_slice``      ``clean_1``                 PASS, 28 checks         +15.5 ps   +9.9 ps
-``tdu``            ``clean_1`` (top_route_26)  FAIL, 28 checks passed  +27.3 ps   +3.5 ps
-``tdu_slice_eco``  ``clean_1``                 PASS, 29 checks         +8.0 ps    +10.0 ps
-``tdu_eco``        ``clean_1`` (top_eco_5)     PASS, 30 checks         +12.6 ps   +3.6 ps
-=================  ==========================  ======================  =========  ========
+=================  ==========================  ===============  =========  ========
+level              run                         sign-off         setup      hold
+=================  ==========================  ===============  =========  ========
+``tdu_slice``      ``clean_2``                 PASS, 28 checks  +15.5 ps   +9.9 ps
+``tdu``            ``clean_2`` (top_route_27)  PASS, 29 checks  +27.2 ps   +3.3 ps
+``tdu_slice_eco``  ``clean_2``                 PASS, 29 checks  +8.0 ps    +10.0 ps
+``tdu_eco``        ``clean_2`` (top_eco_6)     PASS, 30 checks  +12.6 ps   +3.7 ps
+=================  ==========================  ===============  =========  ========
 
 Setup and hold are the worst over both modes and all three corners. Flat
 timing over both levels meets setup and hold in both modes at SS and FF
-(hold +3.7 ps at FF), and so does flat timing over both ECO levels.
-
-The frozen top is not signed off. One check fails, ``electrical``. At SS,
-12 pins are over the 320 ps slew limit (worst 637 ps), and two hold
-buffers are over their capacitance limit (25.08 fF against 23.04 fF). All
-of them lie on six nets from slice outputs to strip flops, behind hold
-buffers that the flow's ECO stage placed at the slice pins. The ECO stage
-has since been changed, and the top has not been rebuilt with the change.
-The top's ECO level passes, since its own repair took those nets up.
+(hold +3.6 ps at FF), and so does flat timing over both ECO levels
+(+3.4 ps at FF). ``signoff run --release`` passed on all four levels on
+the same build folder.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level from its final database into
 ``build/handoff/<level>/``. The levels are ``tdu_slice`` and ``tdu`` from
-the frozen databases (``slice_final_3`` and ``top_route_17``), and
-``tdu_slice_eco`` and ``tdu_eco`` from the ECO databases (``slice_eco_2``
-and ``top_eco_2``). ``make handoff-tdu`` makes one level. Each folder holds
+the frozen databases, and ``tdu_slice_eco`` and ``tdu_eco`` from the ECO
+databases, all of ``clean_2``. ``make handoff-tdu`` makes one level. Each folder holds
 a ``manifest.sha1`` of its views and the logs of the sessions that wrote
 them. The ECO databases are built on the kit update (the *Kit update*
 record), so their views take its libraries, wire capacitance and
@@ -354,19 +347,19 @@ files, so it rests on their typical view.
 ===============================  ===============================================  ===============================================
 figure                           value                                            run
 ===============================  ===============================================  ===============================================
-slice, every mode and corner     setup +15.5 ps at SS, hold +9.9 ps at FF          ``clean_1``, sign-off (*estimate*)
-top, function                    setup +27.3 ps at SS, hold +3.5 ps at FF          ``clean_1``, sign-off
-top, shift                       setup +444.2 ps at SS, hold +3.5 ps at FF         ``clean_1``, sign-off
-flat, function                   setup +15.5 ps at SS, hold +12.1 ps at SS and     ``clean_1``, flat timing (*estimate*)
-                                 +3.7 ps at FF
-flat, shift                      setup +444.2 ps at SS, hold +12.1 ps at SS and    ``clean_1``, flat timing (*estimate*)
-                                 +3.7 ps at FF
+slice, every mode and corner     setup +15.5 ps at SS, hold +9.9 ps at FF          ``clean_2``, sign-off (*estimate*)
+top, function                    setup +27.2 ps at SS, hold +3.3 ps at FF          ``clean_2``, sign-off
+top, shift                       setup +444.2 ps at SS, hold +3.3 ps at FF         ``clean_2``, sign-off
+flat, function                   setup +15.5 ps at SS, hold +11.8 ps at SS and     ``clean_2``, flat timing (*estimate*)
+                                 +3.6 ps at FF
+flat, shift                      setup +444.2 ps at SS, hold +11.8 ps at SS and    ``clean_2``, flat timing (*estimate*)
+                                 +3.6 ps at FF
 ===============================  ===============================================  ===============================================
 
 On ``top_route_17`` flat timing had missed hold by 1.8 ps at FF on scan
 links inside slices 7 and 4, whose clock pins saw up to 288 ps of clock
 slew from one far leaf. The tree stage has since been rebuilt, and
-``clean_1`` meets hold flat at every corner.
+``clean_1`` and ``clean_2`` meet hold flat at every corner.
 
 Scan
 ----

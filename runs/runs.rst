@@ -573,6 +573,24 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 73.5%
      - 37 instances touched
      - PASS, 30 checks
+   * - ``top_route_27`` (``clean_2``)
+     - ``tdu``
+     - ``19b7ca2``, ``make signoff`` from an empty build folder
+     - +27.2 (sign-off)
+     - +3.3 (sign-off); flat timing +3.6 at FF
+     - route stage 17,961, 3,576, 3,098, 113, 5, 2, 2 and 0; ECO stage 1,456, 1,250, 1,245, 15 and 0
+     - 73.5%
+     - 28,677 placed
+     - PASS, 29 checks; ``--release`` PASS, 30 checks
+   * - ``top_eco_6`` (``clean_2``)
+     - ``tdu_eco``
+     - ``19b7ca2``, kit ECO of ``top_route_27``
+     - +12.6 (sign-off)
+     - +3.7 (sign-off); flat timing +3.4 at FF
+     - 116, 16, 6, 2, 2 and 0
+     - 73.5%
+     - 22 instances touched
+     - PASS, 30 checks; ``--release`` PASS, 31 checks
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
@@ -639,3 +657,10 @@ with ``slice_final_3``'s figures (SIGNOFF PASS, setup +15.5 ps, hold
 +9.9 ps) and its ECO level (SIGNOFF PASS), and the top as
 ``top_route_26`` with its kit ECO ``top_eco_5``. ``top_route_25`` ECO
 probe has its flat timing in ``slice_view_derate.rst``.
+
+``clean_2`` is ``make signoff`` at ``19b7ca2`` from an empty build folder,
+recorded in ``clean_2.rst`` with its lines in
+``reports/signoff_clean_2.txt``. Its slice and slice ECO level repeat
+``clean_1``'s figures, and its top is ``top_route_27`` with its kit ECO
+``top_eco_6``. Every level signed off in it, and the release runs on its
+build folder passed.
