@@ -69,8 +69,8 @@ set pin_order {
     reclaim_valid reclaim_device* reclaim_hold
     refresh_valid refresh_device* refresh_grant*
     req_credit row_credit
-    reply_valid reply_amount* reply_busy reply_waiting reply_empty
-    stall_valid stall_device*
+    reply_valid reply_amount* reply_busy reply_waiting reply_empty reply_short
+    stall_valid request_valid request_device*
     rsp_valid rsp_tag* rsp_side rsp_device* rsp_status*
     scan_out
 }

@@ -47,10 +47,11 @@ module tdu
   localparam int SLICE_W = $clog2(SLICES);
 
   // RESETS
-  // The core reset drives the top units directly, so the ready and valid
-  // outputs drop at the first edge after rst_n falls. The register-port
-  // reset has a synchronizer in each clock domain, and the clk one clears
-  // only the receiving side of the register handshake.
+  // The synchronized core reset drives the top units directly. It also
+  // gates token_in_ready, load_ready and dispatch_valid, which therefore
+  // drop as soon as rst_n falls. The register-port reset has a synchronizer
+  // in each clock domain, and the clk one clears only the receiving side of
+  // the register handshake.
   logic core_reset_n;
   logic reg_reset_n;
   logic reg_reset_core_n;
@@ -203,16 +204,18 @@ module tdu
   logic reclaim_valid;
   logic [DEVICE_W-1:0] reclaim_device;
   logic reclaim_hold;
-  logic refresh_valid;
-  logic [DEVICE_W-1:0] refresh_device;
+  logic [SLICES-1:0] refresh_valid;
+  logic [SLICES-1:0][DEVICE_W-1:0] refresh_device;
   logic [SLICES-1:0][COUNT_W-1:0] refresh_grant;
   logic [SLICES-1:0] strip_reply_valid;
   logic [SLICES-1:0][COUNT_W-1:0] strip_reply_amount;
   logic [SLICES-1:0] strip_reply_busy;
   logic [SLICES-1:0] strip_reply_waiting;
   logic [SLICES-1:0] strip_reply_empty;
+  logic [SLICES-1:0] strip_reply_short;
   logic [SLICES-1:0] strip_stall_valid;
-  logic [SLICES-1:0][DEVICE_W-1:0] strip_stall_device;
+  logic [SLICES-1:0] strip_request_valid;
+  logic [SLICES-1:0][DEVICE_W-1:0] strip_request_device;
   logic [DEVICE_W-1:0] pool_read_device;
   logic [COUNT_W-1:0] pool_read_value;
   logic pool_saturated;
@@ -232,8 +235,10 @@ module tdu
     .reply_busy       (strip_reply_busy),
     .reply_waiting    (strip_reply_waiting),
     .reply_empty      (strip_reply_empty),
+    .reply_short      (strip_reply_short),
     .stall_valid      (strip_stall_valid),
-    .stall_device     (strip_stall_device),
+    .request_valid    (strip_request_valid),
+    .request_device   (strip_request_device),
     .pool_read_device (pool_read_device),
     .pool_read_value  (pool_read_value),
     .pool_saturated   (pool_saturated)
@@ -277,8 +282,8 @@ module tdu
       strip_reclaim_valid <= reclaim_valid;
       strip_reclaim_device <= reclaim_device;
       strip_reclaim_hold <= reclaim_hold;
-      strip_refresh_valid <= refresh_valid;
-      strip_refresh_device <= refresh_device;
+      strip_refresh_valid <= refresh_valid[s];
+      strip_refresh_device <= refresh_device[s];
       strip_refresh_grant <= refresh_grant[s];
     end
 
@@ -319,8 +324,10 @@ module tdu
     logic slice_reply_busy;
     logic slice_reply_waiting;
     logic slice_reply_empty;
+    logic slice_reply_short;
     logic slice_stall_valid;
-    logic [DEVICE_W-1:0] slice_stall_device;
+    logic slice_request_valid;
+    logic [DEVICE_W-1:0] slice_request_device;
     logic slice_rsp_valid;
     logic [TAG_W-1:0] slice_rsp_tag;
     logic slice_rsp_side;
@@ -338,8 +345,10 @@ module tdu
       strip_reply_busy[s] <= slice_reply_busy;
       strip_reply_waiting[s] <= slice_reply_waiting;
       strip_reply_empty[s] <= slice_reply_empty;
+      strip_reply_short[s] <= slice_reply_short;
       strip_stall_valid[s] <= slice_stall_valid;
-      strip_stall_device[s] <= slice_stall_device;
+      strip_request_valid[s] <= slice_request_valid;
+      strip_request_device[s] <= slice_request_device;
       strip_rsp_valid[s] <= slice_rsp_valid;
       strip_rsp_tag[s] <= slice_rsp_tag;
       strip_rsp_side[s] <= slice_rsp_side;
@@ -376,8 +385,10 @@ module tdu
       .reply_busy     (slice_reply_busy),
       .reply_waiting  (slice_reply_waiting),
       .reply_empty    (slice_reply_empty),
+      .reply_short    (slice_reply_short),
       .stall_valid    (slice_stall_valid),
-      .stall_device   (slice_stall_device),
+      .request_valid  (slice_request_valid),
+      .request_device (slice_request_device),
       .rsp_valid      (slice_rsp_valid),
       .rsp_tag        (slice_rsp_tag),
       .rsp_side       (slice_rsp_side),

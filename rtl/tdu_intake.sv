@@ -82,6 +82,15 @@ module tdu_intake
   logic token_go;
   logic load_go;
 
+  // READIES
+  // Both readies drop with the synchronized core reset, which is cleared
+  // asynchronously, so no edge while rst_n is low takes a transfer.
+  logic token_ready_q;
+  logic load_ready_q;
+
+  assign token_in_ready = token_ready_q & rst_n;
+  assign load_ready = load_ready_q & rst_n;
+
   assign token_accept = token_in_valid & token_in_ready;
   assign load_accept = load_valid & load_ready;
 
@@ -243,12 +252,12 @@ module tdu_intake
       token_second_valid <= 1'b0;
       token_head_older <= 2'd0;
       token_second_older <= 2'd0;
-      token_in_ready <= 1'b0;
+      token_ready_q <= 1'b0;
       load_head_begin <= 1'b0;
       load_second_begin <= 1'b0;
       load_head_valid <= 1'b0;
       load_second_valid <= 1'b0;
-      load_ready <= 1'b0;
+      load_ready_q <= 1'b0;
     end else begin
       token_head_valid <= token_head_valid_next;
       token_second_valid <= token_second_valid_next;
@@ -264,12 +273,12 @@ module tdu_intake
       end else begin
         token_second_older <= token_second_older_less;
       end
-      token_in_ready <= ~token_second_valid_next & enable_next & ~swap_active_next & ~swap_begin_queued_next;
+      token_ready_q <= ~token_second_valid_next & enable_next & ~swap_active_next & ~swap_begin_queued_next;
       load_head_begin <= load_head_begin_next;
       load_second_begin <= load_second_begin_next;
       load_head_valid <= load_head_valid_next;
       load_second_valid <= load_second_valid_next;
-      load_ready <= ~load_second_valid_next;
+      load_ready_q <= ~load_second_valid_next;
     end
   end
 

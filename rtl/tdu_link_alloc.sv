@@ -16,18 +16,20 @@ module tdu_link_alloc
   output logic reclaim_valid,
   output logic [DEVICE_W-1:0] reclaim_device,
   output logic reclaim_hold,
-  output logic refresh_valid,
-  output logic [DEVICE_W-1:0] refresh_device,
+  output logic [SLICES-1:0] refresh_valid,
+  output logic [SLICES-1:0][DEVICE_W-1:0] refresh_device,
   output logic [SLICES-1:0][COUNT_W-1:0] refresh_grant,
 
-  // REPLIES AND STALL NOTICES
+  // REPLIES, STALL NOTICES AND CREDIT REQUESTS
   input  logic [SLICES-1:0] reply_valid,
   input  logic [SLICES-1:0][COUNT_W-1:0] reply_amount,
   input  logic [SLICES-1:0] reply_busy,
   input  logic [SLICES-1:0] reply_waiting,
   input  logic [SLICES-1:0] reply_empty,
+  input  logic [SLICES-1:0] reply_short,
   input  logic [SLICES-1:0] stall_valid,
-  input  logic [SLICES-1:0][DEVICE_W-1:0] stall_device,
+  input  logic [SLICES-1:0] request_valid,
+  input  logic [SLICES-1:0][DEVICE_W-1:0] request_device,  // of the stall notice or the request
 
   // REGISTERS
   output logic [DEVICE_W-1:0] pool_read_device,  // pool on the read port this cycle
@@ -113,7 +115,7 @@ module tdu_link_alloc
     waiting_set = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (stall_valid[s]) begin
-        waiting_set[stall_device[s]] = 1'b1;
+        waiting_set[request_device[s]] = 1'b1;
       end
     end
     if (stage_valid[REPLY_STAGE] && reply_waiting_q != '0) begin
@@ -146,6 +148,7 @@ module tdu_link_alloc
   logic [SLICES-1:0][COUNT_W-1:0] reply_amount_q;
   logic [SLICES-1:0] reply_busy_q;
   logic [SLICES-1:0] reply_empty_q;
+  logic [SLICES-1:0] reply_short_q;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -153,6 +156,7 @@ module tdu_link_alloc
       reply_busy_q[s] <= reply_valid[s] & reply_busy[s];
       reply_waiting_q[s] <= reply_valid[s] & reply_waiting[s];
       reply_empty_q[s] <= reply_valid[s] & reply_empty[s];
+      reply_short_q[s] <= reply_valid[s] & reply_short[s];
     end
   end
 
@@ -164,6 +168,7 @@ module tdu_link_alloc
   logic [SLICES-1:0] busy_sum;
   logic [SLICES-1:0] waiting_sum;
   logic [SLICES-1:0] empty_sum;
+  logic [SLICES-1:0] short_sum;
 
   always_comb begin
     for (int i = 0; i < SLICES / 2; i++) begin
@@ -179,7 +184,17 @@ module tdu_link_alloc
     busy_sum <= reply_busy_q;
     waiting_sum <= reply_waiting_q;
     empty_sum <= reply_empty_q;
+    short_sum <= reply_short_q;
   end
+
+  // TOP-UP GRANT STATE
+  logic top_up_valid;
+  logic [SLICES-1:0] top_up_slice;
+  logic [DEVICE_W-1:0] top_up_device;
+  logic [DEVICES-1:0] top_up_select;            // one-hot, the pool that the grant takes from
+  logic [COUNT_W-1:0] top_up_pool;
+  logic [COUNT_W-1:0] top_up_amount;
+  logic [COUNT_W-1:0] top_up_left;
 
   // POOLS
   // A visit reads its pool once, adds the replies and splits the result. The
@@ -218,8 +233,10 @@ module tdu_link_alloc
 
   always_comb begin
     for (int d = 0; d < DEVICES; d++) begin
-      pool_overflow[d] = returned[d] & (pool[d] == COUNT_MAX);
-      pool_next[d] = pool[d] + COUNT_W'(returned[d] && !pool_overflow[d]);
+      logic [COUNT_W-1:0] base;
+      base = top_up_select[d] ? top_up_left : pool[d];
+      pool_overflow[d] = returned[d] & (base == COUNT_MAX);
+      pool_next[d] = base + COUNT_W'(returned[d] && !pool_overflow[d]);
       if (stage_valid[GRANT_STAGE] && write_select[d]) begin
         pool_overflow[d] = write_total > (COUNT_W+2)'(COUNT_MAX);
         pool_next[d] = write_value;
@@ -245,19 +262,23 @@ module tdu_link_alloc
   logic [SLICES-1:0] split_busy;
   logic [SLICES-1:0] split_waiting;
   logic [SLICES-1:0] split_empty;
+  logic [SLICES-1:0] split_short;
 
   always_ff @(posedge clk) begin
     split_pool <= add_value;
     split_busy <= busy_sum;
     split_waiting <= waiting_sum;
     split_empty <= empty_sum;
+    split_short <= short_sum;
   end
 
   // SPLIT RANK
-  // The start slice moves by one at each visit of a device, and neighbouring
-  // devices start at different slices. Idle slices get their one credit in
-  // order from the start while the pool lasts, so each one compares the
-  // number of idle slices ahead of it with the pool.
+  // Idle slices that keep less than KEEP are refilled with KEEP each when
+  // the pool covers them all. Otherwise idle slices that keep nothing get one
+  // credit each, in order from the start while the pool lasts, so each one
+  // compares the number of such slices ahead of it with the pool. The start
+  // slice moves by one at each visit of a device, and neighbouring devices
+  // start at different slices.
   logic [SWEEP_W-1:0] rank_visit;
   logic [SLICE_W-1:0] start;
   logic [SLICES-1:0] idle;
@@ -272,6 +293,9 @@ module tdu_link_alloc
   logic [SLICES-1:0][SLICE_W:0] idle_ahead;
   logic [SLICE_W:0] idle_count;
   logic [SLICE_W:0] demand_count;
+  logic [SLICES-1:0] short_idle;
+  logic [SLICE_W:0] short_count;
+  logic fill_all;
 
   assign rank_visit = visit_at(sweep, ADD_STAGE);
   assign start = SLICE_W'((rank_visit >> DEVICE_W) + rank_visit);
@@ -281,9 +305,11 @@ module tdu_link_alloc
     if (split_waiting != '0) begin
       demand = split_waiting;
       idle = '0;
+      short_idle = '0;
     end else begin
       demand = split_busy;
       idle = split_empty & ~split_busy;
+      short_idle = split_short & ~split_busy;
     end
 
     for (int j = 0; j < SLICES; j++) begin
@@ -308,10 +334,13 @@ module tdu_link_alloc
 
     idle_count = '0;
     demand_count = '0;
+    short_count = '0;
     for (int j = 0; j < SLICES; j++) begin
       idle_count = idle_count + (SLICE_W+1)'(idle[j]);
       demand_count = demand_count + (SLICE_W+1)'(demand[j]);
+      short_count = short_count + (SLICE_W+1)'(short_idle[j]);
     end
+    fill_all = (COUNT_W+1)'(split_pool) >= (COUNT_W+1)'(short_count) * (COUNT_W+1)'(KEEP);
 
     first_offset = '0;
     for (int j = 0; j < SLICES; j++) begin
@@ -323,6 +352,7 @@ module tdu_link_alloc
   end
 
   logic [SLICES-1:0] rank_ones;
+  logic [SLICES-1:0] rank_fills;
   logic [SLICES-1:0] rank_demand;
   logic [SLICES-1:0] rank_first;
   logic [SLICE_W:0] rank_demand_count;
@@ -330,12 +360,17 @@ module tdu_link_alloc
   logic [2:0] rank_returned;
 
   always_ff @(posedge clk) begin
-    rank_ones <= ones;
+    rank_ones <= fill_all ? '0 : ones;
+    rank_fills <= fill_all ? short_idle : '0;
     rank_demand <= demand;
     rank_first <= first;
     rank_demand_count <= demand_count;
     // Ones go out while the pool lasts, so the rest follows from the counts alone.
-    rank_rest <= split_pool > COUNT_W'(idle_count) ? split_pool - COUNT_W'(idle_count) : '0;
+    if (fill_all) begin
+      rank_rest <= split_pool - COUNT_W'(short_count) * COUNT_W'(KEEP);
+    end else begin
+      rank_rest <= split_pool > COUNT_W'(idle_count) ? split_pool - COUNT_W'(idle_count) : '0;
+    end
     rank_returned <= 3'((select_at(sweep_select, ADD_STAGE) & returned) != '0);
   end
 
@@ -362,6 +397,7 @@ module tdu_link_alloc
   end
 
   logic [SLICES-1:0] share_ones;
+  logic [SLICES-1:0] share_fills;
   logic [SLICES-1:0] share_demand;
   logic [SLICES-1:0] share_first;
   logic [COUNT_W-1:0] share_each;
@@ -372,6 +408,7 @@ module tdu_link_alloc
 
   always_ff @(posedge clk) begin
     share_ones <= rank_ones;
+    share_fills <= rank_fills;
     share_demand <= rank_demand;
     share_first <= rank_first;
     share_each <= share;
@@ -382,36 +419,158 @@ module tdu_link_alloc
   end
 
   // GRANTS
-  // A grant is capped so that a busy slice with its kept credits never passes
-  // the quota's range. What the cap leaves stays in the pool, as does the
-  // whole rest when no slice demands it.
+  // A grant is capped so that a busy slice with its kept credits and one
+  // grant out of turn never passes the quota's range. What the cap leaves
+  // stays in the pool, as does the whole rest when no slice demands it.
   logic [COUNT_W-1:0] first_grant;
+  logic [SLICES-1:0][COUNT_W-1:0] sweep_grant;
 
   assign first_grant = share_first_amount > COUNT_W'(GRANT_MAX) ? COUNT_W'(GRANT_MAX) : share_first_amount;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refresh_valid <= 1'b0;
-    end else begin
-      refresh_valid <= stage_valid[SHARE_STAGE];
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (share_fills[s]) begin
+        sweep_grant[s] = COUNT_W'(KEEP);
+      end else if (share_ones[s]) begin
+        sweep_grant[s] = COUNT_W'(1);
+      end else if (share_first[s]) begin
+        sweep_grant[s] = first_grant;
+      end else if (share_demand[s]) begin
+        sweep_grant[s] = share_each;
+      end else begin
+        sweep_grant[s] = '0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    refresh_device <= DEVICE_W'(visit_at(sweep, SHARE_STAGE));
-    for (int s = 0; s < SLICES; s++) begin
-      if (share_ones[s]) begin
-        refresh_grant[s] <= COUNT_W'(1);
-      end else if (share_first[s]) begin
-        refresh_grant[s] <= first_grant;
-      end else if (share_demand[s]) begin
-        refresh_grant[s] <= share_each;
-      end else begin
-        refresh_grant[s] <= '0;
-      end
-    end
     leftover <= share_any ? share_first_amount - first_grant : share_rest;
     returned_since <= share_returned + 3'((select_at(sweep_select, SHARE_STAGE) & returned) != '0);
+  end
+
+  // CREDIT REQUESTS
+  // A slice asks for credit when a pick leaves it short of a device or when
+  // it stalls. One request a cycle is granted out of turn, up to TOP_UP_MAX
+  // from the pool, through the asking slice's refresh port in a cycle in
+  // which the sweep grants that slice nothing. A slice keeps its latest
+  // request until it is served.
+  //
+  // The grant is chosen one edge before it leaves and takes its pool at
+  // that edge. It skips a device whose pool the sweep holds between its read
+  // and its write, or whose reclaim leaves at the same edge, since either
+  // would lose the grant. After a slice is served, its requests are ignored
+  // for the six edges in which they can still predate the grant, so it has
+  // at most one grant out of turn in flight.
+  localparam int BLIND_EDGES = 6;
+  localparam int BLIND_W = $clog2(BLIND_EDGES + 1);
+
+  logic [SLICES-1:0] pending;
+  logic [SLICES-1:0][DEVICE_W-1:0] pending_device;
+  logic [SLICES-1:0][BLIND_W-1:0] blind;
+  logic [SLICES-1:0] asking;
+  logic [SLICES-1:0][DEVICE_W-1:0] asking_device;
+  logic [SLICES-1:0] eligible;
+  logic [SLICE_W-1:0] round;                    // first slice in the round robin
+  logic [SLICES-1:0] chosen;                    // one-hot
+  logic [DEVICE_W-1:0] chosen_device;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic fresh;
+      logic [DEVICE_W-1:0] offset;
+      logic sweep_busy;
+      fresh = request_valid[s] && blind[s] == '0;
+      asking[s] = pending[s] || fresh;
+      asking_device[s] = fresh ? request_device[s] : pending_device[s];
+      offset = DEVICE_W'(sweep) + DEVICE_W'(1) - asking_device[s];
+      sweep_busy = stage_valid[RANK_STAGE]
+          && (rank_fills[s] || rank_ones[s] || rank_first[s] || rank_demand[s]);
+      eligible[s] = asking[s] && !sweep_busy && offset != '0
+          && !(offset >= DEVICE_W'(SUM_STAGE + 1) && offset <= DEVICE_W'(GRANT_STAGE + 1));
+    end
+
+    chosen = '0;
+    for (int j = SLICES - 1; j >= 0; j--) begin
+      if (eligible[SLICE_W'(j) + round]) begin
+        chosen = SLICES'(1) << (SLICE_W'(j) + round);
+      end
+    end
+
+    chosen_device = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      chosen_device = chosen_device | (asking_device[s] & {DEVICE_W{chosen[s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      blind <= '0;
+      round <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        pending[s] <= asking[s] && !chosen[s];
+        if (chosen[s]) begin
+          blind[s] <= BLIND_W'(BLIND_EDGES);
+        end else if (blind[s] != '0) begin
+          blind[s] <= blind[s] - 1'b1;
+        end
+        if (chosen[s]) begin
+          round <= SLICE_W'(s) + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_device <= asking_device;
+  end
+
+  // TOP-UP GRANT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_up_valid <= 1'b0;
+    end else begin
+      top_up_valid <= chosen != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    top_up_slice <= chosen;
+    top_up_device <= chosen_device;
+  end
+
+  always_comb begin
+    for (int d = 0; d < DEVICES; d++) begin
+      top_up_select[d] = top_up_valid && top_up_device == DEVICE_W'(d);
+    end
+  end
+
+  assign top_up_pool = pool[top_up_device];
+  assign top_up_amount = top_up_pool > COUNT_W'(TOP_UP_MAX) ? COUNT_W'(TOP_UP_MAX) : top_up_pool;
+  assign top_up_left = top_up_pool - top_up_amount;
+
+  // REFRESH PORTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        refresh_valid[s] <= stage_valid[SHARE_STAGE] || (top_up_slice[s] && top_up_valid && top_up_amount != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (top_up_slice[s] && top_up_valid) begin
+        refresh_device[s] <= top_up_device;
+        refresh_grant[s] <= top_up_amount;
+      end else begin
+        refresh_device[s] <= DEVICE_W'(visit_at(sweep, SHARE_STAGE));
+        refresh_grant[s] <= sweep_grant[s];
+      end
+    end
   end
 
 endmodule

@@ -21,6 +21,11 @@ module tdu_quota_table
   output logic                                reply_busy,
   output logic                                reply_waiting,
   output logic                                reply_empty,
+  output logic                                reply_short,       // keeps less than KEEP
+
+  // CREDIT REQUEST
+  output logic                                request_valid,
+  output logic [DEVICE_W-1:0]                 request_device,
 
   // REFRESH
   input  logic                                refresh_valid,
@@ -137,17 +142,15 @@ module tdu_quota_table
   assign reclaim_quota_spent = reclaim_quota - COUNT_W'(1);
 
   always_comb begin
-    if (busy_current[reclaim_device]) begin
-      keep_idle = COUNT_W'(KEEP_BUSY);
-    end else if (reclaim_hold) begin
-      keep_idle = COUNT_W'(1);
+    if (busy_current[reclaim_device] || reclaim_hold) begin
+      keep_idle = COUNT_W'(KEEP);
     end else begin
       keep_idle = '0;
     end
   end
 
   assign kept_idle = (reclaim_quota > keep_idle) ? keep_idle : reclaim_quota;
-  assign kept_spent = (reclaim_quota_spent > COUNT_W'(KEEP_BUSY)) ? COUNT_W'(KEEP_BUSY) : reclaim_quota_spent;
+  assign kept_spent = (reclaim_quota_spent > COUNT_W'(KEEP)) ? COUNT_W'(KEEP) : reclaim_quota_spent;
 
   // QUOTA UPDATE
   always_ff @(posedge clk) begin
@@ -210,7 +213,19 @@ module tdu_quota_table
     reply_busy <= busy_current[reclaim_device] || reclaim_spent;
     reply_waiting <= waiting_valid && waiting_device == reclaim_device;
     reply_empty <= reclaim_spent ? kept_spent == '0 : kept_idle == '0;
+    reply_short <= reclaim_spent ? kept_spent < COUNT_W'(KEEP) : kept_idle < COUNT_W'(KEEP);
   end
+
+  // CREDIT REQUEST
+  // A pick that leaves the quota of its device low asks the allocator for
+  // more at once, as does every cycle of a stall, so a burst on one device
+  // does not wait for the sweep. The two never coincide, since a stall
+  // spends nothing.
+  logic spend_low;
+
+  assign spend_low = spend_held && current[spend_held_device] < COUNT_W'(REQUEST_BELOW);
+  assign request_valid = spend_low || waiting_valid;
+  assign request_device = spend_low ? spend_held_device : waiting_device;
 
   // CHECKS
   // The checks start once a reset has reached the slice, since its flops

@@ -65,6 +65,12 @@ module tdu_reorder
   logic main_load;
   logic skid_load;
 
+  // The output valid drops with the synchronized core reset, which is
+  // cleared asynchronously, so no edge while rst_n is low makes a transfer.
+  logic output_valid;
+
+  assign dispatch_valid = output_valid & rst_n;
+
   assign pop = head_complete & ~skid_valid;
   assign main_free = ~dispatch_valid | dispatch_ready;
   assign main_load = main_free & (skid_valid | pop);
@@ -72,11 +78,11 @@ module tdu_reorder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dispatch_valid <= 1'b0;
+      output_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (main_free) begin
-        dispatch_valid <= skid_valid | pop;
+        output_valid <= skid_valid | pop;
       end
       if (skid_valid) begin
         skid_valid <= ~main_free;

@@ -36,8 +36,10 @@ module tdu_slice
   output logic        reply_busy,
   output logic        reply_waiting,
   output logic        reply_empty,
+  output logic        reply_short,
   output logic        stall_valid,
-  output logic [5:0]  stall_device,
+  output logic        request_valid,
+  output logic [5:0]  request_device,
 
   // RESULTS
   output logic        rsp_valid,
@@ -293,6 +295,9 @@ module tdu_slice
   logic quota_reply_busy;
   logic quota_reply_waiting;
   logic quota_reply_empty;
+  logic quota_reply_short;
+  logic quota_request_valid;
+  logic [DEVICE_W-1:0] quota_request_device;
 
   tdu_quota_table u_quota_table (
     .clk              (clk),
@@ -310,6 +315,9 @@ module tdu_slice
     .reply_busy       (quota_reply_busy),
     .reply_waiting    (quota_reply_waiting),
     .reply_empty      (quota_reply_empty),
+    .reply_short      (quota_reply_short),
+    .request_valid    (quota_request_valid),
+    .request_device   (quota_request_device),
     .refresh_valid    (refresh_valid_q),
     .refresh_device   (refresh_device_q),
     .refresh_grant    (refresh_grant_q)
@@ -322,12 +330,14 @@ module tdu_slice
       row_credit <= 1'b0;
       reply_valid <= 1'b0;
       stall_valid <= 1'b0;
+      request_valid <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
       req_credit <= head_taken;
       row_credit <= row_pop;
       reply_valid <= quota_reply_valid;
       stall_valid <= notice_valid;
+      request_valid <= quota_request_valid;
       rsp_valid <= result_valid;
     end
   end
@@ -337,7 +347,8 @@ module tdu_slice
     reply_busy <= quota_reply_busy;
     reply_waiting <= quota_reply_waiting;
     reply_empty <= quota_reply_empty;
-    stall_device <= waiting_device;
+    reply_short <= quota_reply_short;
+    request_device <= quota_request_device;
     rsp_tag <= result_tag;
     rsp_side <= result_side;
     rsp_device <= result_device;
