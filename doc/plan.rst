@@ -147,14 +147,13 @@ cycles apart.
    keeps ``keep`` of it:
 
    - ``keep`` = 16 if the slice spent a credit of ``d`` since its previous
-     reclaim of ``d`` (the slice is *busy* on ``d``),
-   - else ``keep`` = 1 if ``hold`` is 1,
+     reclaim of ``d`` (the slice is *busy* on ``d``), or if ``hold`` is 1,
    - else ``keep`` = 0.
 
    It returns ``q - keep`` when ``q`` is above ``keep``, and answers with the
-   returned amount and three flags: *busy*, *waiting* (its pick stage is
-   stalled and the best candidate with room is on ``d``) and *empty* (its
-   quota of ``d`` is now zero).
+   returned amount and four flags: *busy*, *waiting* (its pick stage is
+   stalled and the best candidate with room is on ``d``), *empty* (its quota
+   of ``d`` is now zero) and *short* (it is now below 16).
 2. **Grant.** When the answers have reached the pool, the top splits the pool
    ``p`` and sends ``refresh(d, grant)`` with a grant for each slice. The
    slice adds its grant to its quota, after any spend at that edge.
@@ -163,34 +162,57 @@ The split rule at the grant of ``d``:
 
 - If some slice answered *waiting*, the demanding slices are those, and no
   other slice gets anything.
-- Otherwise every slice that answered *empty* and not *busy* gets one credit,
-  in index order from a start that rotates by one at every visit, while the
-  pool lasts. The demanding slices are then those that answered *busy*.
+- Otherwise the idle slices (not *busy*) are refilled. If the pool holds 16
+  for every idle slice that answered *short*, each of them gets 16.
+  Otherwise every idle slice that answered *empty* gets one credit, in index
+  order from a start that rotates by one at every visit, while the pool
+  lasts. The demanding slices are then those that answered *busy*.
 - The rest of the pool is split over the ``n`` demanding slices: each gets
   ``p >> ceil(log2 n)``, and the first of them from the rotating start also
   gets what is left over. The whole pool is handed out whenever some slice
-  demands it. A grant is at most 239, so that a quota with its kept 16 never
-  passes 255, and what a cap leaves stays in the pool.
+  demands it. A grant is at most 207, so that a quota with its kept 16 and
+  one grant out of turn never passes 255, and what a cap leaves stays in the
+  pool.
 - With no demanding slice the rest stays in the pool.
 
-So a slice with a hot expert holds 64 or more credits of a device when the
-pool has them, and dispatches one choice per cycle. Every idle slice keeps one
-credit of every device for which the pool had one, so that a lone token after
-an idle window meets the latency bound. Credits that idle slices hold move to
-a waiting slice within one window.
+Between visits a slice can ask for credit out of turn. It sends a request
+with the device when a pick leaves it fewer than 16 credits of that device,
+and in every cycle of a stall with the device of its best candidate with
+room. The top keeps the latest request of each slice and grants one request
+a cycle, in round-robin order over the slices, with up to 32 credits from the
+pool of its device. The grant travels as a refresh on the slice's own refresh
+port, in a cycle in which the sweep grants that slice nothing. It is not made
+while the sweep holds that pool between its read and its write, or at the
+edge that sends that device's reclaim, and it waits for the next cycle
+instead. A served slice's requests are ignored for six cycles, the time in
+which they can still predate the grant, so a slice has at most one grant out
+of turn in flight and a quota never passes 255.
+
+From the pick that sends a request to the first pick that can spend its grant
+takes 8 cycles, plus up to 5 while the pool is held by the sweep, plus the
+round robin when several slices ask at once. A slice that is refilled to 16
+therefore takes one choice a cycle on any device when the pool has credit.
+So a lone token or a burst on one device meets the latency bound after an
+idle window, a choice goes to the nearest replica with room whenever its
+link has credit in the pool, and a slice with a hot expert keeps one choice
+per cycle through its moves between replicas. While every slice is idle and
+each pool holds at least 128 credits, every slice keeps 16 credits of every
+device. Credits that idle slices hold move to a waiting slice within one
+window.
 
 A slice reports a stall at once: in the first cycle of a stall it sends a
 notice with the device of its best candidate with room, and the top sets the
 waiting flag of that device. The flag clears when the reclaim of the device
 is sent, and a notice or a *waiting* answer after that sets it again, so a
-notice that arrives between a reclaim and its grant holds for the next visit. From the stall to the grant that
-follows it takes at most 3 cycles for the notice, 64 for the next reclaim, and
-the fixed distance from the reclaim to the grant arriving at the slice, which
-the top holds to at most 16 cycles. The stall limit of 128 covers all of them.
+notice that arrives between a reclaim and its grant holds for the next visit.
+From the stall to the grant that follows it takes at most 3 cycles for the
+notice, 64 for the next reclaim, and the fixed distance from the reclaim to
+the grant arriving at the slice, which the top holds to at most 16 cycles.
+The stall limit of 128 covers all of them.
 
 A reclaimed credit that reaches the pool while some slice waits is granted at
 the next visit of its device, within one window. With no demand it stays in
-the pool.
+the pool, where a request can take it.
 
 After a core reset, ``credit_return`` is ignored until the pools leave reset.
 Every set bit at the 16th rising edge of ``clk`` after ``rst_n`` rises, or
@@ -262,8 +284,8 @@ port                         dir  meaning
 ``row_data[63:0]``           in   shared by row pushes and cost writes
 ``reclaim_valid``            in   reclaim of ``reclaim_device``
 ``reclaim_device[5:0]``      in
-``reclaim_hold``             in   idle slices keep one credit
-``refresh_valid``            in   grant of ``refresh_device``
+``reclaim_hold``             in   idle slices keep 16 credits
+``refresh_valid``            in   grant of ``refresh_device``, by the sweep or out of turn
 ``refresh_device[5:0]``      in
 ``refresh_grant[7:0]``       in   credits added to the quota
 ``reply_valid``              out  answer to a reclaim
@@ -271,8 +293,10 @@ port                         dir  meaning
 ``reply_busy``               out
 ``reply_waiting``            out
 ``reply_empty``              out
+``reply_short``              out  keeps fewer than 16
 ``stall_valid``              out  first cycle of a stall
-``stall_device[5:0]``        out  device of the best candidate with room
+``request_valid``            out  asks for credit of ``request_device``
+``request_device[5:0]``      out  device of the request, or of the best candidate with room in a stall
 ``rsp_valid``                out  result of one choice
 ``rsp_tag[4:0]``             out
 ``rsp_side``                 out
