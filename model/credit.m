@@ -2,14 +2,18 @@
 const
   SLICES: 2;
   DEVICES: 1;
-  NETWORK_CREDITS: 4;       -- credits the network holds for each link
-  COUNT_MAX: 4;             -- pool and quota width, 255 scaled down
-  KEEP_BUSY: 2;             -- 16 scaled down
-  KEEP_IDLE: 1;
-  GRANT_MAX: 2;             -- COUNT_MAX - KEEP_BUSY
-  WINDOW: 12;               -- sweep steps, one device a step
-  STALL_LIMIT: 24;          -- two windows, as 128 is two windows of 64
-  DISTANCE: 6;              -- reclaim sent to refresh sent, one more than the flops need
+  NETWORK_CREDITS: 5;       -- one more than a quota holds
+  POOL_MAX: 5;
+  QUOTA_MAX: 4;             -- 255 scaled down
+  KEEP: 2;                  -- 16 scaled down
+  TOP_UP_MAX: 1;            -- 32 scaled down
+  GRANT_MAX: QUOTA_MAX - KEEP - TOP_UP_MAX;
+  WINDOW: 8;                -- sweep steps, one device a step
+  STALL_LIMIT: 16;          -- two windows, as 128 is two windows of 64
+  READ_AGE: 5;              -- reclaim sent to pool read
+  DISTANCE: 6;              -- reclaim sent to refresh sent and pool written
+  BLIND: 4;                 -- edges in which a request can predate the grant
+  REQUESTERS: 1;            -- slices that send credit requests
   REORDER_ENTRIES: 2;
   LANE_DEPTH: 2;
   POOL_WAIT_LIMIT: 2 * WINDOW;
@@ -18,11 +22,13 @@ const
 type
   slice_t: 0..SLICES-1;
   device_t: 0..DEVICES-1;
-  count_t: 0..COUNT_MAX;
+  quota_t: 0..QUOTA_MAX;
+  pool_t: 0..POOL_MAX;
   sum_t: 0..4 * NETWORK_CREDITS;
   phase_t: 0..WINDOW-1;
   visit_age_t: 0..DISTANCE;
   stall_t: 0..STALL_LIMIT;
+  blind_t: 0..BLIND;
   tag_t: 0..REORDER_ENTRIES-1;
   fill_t: 0..REORDER_ENTRIES;
   side_t: 0..1;
@@ -42,16 +48,19 @@ type
   reply_t: record
     valid: boolean;
     device: device_t;
-    amount: count_t;
+    amount: quota_t;
     busy: boolean;
     waiting: boolean;
     empty: boolean;
+    short: boolean;
   end;
 
+  -- One slice's refresh port, used by the sweep and by grants out of turn.
   refresh_t: record
     valid: boolean;
     device: device_t;
-    grant: array [slice_t] of count_t;
+    grant: quota_t;
+    top_up: boolean;
   end;
 
   notice_t: record
@@ -59,10 +68,19 @@ type
     device: device_t;
   end;
 
+  request_t: record
+    valid: boolean;
+    device: device_t;
+    stale: boolean;         -- made before the slice could see its last grant out of turn
+  end;
+
   visit_t: record
     open: boolean;
     age: visit_age_t;
     answer: array [slice_t] of reply_t;
+    read: boolean;          -- the sweep holds the pool
+    held: sum_t;            -- pool and answers at the read
+    returned: 0..2;         -- returns counted since the read
   end;
 
   lane_entry_t: record
@@ -79,19 +97,23 @@ type
 var
   -- TOP
   phase: phase_t;
-  pool: array [device_t] of count_t;
+  pool: array [device_t] of pool_t;
   waiting_flag: array [device_t] of boolean;
   rotate: array [device_t] of slice_t;
   visit: array [device_t] of visit_t;
   reclaim_strip: reclaim_t;
-  refresh_strip: refresh_t;
+  refresh_strip: array [slice_t] of refresh_t;
   notice_strip: array [slice_t] of notice_t;
+  request_strip: array [slice_t] of request_t;
+  pending: array [slice_t] of request_t;
+  blind: array [slice_t] of blind_t;
+  round: slice_t;
   credit_in: array [device_t] of boolean;
 
   -- SLICES
   reclaim_pin: reclaim_t;
-  refresh_pin: refresh_t;
-  quota: array [slice_t] of array [device_t] of count_t;
+  refresh_pin: array [slice_t] of refresh_t;
+  quota: array [slice_t] of array [device_t] of quota_t;
   busy: array [slice_t] of array [device_t] of boolean;
   grant_due: array [slice_t] of array [device_t] of boolean;
   lane: array [slice_t] of array [lane_index_t] of lane_entry_t;
@@ -100,6 +122,7 @@ var
   reply_core: array [slice_t] of reply_t;
   reply_pin: array [slice_t] of reply_t;
   notice_pin: array [slice_t] of notice_t;
+  request_pin: array [slice_t] of request_t;
 
   -- REORDER BUFFER AND NETWORK
   token: array [tag_t] of token_t;     -- oldest first
@@ -142,6 +165,11 @@ begin
   return lane_room(slice_a) >= 1 & lane_room(slice_b) >= 1;
 end;
 
+function carries_top_up(r: refresh_t): boolean;
+begin
+  return r.valid & r.top_up;
+end;
+
 procedure clear_reply(var r: reply_t);
 begin
   undefine r;
@@ -152,6 +180,12 @@ procedure clear_notice(var n: notice_t);
 begin
   undefine n;
   n.valid := false;
+end;
+
+procedure clear_request(var r: request_t);
+begin
+  undefine r;
+  r.valid := false;
 end;
 
 procedure clear_reclaim(var r: reclaim_t);
@@ -178,7 +212,7 @@ begin
   t.valid := false;
 end;
 
-function reply_amount(r: reply_t; d: device_t): count_t;
+function reply_amount(r: reply_t; d: device_t): quota_t;
 begin
   if r.valid & r.device = d then
     return r.amount;
@@ -186,31 +220,37 @@ begin
   return 0;
 end;
 
-function refresh_amount(r: refresh_t; d: device_t): sum_t;
-var total: sum_t;
+function refresh_amount(r: refresh_t; d: device_t): quota_t;
 begin
-  total := 0;
   if r.valid & r.device = d then
-    for s: slice_t do
-      total := total + r.grant[s];
-    end;
+    return r.grant;
   endif;
-  return total;
+  return 0;
 end;
 
 function credits_of(d: device_t): sum_t;
 var total: sum_t;
 begin
-  total := pool[d] + network[d] + refresh_amount(refresh_strip, d) + refresh_amount(refresh_pin, d);
+  total := network[d];
   if credit_in[d] then
     total := total + 1;
   endif;
 
+  -- Between its read and its write the pool register is stale, and the sweep holds its credits.
+  if visit[d].open & visit[d].read then
+    total := total + visit[d].held + visit[d].returned;
+  else
+    total := total + pool[d];
+    if visit[d].open then
+      for s: slice_t do
+        total := total + reply_amount(visit[d].answer[s], d);
+      end;
+    endif;
+  endif;
+
   for s: slice_t do
     total := total + quota[s][d] + reply_amount(reply_core[s], d) + reply_amount(reply_pin[s], d);
-    if visit[d].open then
-      total := total + reply_amount(visit[d].answer[s], d);
-    endif;
+    total := total + refresh_amount(refresh_strip[s], d) + refresh_amount(refresh_pin[s], d);
   end;
 
   for t: tag_t do
@@ -230,10 +270,9 @@ startstate "reset"
 begin
   phase := 0;
   fill := 0;
+  round := 0;
   clear_reclaim(reclaim_strip);
   clear_reclaim(reclaim_pin);
-  clear_refresh(refresh_strip);
-  clear_refresh(refresh_pin);
 
   for d: device_t do
     pool[d] := 0;
@@ -254,10 +293,16 @@ begin
     undefine lane[s];
     lane_fill[s] := 0;
     stall[s] := 0;
+    clear_refresh(refresh_strip[s]);
+    clear_refresh(refresh_pin[s]);
     clear_reply(reply_core[s]);
     clear_reply(reply_pin[s]);
     clear_notice(notice_pin[s]);
     clear_notice(notice_strip[s]);
+    clear_request(request_pin[s]);
+    clear_request(request_strip[s]);
+    clear_request(pending[s]);
+    blind[s] := 0;
     reported[s] := false;
   end;
 
@@ -283,19 +328,29 @@ var
   next_pool: array [device_t] of sum_t;
   next_flag: array [device_t] of boolean;
   new_reply: array [slice_t] of reply_t;
+  new_request: array [slice_t] of request_t;
   new_reclaim: reclaim_t;
-  new_refresh: refresh_t;
+  new_refresh: array [slice_t] of refresh_t;
   granted_to_waiter: array [device_t] of boolean;
+  reading: array [device_t] of boolean;
+  writing: array [device_t] of boolean;
+  holding: array [device_t] of boolean;
+  sending: array [device_t] of boolean;
+  asking: array [slice_t] of request_t;
+  eligible: array [slice_t] of boolean;
+  chosen: boolean;
+  start: slice_t;
   dispatch: boolean;
   d: device_t;
-  q: count_t;
-  keep: count_t;
-  amount: count_t;
+  q: quota_t;
+  keep: quota_t;
+  amount: quota_t;
   was_busy: boolean;
   available: sum_t;
   given: sum_t;
   share: sum_t;
   demanders: 0..SLICES;
+  shorts: 0..SLICES;
   any_waiting: boolean;
   demand: array [slice_t] of boolean;
   first: boolean;
@@ -330,6 +385,17 @@ begin
     endif;
   end;
 
+  -- CREDIT REQUESTS AT THE SLICES
+  -- A request is stale if the pick that made it could not yet see a grant out of turn on its way to the slice.
+  for i: slice_t do
+    clear_request(new_request[i]);
+    if i < REQUESTERS & ((spends[i] & quota[i][device_at[i]] - 1 < KEEP) | (fails[i] & !drops[i])) then
+      new_request[i].valid := true;
+      new_request[i].device := device_at[i];
+      new_request[i].stale := carries_top_up(refresh_strip[i]) | carries_top_up(refresh_pin[i]);
+    endif;
+  end;
+
   dispatch := fill > 0;
   if dispatch then
     dispatch := token[0].outcome[0] != PENDING & token[0].outcome[1] != PENDING;
@@ -339,6 +405,10 @@ begin
     next_pool[e] := pool[e];
     next_flag[e] := waiting_flag[e];
     granted_to_waiter[e] := false;
+    reading[e] := visit[e].open & visit[e].age + 1 = READ_AGE;
+    writing[e] := visit[e].open & visit[e].age + 1 = DISTANCE;
+    holding[e] := visit[e].open & visit[e].read;
+    sending[e] := phase = e;
   end;
 
   -- RECLAIM AT THE SLICES
@@ -355,10 +425,8 @@ begin
 
       q := next_quota[i][d];
       was_busy := busy[i][d] | (spends[i] & device_at[i] = d);
-      if was_busy then
-        keep := KEEP_BUSY;
-      elsif reclaim_pin.hold then
-        keep := KEEP_IDLE;
+      if was_busy | reclaim_pin.hold then
+        keep := KEEP;
       else
         keep := 0;
       endif;
@@ -386,41 +454,72 @@ begin
       new_reply[i].busy := was_busy;
       new_reply[i].waiting := fails[i] & device_at[i] = d;
       new_reply[i].empty := q - amount = 0;
+      new_reply[i].short := q - amount < KEEP;
     end;
   endif;
 
   -- REFRESH AT THE SLICES
-  if refresh_pin.valid then
-    d := refresh_pin.device;
-    for i: slice_t do
-      if !grant_due[i][d] then
-        error "refresh reaches a slice that has no reclaim outstanding";
+  for i: slice_t do
+    if refresh_pin[i].valid then
+      d := refresh_pin[i].device;
+      if reclaim_pin.valid & reclaim_pin.device = d then
+        error "a reclaim and a refresh of one device reach a slice at one edge";
       endif;
-      grant_due[i][d] := false;
-      next_quota[i][d] := next_quota[i][d] + refresh_pin.grant[i];
-    end;
-  endif;
+      if refresh_pin[i].top_up then
+        if grant_due[i][d] then
+          cover "a grant out of turn lands between a reclaim and its grant" true;
+        endif;
+      else
+        if !grant_due[i][d] then
+          error "refresh reaches a slice that has no reclaim outstanding";
+        endif;
+        grant_due[i][d] := false;
+      endif;
+      next_quota[i][d] := next_quota[i][d] + refresh_pin[i].grant;
+    endif;
+  end;
 
   for i: slice_t do
     for e: device_t do
-      if next_quota[i][e] > COUNT_MAX then
+      if next_quota[i][e] > QUOTA_MAX then
         error "quota passes its width";
+      endif;
+      if next_quota[i][e] = QUOTA_MAX then
+        cover "a quota reaches its width" true;
       endif;
     end;
   end;
 
-  -- GRANT AT THE TOP
-  clear_refresh(new_refresh);
+  -- POOL READ AT THE TOP
   for e: device_t do
-    if visit[e].open & visit[e].age + 1 = DISTANCE then
+    if reading[e] then
       available := pool[e];
-      any_waiting := false;
       for i: slice_t do
         if !visit[e].answer[i].valid then
-          error "grant before every slice has answered";
+          error "pool read before every slice has answered";
         endif;
         available := available + visit[e].answer[i].amount;
+      end;
+      visit[e].read := true;
+      visit[e].held := available;
+      visit[e].returned := 0;
+    endif;
+  end;
+
+  -- GRANT AT THE TOP
+  for i: slice_t do
+    clear_refresh(new_refresh[i]);
+  end;
+  for e: device_t do
+    if writing[e] then
+      available := visit[e].held;
+      any_waiting := false;
+      shorts := 0;
+      for i: slice_t do
         any_waiting := any_waiting | visit[e].answer[i].waiting;
+        if visit[e].answer[i].short & !visit[e].answer[i].busy then
+          shorts := shorts + 1;
+        endif;
         grant[i] := 0;
       end;
       given := 0;
@@ -430,14 +529,24 @@ begin
           demand[i] := visit[e].answer[i].waiting;
         end;
       else
-        for k: slice_t do
-          s := (rotate[e] + k) % SLICES;
-          if visit[e].answer[s].empty & !visit[e].answer[s].busy & given < available then
-            cover "an idle slice gets one credit" true;
-            grant[s] := 1;
-            given := given + 1;
-          endif;
-        end;
+        if available >= shorts * KEEP then
+          for i: slice_t do
+            if visit[e].answer[i].short & !visit[e].answer[i].busy then
+              cover "a short idle slice is refilled" true;
+              grant[i] := KEEP;
+              given := given + KEEP;
+            endif;
+          end;
+        else
+          for k: slice_t do
+            s := (rotate[e] + k) % SLICES;
+            if visit[e].answer[s].empty & !visit[e].answer[s].busy & given < available then
+              cover "an idle slice gets one credit" true;
+              grant[s] := 1;
+              given := given + 1;
+            endif;
+          end;
+        endif;
         for i: slice_t do
           demand[i] := visit[e].answer[i].busy;
         end;
@@ -467,7 +576,7 @@ begin
 
       given := 0;
       for i: slice_t do
-        if grant[i] > GRANT_MAX then
+        if demand[i] & grant[i] > GRANT_MAX then
           cover "a grant is capped" true;
           grant[i] := GRANT_MAX;
         endif;
@@ -481,16 +590,17 @@ begin
         error "grant hands out more credits than the pool holds";
       endif;
 
-      if new_refresh.valid then
-        error "two grants leave the top at one edge";
-      endif;
-      new_refresh.valid := true;
-      new_refresh.device := e;
       for i: slice_t do
-        new_refresh.grant[i] := grant[i];
+        if new_refresh[i].valid then
+          error "two grants leave the top at one edge";
+        endif;
+        new_refresh[i].valid := true;
+        new_refresh[i].device := e;
+        new_refresh[i].grant := grant[i];
+        new_refresh[i].top_up := false;
       end;
 
-      next_pool[e] := available - given;
+      next_pool[e] := available - given + visit[e].returned;
       if any_waiting then
         next_flag[e] := true;
       endif;
@@ -499,12 +609,86 @@ begin
     endif;
   end;
 
+  -- CREDIT REQUESTS AT THE TOP
+  -- A request that reaches the strip while its slice is blind is dropped, and a request that is not served waits in pending until a newer one replaces it.
+  for i: slice_t do
+    clear_request(asking[i]);
+    if request_strip[i].valid & blind[i] = 0 then
+      asking[i] := request_strip[i];
+    elsif pending[i].valid then
+      asking[i] := pending[i];
+    endif;
+    if request_strip[i].valid & blind[i] > 0 then
+      cover "a request is ignored after a grant out of turn" true;
+    endif;
+    eligible[i] := false;
+    if asking[i].valid then
+      d := asking[i].device;
+      eligible[i] := pool[d] > 0 & !sending[d] & !reading[d] & !holding[d];
+      if pool[d] > 0 & !eligible[i] & !sending[d] then
+        cover "a request waits while the sweep holds its pool" true;
+      endif;
+    endif;
+  end;
+
+  chosen := false;
+  start := round;
+  for k: slice_t do
+    s := (start + k) % SLICES;
+    if eligible[s] & !chosen then
+      chosen := true;
+      if asking[s].stale then
+        error "a grant out of turn answers a request made before the previous one landed";
+      endif;
+      d := asking[s].device;
+      amount := TOP_UP_MAX;
+      if pool[d] < amount then
+        amount := pool[d];
+      endif;
+      if new_refresh[s].valid then
+        error "two refreshes leave on one port at one edge";
+      endif;
+      new_refresh[s].valid := true;
+      new_refresh[s].device := d;
+      new_refresh[s].grant := amount;
+      new_refresh[s].top_up := true;
+      next_pool[d] := next_pool[d] - amount;
+      if fails[s] & device_at[s] = d then
+        granted_to_waiter[d] := true;
+      endif;
+
+      clear_request(asking[s]);
+      blind[s] := BLIND;
+      round := (s + 1) % SLICES;
+
+      -- Requests still on their way were made before this grant.
+      if request_pin[s].valid then
+        request_pin[s].stale := true;
+      endif;
+      if new_request[s].valid then
+        new_request[s].stale := true;
+      endif;
+    elsif blind[s] > 0 then
+      blind[s] := blind[s] - 1;
+    endif;
+  end;
+
+  for i: slice_t do
+    pending[i] := asking[i];
+    request_strip[i] := request_pin[i];
+    request_pin[i] := new_request[i];
+  end;
+
   -- POOL
   for e: device_t do
     if credit_in[e] then
-      next_pool[e] := next_pool[e] + 1;
+      if (holding[e] & !writing[e]) | reading[e] then
+        visit[e].returned := visit[e].returned + 1;
+      else
+        next_pool[e] := next_pool[e] + 1;
+      endif;
     endif;
-    if next_pool[e] > COUNT_MAX then
+    if next_pool[e] > POOL_MAX then
       error "pool passes its width";
     endif;
   end;
@@ -547,6 +731,7 @@ begin
     endif;
     visit[d].open := true;
     visit[d].age := 0;
+    visit[d].read := false;
     for i: slice_t do
       clear_reply(visit[d].answer[i]);
     end;
@@ -569,8 +754,10 @@ begin
 
   reclaim_pin := reclaim_strip;
   reclaim_strip := new_reclaim;
-  refresh_pin := refresh_strip;
-  refresh_strip := new_refresh;
+  for i: slice_t do
+    refresh_pin[i] := refresh_strip[i];
+    refresh_strip[i] := new_refresh[i];
+  end;
 
   -- LINK CREDIT CHECK
   for e: device_t do
