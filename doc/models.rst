@@ -19,7 +19,8 @@ counterexample each (see Counterexamples below). The plan now carries both
 fixes: the waiting flag of a device clears when its reclaim leaves and is set
 again by any later notice or *waiting* answer, and swap-end waits until every
 row buffer credit is back at the top. The models follow the plan as it now
-stands, and both pass.
+stands, including the keep of 16, the refill of short idle slices and the
+credit requests out of turn, and both pass.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +36,9 @@ stands, and both pass.
      - 3 s
      - fails, an idle slice keeps a credit that a waiting choice asked for
    * - ``credit.m``
-     - waiting flag cleared at the reclaim, as the plan now says
-     - 15,354,096
-     - 134 s
+     - keep of 16, refills and requests out of turn, as the plan now says
+     - 9,658,157
+     - 153 s
      - passes
    * - ``pick.m``
      - first issue of the plan
@@ -47,7 +48,7 @@ stands, and both pass.
    * - ``pick.m``
      - swap-end waits for the row credits, as the plan now says
      - 3,790,516
-     - 156 s
+     - 201 s
      - passes
 
 Each check was also seen to fail once on a deliberately broken copy: a lost
@@ -56,12 +57,26 @@ split that ignored waiting slices broke the pool check, a network with more
 credits than the width broke the width check, a picker without the forward
 broke the room check, a quota read one stage early spent a credit that was not
 there, and a top that pushed rows without credit overflowed the row buffer.
+The checks added for the requests out of turn failed on these copies of
+``credit.m``, each at once unless a time is given:
+
+- A blind time of three edges served a request that a pick had made before
+  the previous grant out of turn landed.
+- A grant out of turn allowed while the sweep holds the pool took a credit
+  at the pool read that the sweep had read as well, which broke
+  conservation.
+- A grant out of turn allowed at the edge that sends the reclaim met the
+  reclaim at the slice.
+- A quota of 3 with the cap at the quota width less the keep passed its
+  width after 84 s. A short idle slice kept 1, took a grant out of turn of 1
+  between the reclaim and the grant, and was then refilled with 2.
 
 Credit model
 ------------
 
-The model holds two slices, one device and four credits that the network
-holds for the link. The numbers of the plan are scaled down together.
+The model holds two slices, one device and five credits that the network
+holds for the link. Only slice 0 sends credit requests. The numbers of the
+plan are scaled down together.
 
 .. list-table::
    :header-rows: 1
@@ -69,30 +84,39 @@ holds for the link. The numbers of the plan are scaled down together.
    * - item
      - plan
      - model
-   * - pool and quota width
+   * - quota width
      - 255
      - 4
+   * - pool width
+     - 255
+     - 5
    * - credits of the link
      - up to 255
-     - 4
-   * - keep of a busy slice
+     - 5
+   * - keep
      - 16
      - 2
-   * - keep of an idle slice under hold
+   * - largest grant out of turn
+     - 32
      - 1
+   * - largest grant of the sweep to a demanding slice
+     - 207
      - 1
-   * - largest grant
-     - 239
-     - 2
    * - window
      - 64 cycles
-     - 12 edges
+     - 8 edges
    * - stall limit
      - 128 cycles, two windows
-     - 24 edges, two windows
+     - 16 edges, two windows
    * - reclaim sent to refresh sent
      - fixed, grant at the slice within 16 cycles
      - 6 edges
+   * - pick that asks to first pick that can spend the grant
+     - 8 cycles
+     - 5 edges
+   * - requests ignored after a grant out of turn
+     - 6 cycles
+     - 4 edges
    * - reorder buffer
      - 32 entries
      - 2 entries
@@ -100,16 +124,35 @@ holds for the link. The numbers of the plan are scaled down together.
      - 8 entries
      - 2 entries
 
+The cap keeps the plan's sum: the quota width is the keep, the largest grant
+out of turn and the largest sweep grant added up. The link holds one credit
+more than a quota can, so that the width check rests on the split rule and
+the requests rather than on conservation. In the design the link's credits
+are at most the pool's 255, and conservation alone keeps a quota within
+8 bits.
+
 The sweep steps through the window one position an edge and visits the device
-at position 0, so the other eleven positions stand for the visits of other
+at position 0, so the other seven positions stand for the visits of other
 devices. A visit puts ``reclaim(d, hold)`` in the strip flop at edge ``t``.
 It is in the slice pin flops at ``t + 1``, applied to the quotas at ``t + 2``,
 and the answers are in the slice output flops at ``t + 3`` and in the strip at
-``t + 4``. The split is made at ``t + 6`` and the refresh is applied at
-``t + 8``. A stall notice is in the slice output flop at the edge of the
-first failed try, in the strip one edge later, and sets the waiting flag one
-edge after that. A credit return passes the input flop before it reaches the
-pool.
+``t + 4``. The top reads the pool with the answers at ``t + 5``, splits it and
+writes what is left at ``t + 6``, and the refresh is applied at ``t + 8``.
+Between the read and the write the pool register is not updated. Returns in
+that time are counted aside and added at the write. A stall notice is in the
+slice output flop at the edge of the first failed try, in the strip one edge
+later, and sets the waiting flag one edge after that. A credit return passes
+the input flop before it reaches the pool.
+
+A request is in the slice output flop at the edge of the pick that makes it
+and in the strip one edge later. The top serves it one edge after that at the
+earliest. It takes up to one credit from the pool and puts the refresh in the
+slice's strip flop at that edge, and the slice applies it two edges later. A
+pick up to two edges after the grant still reads the quota without it, so a
+request from such a pick reaches the top up to four edges after the grant,
+and the top ignores the slice's requests for those four edges. The plan's six
+cycles follow from its own flops in the same way. A request is not served at
+``t``, ``t + 5`` or ``t + 6`` and waits in the top for the next edge.
 
 A token carries two choices, each with one replica that has room, on a slice
 that the rule picks. Its choices enter their lanes at the accept edge and the
@@ -120,32 +163,40 @@ returns a credit at any edge while it holds one.
 
 The model checks these properties:
 
-- Credits are conserved. The pool, both quotas, the grants and reclaimed
-  amounts in flight, the credits spent on choices not yet dispatched and the
-  credits held by the network always add up to four.
+- Credits are conserved. The pool, or the amount that the sweep holds between
+  its read and its write, both quotas, the grants and reclaimed amounts in
+  flight, the credits spent on choices not yet dispatched and the credits held
+  by the network always add up to five.
 - No grant hands out more than the pool and the answers hold, and no pool or
-  quota passes its width.
-- Every message arrives in a state that expects it. A refresh without an
-  outstanding reclaim, a reclaim before the previous grant, an answer without
-  an open visit, a second answer, a grant before every answer and a result for
-  a decided choice are errors.
+  quota passes its width. The quota check covers grants out of turn that land
+  at any edge between a reclaim and its grant.
+- No grant out of turn serves a request that a pick made before the slice's
+  previous grant out of turn was applied, so a slice has at most one such
+  grant in flight.
+- Every message arrives in a state that expects it. A sweep refresh without an
+  outstanding reclaim, a reclaim before the previous grant, a reclaim and a
+  refresh of one device at one slice at one edge, two refreshes on one port,
+  an answer without an open visit, a second answer, a pool read before every
+  answer and a result for a decided choice are errors.
 - A credit in the pool while a slice waits for that device is granted to a
-  waiting slice within two windows.
+  waiting slice within two windows, by the sweep or out of turn.
 - At a reclaim sent after a waiting choice's notice has reached the top, while
   that choice still waits, no idle slice keeps a credit. This is the plan's
   promise that credits held by idle slices move to a waiting slice within one
   window.
 - Every token is dispatched. Lanes hold choices in token order, every
   undecided choice sits in exactly one lane, and the oldest token's choices
-  are at the front of their lanes. Each of them is decided within the stall limit, so the
-  oldest token leaves within two stall limits. A copy without the drop at the
-  limit fails at once. We did not keep a counter of the oldest token's age,
-  because it multiplied the states by more than six, and rumur's liveness
-  pass did not finish within five minutes.
+  are at the front of their lanes. Each of them is decided within the stall
+  limit, so the oldest token leaves within two stall limits. A copy without
+  the drop at the limit fails at once. We did not keep a counter of the oldest
+  token's age, because it multiplied the states by more than six, and rumur's
+  liveness pass did not finish within five minutes.
 
-Covers show that the run reaches a busy slice keeping credits, the idle
-credit of an empty slice, a capped grant, a grant to a waiting slice and a
-drop for no link credit.
+Covers show that the run reaches a busy slice keeping credits, a refill of a
+short idle slice, the one credit of an empty idle slice, a capped grant, a
+grant to a waiting slice, a grant out of turn landing between a reclaim and
+its grant, a request ignored after a grant out of turn, a request held back
+while the sweep holds the pool, a full quota and a drop for no link credit.
 
 To write the model we had to decide these points, which the plan leaves open:
 
@@ -161,23 +212,35 @@ To write the model we had to decide these points, which the plan leaves open:
   included.
 - A notice that reaches the top at the edge of the grant sets the flag. With
   the other order the model fails even at the shortest distance.
-- A credit return that reaches the pool at the edge of the grant is added
-  after the split, so it waits for the next visit.
+- A credit return that reaches the pool at the read or later is added at the
+  write, so it waits for the next visit.
 - The stall limit counts failed tries, and the choice is dropped at the try
-  that reaches the limit.
+  that reaches the limit. The try that drops sends no request.
+- A pick asks for credit when its own quota less its spend is below the keep.
+  A refresh that lands at the same edge is not seen by that pick.
+- A request is served only when its pool holds a credit. Until then it waits
+  in the top, and a newer request of the slice replaces it.
+- The cap of 207 applies to the grants of the demanding slices, as the
+  plan's split rule places it. In the model the cap is below the keep, so a
+  capped refill would change the rule.
 
-The model leaves out a second device. With two devices, one credit each, a
-width of 3 and the flag rule below, a run had passed 53 million states without
-an error when we stopped it after ten minutes. It also leaves out the cost
-ranking and further replicas, the latency of the crossbars and of the reorder
-buffer, back-pressure on the dispatch port, the lane credit loop, the reset
-with the window in which returns are ignored, and pool saturation, which needs
-a network that returns more than it holds.
+The model leaves out a second device, so the sweep's grant never meets a
+grant out of turn on one refresh port. The rule that a grant out of turn
+waits for a cycle in which the sweep grants that slice nothing is therefore
+not exercised, although two refreshes on one port would be an error. Slice 1
+sends no requests, so the round robin over the slices is not exercised
+either. With both slices asking, the model passed every check in 315 s
+(16,507,939 states, on a machine shared with a second run), past the
+time-out, but it did not reach a full quota. The model also leaves out the
+cost ranking and further replicas, the latency of the crossbars and of the
+reorder buffer, back-pressure on the dispatch port, the lane credit loop,
+the reset with the window in which returns are ignored, and pool saturation,
+which needs a network that returns more than it holds.
 
-The grant cap of 239 is not what keeps a quota within 8 bits. Conservation
-already holds every quota at or below the credits of the link, which are at
-most 255, and a copy of the model with a larger cap passes. The cap only
-holds credits back when a busy slice keeps fewer than 16.
+The model does not show that the sweep's cap needs room for a grant out of
+turn. With the cap at the quota width less the keep and six credits on the
+link, a full run (13,153,922 states) found no quota past its width. The
+width check fails on the refill path instead, as listed above.
 
 Pick model
 ----------
