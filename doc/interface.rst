@@ -10,7 +10,8 @@ Ports
 
 All data ports are on the south edge, except the register port on the west
 edge. Every input lands in a flop and every output leaves a flop. All ports
-but the register port and ``reg_clk`` are timed on ``clk``.
+but the register port and ``reg_clk`` are timed on ``clk``. Both clocks run
+without stopping.
 
 =========================  ===  =====  ============================================
 port                       dir  width  meaning
@@ -42,8 +43,9 @@ port                       dir  width  meaning
 =========================  ===  =====  ============================================
 
 A transfer on a valid and ready port happens at each rising edge of ``clk``
-at which both are high. ``token_in_ready`` and ``load_ready`` do not depend on
-the valid inputs in the same cycle. Once ``dispatch_valid`` is high, the word
+at which both are high. The sender of a token or a load beat may lower its
+valid, or change its word, before the transfer. ``token_in_ready`` and
+``load_ready`` do not depend on the valid inputs in the same cycle. Once ``dispatch_valid`` is high, the word
 is held until it is taken.
 
 Token and dispatch words
@@ -138,7 +140,7 @@ table  name          row and data
 0      replica map   ``row`` is ``{layer, expert row[5:0]}``; the row of candidates
 1      occupancy     ``row[5:0]`` is the expert row, ``row[6]`` ignored; eight rooms
 2      link costs    ``row[2:0]`` is the device group, ``slice`` and ``row[6:3]`` ignored; byte ``i`` is the cost of device ``8 * row + i``, written into every slice
-3      control       row 0 swap-begin, row 1 swap-end, other rows ignored; data ignored
+3      control       row 0 swap-begin, row 1 swap-end, other rows ignored; ``slice`` and data ignored
 =====  ============  ==========================================================
 
 Loads are ordered with tokens by the edge at which they are taken. A beat and
@@ -149,9 +151,12 @@ a token taken at the same edge are ordered beat first.
   token taken after a swap-end that activates that layer uses it.
 - An occupancy beat takes effect for every choice of a token taken after it,
   and for no choice of a token taken before it.
-- The order between a link-cost beat and the choices of tokens taken within
-  32 cycles of it is free: each such choice may be ranked by the old or the
-  new costs. Tokens taken 32 or more cycles after the beat use the new costs.
+- A choice that is not yet picked when a link-cost beat is taken, and whose
+  token is taken fewer than 32 cycles after the beat, may be ranked by the old
+  or the new costs. This covers the choices of earlier tokens that wait behind
+  a credit stall, because costs are looked up late in the slice pipeline.
+  Choices picked before the beat is taken use the old costs, and tokens taken
+  32 or more cycles after it use the new costs.
 - Swap-begin stops token intake (``token_in_ready`` low) after it is taken.
   Swap-end waits until every earlier map and occupancy beat has been
   written, then flips the active layer and opens token intake again. A token taken
@@ -176,8 +181,8 @@ occupancy write and a pick of one expert    ordered as their beat and token were
 two picks of one expert                     in order, each sees the room the one before it left (choice A before choice B of one token)
 grant and spend of one device in a slice    both apply at the same edge, so the quota moves by the grant minus the spend
 reclaim and spend of one device in a slice  the spend comes first, and the reclaim returns what is above the kept amount after it
-link-cost write and lookups                 free within 32 cycles of the beat, as above
-swap and loads                              in the order taken; a map beat for the layer that a queued swap-end will activate is still the inactive layer's and is written
+link-cost write and lookups                 old or new costs for a choice not yet picked when the beat is taken, unless its token is taken 32 or more cycles after it, as above
+swap and loads                              in the order taken; a map beat for the layer that a swap-end activates is written if taken before the swap-end, even while the swap-end waits, and discarded as an active-layer write if taken after it
 token and load beat at the same edge        beat first
 register access and a core reset            completes with the value from before the reset, or waits and completes after it
 register access and a register-port reset   may or may not be made, a write whole or not at all
@@ -191,10 +196,12 @@ The register port is a four-phase handshake on ``reg_clk``. The host sets
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and
 holds them until ``reg_ack`` is high. The block raises ``reg_ack`` when the
 access is done, with ``reg_rdata`` valid for a read. The host then drops
-``reg_req``, and the block drops ``reg_ack``. The host must not raise
+``reg_req``, and the block drops ``reg_ack`` at most 5 edges of ``reg_clk``
+after the first edge that samples ``reg_req`` low. The host must not raise
 ``reg_req`` again before ``reg_ack`` is low. Addresses are byte addresses of
-32-bit registers. An access to an unmapped address is acknowledged, a read
-returns 0 and a write has no effect.
+32-bit registers. An address with bits 1:0 nonzero is unmapped. An access to
+an unmapped address is acknowledged, a read returns 0 and a write has no
+effect.
 
 The access time is bounded. It is counted in rising edges of ``reg_clk``,
 from the first edge that samples ``reg_req`` high to the edge that raises
@@ -217,9 +224,10 @@ case of either row the acknowledge rises at least 5 ns before the edge that
 must sample it, which covers a ``clk``-side synchronizer that settles a cycle
 late.
 
-The bounds hold outside resets. An access that meets a core reset waits for
-its end (see Resets), and after ``reg_rst_n`` rises the front end takes
-``reg_req`` from the second edge of ``reg_clk`` on.
+The bounds hold outside resets. An access that meets a core reset may wait
+for its end (see Resets), and completes within the bound of its row counted
+from the first edge of ``reg_clk`` after ``rst_n`` rises. After ``reg_rst_n``
+rises, the front end takes ``reg_req`` from the second edge of ``reg_clk`` on.
 
 ==========  ============  ======  ==========================================
 address     name          access  contents
@@ -236,7 +244,11 @@ address     name          access  contents
 ==========  ============  ======  ==========================================
 
 Every register is 0 after a core reset, except ID. Bits not listed read 0.
-Token intake is open when ``ENABLE`` is set and no swap is in progress.
+TOKENS and the DROP counts include only the dispatch words that the network
+has taken (``dispatch_valid`` and ``dispatch_ready`` high), not words loaded
+into the output flop. Token intake is open when ``ENABLE`` is set and no swap
+is in progress. Swap in progress is set when the intake reaches swap-begin,
+after the items taken before it, and cleared when swap-end flips the layer.
 ``ERROR`` bits are sticky and clear when written with 1. A bit that is set and
 cleared at the same edge stays set. A count or pool read is a snapshot at the
 edge at which the read is made. A write to CONTROL takes effect for tokens
@@ -270,10 +282,10 @@ A core reset alone:
 - keeps the replica map and occupancy contents,
 - lets a register access that meets it either complete with the value from
   before the reset, or wait without acknowledge and complete after the reset
-  with the value from after it. A register access never acknowledges data
-  that the reset cleared while the access was in progress. A write that meets
-  a core reset is either made before the reset, and then cleared by it, or
-  made after it.
+  with the value from after it. The reset clears neither the handshake nor the
+  read data, so a read made before the reset returns that value even when
+  ``reg_ack`` rises after the reset. A write that meets a core reset is
+  either made before the reset, and then cleared by it, or made after it.
 
 A register-port reset alone clears the front end and the handshake in both
 domains. It holds ``reg_ack`` low. An access cut by it may or may not have
