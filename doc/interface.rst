@@ -9,8 +9,10 @@ Ports
 -----
 
 All data ports are on the south edge, except the register port on the west
-edge. Every input lands in a flop and every output leaves a flop. All ports
-but the register port and ``reg_clk`` are timed on ``clk``. Both clocks run
+edge. Every input lands in a flop and every output leaves a flop. The
+exceptions are ``token_in_ready``, ``load_ready`` and ``dispatch_valid``,
+which leave their flop through an AND gate with the synchronized core reset.
+All ports but the register port and ``reg_clk`` are timed on ``clk``. Both clocks run
 without stopping.
 
 =========================  ===  =====  ============================================
@@ -105,14 +107,19 @@ device is spent. Choices of one slice are handled one at a time in the order
 in which their tokens were taken, choice A before choice B, so each sees the
 room that the one before it left.
 
-While every slice holds credit of every device that it needs, the outcome of
-every choice follows from the tables alone. When credit is short, the slice
-waits for credit and tries again every cycle, for up to 128 cycles, and then
-gives status *no link credit*. How credits are shared out is in the
-*Link credits* section of the implementation plan. It guarantees that
-credits are conserved, that a slice with a hot expert can take one choice per
-cycle, and that each slice keeps a credit of every device whose pool has at
-least eight, so that a lone token after an idle window is not delayed.
+Each slice keeps up to 16 credits of every device and asks the top for more
+as soon as it runs low, so while the pool of a device holds credit, a choice
+goes to the first candidate with room in that order, with no delay. The
+outcome of every choice then follows from the tables alone. When the credit
+of a device is short in the whole block, the slice waits for credit and tries
+again every cycle, for up to 128 cycles, and then gives status *no link
+credit*. How credits are shared out is in the *Link credits* section of the
+implementation plan. It guarantees that credits are conserved, that a slice
+with a hot expert takes one choice per cycle, also as it moves from one
+replica to the next, and that a lone token or a burst on one device after an
+idle window is not delayed. When the network holds at least 248 credits of a
+device and every slice has been idle for three windows, every slice keeps 16
+of them and ``POOL`` of that device reads 128 less than the network holds.
 
 Link credits
 ------------
@@ -270,9 +277,11 @@ reset             minimum length                   clears
 
 A core reset alone:
 
-- holds ``token_in_ready``, ``load_ready`` and ``dispatch_valid`` low from the
-  first edge after ``rst_n`` falls until the intake is out of reset, at most 4
-  edges after ``rst_n`` rises,
+- drops ``token_in_ready``, ``load_ready`` and ``dispatch_valid`` as soon as
+  ``rst_n`` falls, through the asynchronous clear of the reset synchronizer,
+  so no transfer is made at any edge while ``rst_n`` is low, the first one
+  included. They stay low until the intake is out of reset, at most 4 edges
+  after ``rst_n`` rises,
 - loses every token and beat in flight, and every credit in the block; the
   network resets its credit state with the core and ignores words lost this
   way,
