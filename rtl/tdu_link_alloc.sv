@@ -273,12 +273,12 @@ module tdu_link_alloc
   end
 
   // SPLIT RANK
-  // Idle slices that keep less than KEEP are refilled with KEEP each when
-  // the pool covers them all. Otherwise idle slices that keep nothing get one
-  // credit each, in order from the start while the pool lasts, so each one
-  // compares the number of such slices ahead of it with the pool. The start
-  // slice moves by one at each visit of a device, and neighbouring devices
-  // start at different slices.
+  // Idle slices that keep less than KEEP share the pool as demanding slices
+  // do, each up to KEEP. When that share is below one, idle slices that keep
+  // nothing get one credit each instead, in order from the start while the
+  // pool lasts, so each one compares the number of such slices ahead of it
+  // with the pool. The start slice moves by one at each visit of a device,
+  // and neighbouring devices start at different slices.
   logic [SWEEP_W-1:0] rank_visit;
   logic [SLICE_W-1:0] start;
   logic [SLICES-1:0] idle;
@@ -295,6 +295,8 @@ module tdu_link_alloc
   logic [SLICE_W:0] demand_count;
   logic [SLICES-1:0] short_idle;
   logic [SLICE_W:0] short_count;
+  logic [COUNT_W-1:0] fill_share;
+  logic [COUNT_W-1:0] fill_amount;
   logic fill_all;
 
   assign rank_visit = visit_at(sweep, ADD_STAGE);
@@ -340,7 +342,17 @@ module tdu_link_alloc
       demand_count = demand_count + (SLICE_W+1)'(demand[j]);
       short_count = short_count + (SLICE_W+1)'(short_idle[j]);
     end
-    fill_all = (COUNT_W+1)'(split_pool) >= (COUNT_W+1)'(short_count) * (COUNT_W+1)'(KEEP);
+    if (short_count > (SLICE_W+1)'(4)) begin
+      fill_share = split_pool >> 3;
+    end else if (short_count > (SLICE_W+1)'(2)) begin
+      fill_share = split_pool >> 2;
+    end else if (short_count > (SLICE_W+1)'(1)) begin
+      fill_share = split_pool >> 1;
+    end else begin
+      fill_share = split_pool;
+    end
+    fill_amount = fill_share > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : fill_share;
+    fill_all = short_count != '0 && fill_amount != '0;
 
     first_offset = '0;
     for (int j = 0; j < SLICES; j++) begin
@@ -353,6 +365,7 @@ module tdu_link_alloc
 
   logic [SLICES-1:0] rank_ones;
   logic [SLICES-1:0] rank_fills;
+  logic [COUNT_W-1:0] rank_fill_amount;
   logic [SLICES-1:0] rank_demand;
   logic [SLICES-1:0] rank_first;
   logic [SLICE_W:0] rank_demand_count;
@@ -362,12 +375,13 @@ module tdu_link_alloc
   always_ff @(posedge clk) begin
     rank_ones <= fill_all ? '0 : ones;
     rank_fills <= fill_all ? short_idle : '0;
+    rank_fill_amount <= fill_amount;
     rank_demand <= demand;
     rank_first <= first;
     rank_demand_count <= demand_count;
     // Ones go out while the pool lasts, so the rest follows from the counts alone.
     if (fill_all) begin
-      rank_rest <= split_pool - COUNT_W'(short_count) * COUNT_W'(KEEP);
+      rank_rest <= split_pool - COUNT_W'(short_count) * fill_amount;
     end else begin
       rank_rest <= split_pool > COUNT_W'(idle_count) ? split_pool - COUNT_W'(idle_count) : '0;
     end
@@ -398,6 +412,7 @@ module tdu_link_alloc
 
   logic [SLICES-1:0] share_ones;
   logic [SLICES-1:0] share_fills;
+  logic [COUNT_W-1:0] share_fill_amount;
   logic [SLICES-1:0] share_demand;
   logic [SLICES-1:0] share_first;
   logic [COUNT_W-1:0] share_each;
@@ -409,6 +424,7 @@ module tdu_link_alloc
   always_ff @(posedge clk) begin
     share_ones <= rank_ones;
     share_fills <= rank_fills;
+    share_fill_amount <= rank_fill_amount;
     share_demand <= rank_demand;
     share_first <= rank_first;
     share_each <= share;
@@ -430,7 +446,7 @@ module tdu_link_alloc
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       if (share_fills[s]) begin
-        sweep_grant[s] = COUNT_W'(KEEP);
+        sweep_grant[s] = share_fill_amount;
       end else if (share_ones[s]) begin
         sweep_grant[s] = COUNT_W'(1);
       end else if (share_first[s]) begin

@@ -42,6 +42,7 @@ module tdu_picker
 
   // STALL
   output logic                                notice_valid,     // first cycle of a stall
+  output logic                                skipped_valid,    // the last pick passed over the best candidate with room
   output logic                                waiting_valid,    // stalled at the last edge
   output logic [DEVICE_W-1:0]                 waiting_device    // best candidate with room
 );
@@ -241,10 +242,12 @@ module tdu_picker
     if (reset) begin
       result_valid <= 1'b0;
       notice_valid <= 1'b0;
+      skipped_valid <= 1'b0;
       waiting_valid <= 1'b0;
     end else begin
       result_valid <= is_choice && !stall;
       notice_valid <= stall && stall_count == '0;
+      skipped_valid <= is_choice && any_eligible && (picked & best_room) == '0;
       waiting_valid <= stall;
     end
   end

@@ -20,9 +20,9 @@ package tdu_pkg;
   localparam int ROW_BUFFER_DEPTH = 2;
   localparam int STALL_LIMIT = 128;       // cycles a choice waits for link credit
   localparam int KEEP = 16;               // quota a slice keeps at a reclaim, and the refill of an idle one
-  localparam int REQUEST_BELOW = 16;      // a pick that leaves less quota than this asks for credit
-  localparam int TOP_UP_MAX = 32;         // credits of one grant out of turn
-  localparam int GRANT_MAX = 207;         // 255 - KEEP - TOP_UP_MAX
+  localparam int REQUEST_BELOW = 15;      // a pick that leaves less quota than this asks for credit
+  localparam int TOP_UP_MAX = 16;         // credits of one grant out of turn
+  localparam int GRANT_MAX = 223;         // 255 - KEEP - TOP_UP_MAX
   localparam int CREDIT_IGNORE_EDGES = 15; // edges after rst_n rises that drop credit_return
 
   // LANE OPERATIONS

@@ -15,7 +15,8 @@ module tdu_quota_table
   input  logic [DEVICE_W-1:0]                 reclaim_device,
   input  logic                                reclaim_hold,
   input  logic                                waiting_valid,
-  input  logic [DEVICE_W-1:0]                 waiting_device,
+  input  logic                                skipped_valid,
+  input  logic [DEVICE_W-1:0]                 waiting_device,    // best candidate with room at the last pick
   output logic                                reply_valid,
   output logic [COUNT_W-1:0]                  reply_amount,
   output logic                                reply_busy,
@@ -129,8 +130,8 @@ module tdu_quota_table
   logic reclaim_spent;
   logic [COUNT_W-1:0] reclaim_quota;
   logic [COUNT_W-1:0] reclaim_quota_spent;
-  logic [COUNT_W-1:0] keep_idle;
-  logic [COUNT_W-1:0] kept_idle;
+  logic [COUNT_W-1:0] keep_amount;
+  logic [COUNT_W-1:0] kept_unspent;
   logic [COUNT_W-1:0] kept_spent;
 
   for (genvar i = 0; i < CANDIDATES; i++) begin : g_reclaim_candidate
@@ -141,16 +142,9 @@ module tdu_quota_table
   assign reclaim_quota = current[reclaim_device];
   assign reclaim_quota_spent = reclaim_quota - COUNT_W'(1);
 
-  always_comb begin
-    if (busy_current[reclaim_device] || reclaim_hold) begin
-      keep_idle = COUNT_W'(KEEP);
-    end else begin
-      keep_idle = '0;
-    end
-  end
-
-  assign kept_idle = (reclaim_quota > keep_idle) ? keep_idle : reclaim_quota;
-  assign kept_spent = (reclaim_quota_spent > COUNT_W'(KEEP)) ? COUNT_W'(KEEP) : reclaim_quota_spent;
+  assign keep_amount = reclaim_hold ? COUNT_W'(KEEP) : '0;
+  assign kept_unspent = (reclaim_quota > keep_amount) ? keep_amount : reclaim_quota;
+  assign kept_spent = (reclaim_quota_spent > keep_amount) ? keep_amount : reclaim_quota_spent;
 
   // QUOTA UPDATE
   always_ff @(posedge clk) begin
@@ -194,7 +188,7 @@ module tdu_quota_table
   always_ff @(posedge clk) begin
     spend_held_device <= spend_device;
     reclaim_held_device <= reclaim_device;
-    reclaim_held_value <= reclaim_spent ? kept_spent : kept_idle;
+    reclaim_held_value <= reclaim_spent ? kept_spent : kept_unspent;
     refresh_held_device <= refresh_device;
     refresh_held_value <= current[refresh_device] + refresh_grant;
   end
@@ -209,23 +203,23 @@ module tdu_quota_table
   end
 
   always_ff @(posedge clk) begin
-    reply_amount <= reclaim_spent ? reclaim_quota_spent - kept_spent : reclaim_quota - kept_idle;
+    reply_amount <= reclaim_spent ? reclaim_quota_spent - kept_spent : reclaim_quota - kept_unspent;
     reply_busy <= busy_current[reclaim_device] || reclaim_spent;
     reply_waiting <= waiting_valid && waiting_device == reclaim_device;
-    reply_empty <= reclaim_spent ? kept_spent == '0 : kept_idle == '0;
-    reply_short <= reclaim_spent ? kept_spent < COUNT_W'(KEEP) : kept_idle < COUNT_W'(KEEP);
+    reply_empty <= reclaim_spent ? kept_spent == '0 : kept_unspent == '0;
+    reply_short <= reclaim_spent ? kept_spent < COUNT_W'(KEEP) : kept_unspent < COUNT_W'(KEEP);
   end
 
   // CREDIT REQUEST
   // A pick that leaves the quota of its device low asks the allocator for
-  // more at once, as does every cycle of a stall, so a burst on one device
-  // does not wait for the sweep. The two never coincide, since a stall
-  // spends nothing.
+  // more at once, so a burst on one device does not wait for the sweep. A
+  // pick that passed over a nearer device for lack of quota, and every cycle
+  // of a stall, ask for the best candidate with room instead.
   logic spend_low;
 
   assign spend_low = spend_held && current[spend_held_device] < COUNT_W'(REQUEST_BELOW);
-  assign request_valid = spend_low || waiting_valid;
-  assign request_device = spend_low ? spend_held_device : waiting_device;
+  assign request_valid = spend_low || skipped_valid || waiting_valid;
+  assign request_device = skipped_valid || waiting_valid ? waiting_device : spend_held_device;
 
   // CHECKS
   // The checks start once a reset has reached the slice, since its flops

@@ -253,6 +253,7 @@ module tdu_slice
   logic [DEVICE_W-1:0] result_device;
   logic [1:0] result_status;
   logic notice_valid;
+  logic skipped_valid;
   logic waiting_valid;
   logic [DEVICE_W-1:0] waiting_device;
 
@@ -285,6 +286,7 @@ module tdu_slice
     .result_device          (result_device),
     .result_status          (result_status),
     .notice_valid           (notice_valid),
+    .skipped_valid          (skipped_valid),
     .waiting_valid          (waiting_valid),
     .waiting_device         (waiting_device)
   );
@@ -309,6 +311,7 @@ module tdu_slice
     .reclaim_device   (reclaim_device_q),
     .reclaim_hold     (reclaim_hold_q),
     .waiting_valid    (waiting_valid),
+    .skipped_valid    (skipped_valid),
     .waiting_device   (waiting_device),
     .reply_valid      (quota_reply_valid),
     .reply_amount     (quota_reply_amount),
