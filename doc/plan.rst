@@ -146,12 +146,13 @@ cycles apart.
    ``d``. The slice takes its quota ``q`` after any spend at that edge and
    keeps ``keep`` of it:
 
-   - ``keep`` = 16 if the slice spent a credit of ``d`` since its previous
-     reclaim of ``d`` (the slice is *busy* on ``d``), or if ``hold`` is 1,
-   - else ``keep`` = 0.
+   - ``keep`` = 16 if ``hold`` is 1,
+   - else ``keep`` = 0, so every credit of ``d`` that is not spent goes to the
+     waiting slices at this visit.
 
    It returns ``q - keep`` when ``q`` is above ``keep``, and answers with the
-   returned amount and four flags: *busy*, *waiting* (its pick stage is
+   returned amount and four flags: *busy* (it spent a credit of ``d`` since
+   its previous reclaim of ``d``), *waiting* (its pick stage is
    stalled and the best candidate with room is on ``d``), *empty* (its quota
    of ``d`` is now zero) and *short* (it is now below 16).
 2. **Grant.** When the answers have reached the pool, the top splits the pool
@@ -162,43 +163,55 @@ The split rule at the grant of ``d``:
 
 - If some slice answered *waiting*, the demanding slices are those, and no
   other slice gets anything.
-- Otherwise the idle slices (not *busy*) are refilled. If the pool holds 16
-  for every idle slice that answered *short*, each of them gets 16.
-  Otherwise every idle slice that answered *empty* gets one credit, in index
-  order from a start that rotates by one at every visit, while the pool
-  lasts. The demanding slices are then those that answered *busy*.
+- Otherwise the idle slices (not *busy*) are refilled first. The ``m`` idle
+  slices that answered *short* each get ``p >> ceil(log2 m)``, at most 16.
+  When that share is zero, every idle slice that answered *empty* gets one
+  credit instead, in index order from a start that rotates by one at every
+  visit, while the pool lasts. The demanding slices are then those that
+  answered *busy*.
 - The rest of the pool is split over the ``n`` demanding slices: each gets
   ``p >> ceil(log2 n)``, and the first of them from the rotating start also
-  gets what is left over. The whole pool is handed out whenever some slice
-  demands it. A grant is at most 207, so that a quota with its kept 16 and
-  one grant out of turn never passes 255, and what a cap leaves stays in the
-  pool.
+  gets what is left over. The whole pool, up to the cap, is handed out
+  whenever some slice demands it. A grant is at most 223, so that a quota
+  with its kept 16 and one grant out of turn never passes 255, and what the
+  cap leaves stays in the pool.
 - With no demanding slice the rest stays in the pool.
 
 Between visits a slice can ask for credit out of turn. It sends a request
-with the device when a pick leaves it fewer than 16 credits of that device,
-and in every cycle of a stall with the device of its best candidate with
-room. The top keeps the latest request of each slice and grants one request
-a cycle, in round-robin order over the slices, with up to 32 credits from the
-pool of its device. The grant travels as a refresh on the slice's own refresh
-port, in a cycle in which the sweep grants that slice nothing. It is not made
-while the sweep holds that pool between its read and its write, or at the
-edge that sends that device's reclaim, and it waits for the next cycle
-instead. A served slice's requests are ignored for six cycles, the time in
-which they can still predate the grant, so a slice has at most one grant out
-of turn in flight and a quota never passes 255.
+with the device when a pick leaves it fewer than 15 credits of that device.
+It asks for the device of its best candidate with room when a pick passed
+over that candidate for lack of quota, and in every cycle of a stall. The top
+keeps the latest request of each slice and grants one request a cycle, in
+round-robin order over the slices that it can serve, with up to 16 credits
+from the pool of its device. The grant travels as a refresh on the slice's
+own refresh port, in a cycle in which the sweep grants that slice nothing.
+It is not made while the sweep holds that pool between its read and its
+write, or at the edge that sends that device's reclaim, and the request then
+waits. A grant of zero, from an empty pool, also serves the request.
 
-From the pick that sends a request to the first pick that can spend its grant
-takes 8 cycles, plus up to 5 while the pool is held by the sweep, plus the
-round robin when several slices ask at once. A slice that is refilled to 16
-therefore takes one choice a cycle on any device when the pool has credit.
-So a lone token or a burst on one device meets the latency bound after an
-idle window, a choice goes to the nearest replica with room whenever its
-link has credit in the pool, and a slice with a hot expert keeps one choice
-per cycle through its moves between replicas. While every slice is idle and
-each pool holds at least 128 credits, every slice keeps 16 credits of every
-device. Credits that idle slices hold move to a waiting slice within one
-window.
+The request path, edge by edge, for a pick at edge ``P``: the request is in
+the slice's pin flop at ``P + 1`` and in the strip at ``P + 2``. The top
+chooses it at ``P + 3`` and loads its refresh flop ``A`` at ``P + 4``, taking
+the credits from the pool at that edge. The grant is in the strip at
+``A + 1``, in the slice's pin flop at ``A + 2`` and in the quota at ``A + 3``,
+so the pick at ``A + 4 = P + 8`` can spend it. A request that reaches the
+strip at ``A + 4`` or earlier can predate the grant, so the top ignores the
+served slice's requests from ``A - 1`` to ``A + 4``. A slice then has at most
+one grant out of turn in flight, and a request is made with at most 14
+credits, so a quota stays below 256: 14 and 16 after a grant, or the kept 16,
+one grant of at most 223 and 16 out of turn.
+
+From a request to the first pick that can spend its grant takes 8 cycles,
+plus up to 5 while the sweep holds the pool, plus the round robin when several
+slices ask at once. A slice holds 14 credits when it asks, so it takes one
+choice a cycle on a device whose pool has credit unless other slices ask at
+the same time. A lone token or a burst on one device therefore meets the
+latency bound after an idle window, a choice goes to the nearest replica with
+room whenever its link has credit in the pool, and a slice with a hot expert
+keeps one choice per cycle through its moves between replicas. When the
+network holds at least 248 credits of a device and every slice is idle, every
+slice keeps 16 credits of it. Credits that idle slices hold move to a waiting
+slice within one window.
 
 A slice reports a stall at once: in the first cycle of a stall it sends a
 notice with the device of its best candidate with room, and the top sets the
@@ -328,7 +341,7 @@ unit                job
 ==================  ==========================================================
 ``tdu_intake``      token and load skid buffers, tag allocation, layer stamp, slice hash, swap barrier, enable
 ``tdu_xbar_req``    two lanes to each slice, FIFO and row credit counters, the broadcast row bus
-``tdu_link_alloc``  64 credit pools, the sweep, reclaim and grant, the waiting flags, the ignore window after reset
+``tdu_link_alloc``  64 credit pools, the sweep, reclaim and grant, the waiting flags, credit requests and grants out of turn, the ignore window after reset
 ``tdu_xbar_rsp``    eight result lanes into the reorder buffer
 ``tdu_reorder``     32-entry reorder buffer in flops, joins both choices, in-order dispatch with an output skid buffer
 ``tdu_regport``     request and acknowledge front end in ``reg_clk``
@@ -344,7 +357,7 @@ unit                     job
 ``tdu_slice_ingress``    lane FIFO of 8 entries with two write ports and bypass, row buffer of 2 entries
 ``tdu_replica_map``      wrapper and write control of the 128x64 replica map
 ``tdu_cost_table``       64 link costs of 8 bits in flops, one lookup for each candidate
-``tdu_quota_table``      64 quotas of 8 bits in flops, spend, reclaim and refresh
+``tdu_quota_table``      64 quotas of 8 bits in flops, spend, reclaim and refresh, credit requests
 ``tdu_rank``             pairwise cost comparison into a precedence matrix
 ``tdu_picker``           one-cycle pick with the forward and the hold register, stall limit, occupancy write-back
 ``tdu_occupancy``        wrapper of the 64x64 occupancy macro
@@ -558,5 +571,18 @@ Changes after the freeze, each with its reason:
   slice pin ``req_side[1]`` differed from the RTL's register, which starts
   at 0. With the change, the same check on the same netlist lists no
   ``req_side`` pin and four undecided registers instead of six, and the
-  bench, coverage and mutants pass as before. The top's layout has not been
-  built from this RTL yet.
+  bench, coverage and mutants pass as before.
+- ``tdu_quota_table``, ``tdu_picker``, ``tdu_slice``, ``tdu_link_alloc`` and
+  ``tdu``: a slice keeps 16 credits of every device and asks for more out of
+  turn, with the new slice pins ``reply_short``, ``request_valid`` and
+  ``request_device`` (*Link credits*). Reason: failing bench cases. With one
+  credit kept by an idle slice and more only at the next visit of the sweep,
+  a second token on one device four cycles after the first took 29 to 39
+  cycles to dispatch, took a dearer replica although the pool held 247
+  credits, and a hot expert moving between replicas made 341 choices in 420
+  cycles.
+- ``tdu_intake`` and ``tdu_reorder``: ``token_in_ready``, ``load_ready`` and
+  ``dispatch_valid`` are ANDed with the synchronized core reset. Reason: a
+  failing bench case. The flops that drive them are cleared only at the first
+  edge after ``rst_n`` falls, so that edge took a token and a load beat that
+  the reset then lost.
