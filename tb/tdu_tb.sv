@@ -464,7 +464,10 @@ module tdu_tb;
   function automatic void credit_in(int device, int edge_at);
     in_block[device]++;
     if (in_block[device] > in_block_peak[device]) in_block_peak[device] = in_block[device];
-    if (in_block[device] > 255) error_event(ERROR_POOL, edge_at, in_block[device] > 255 + SLICES);
+    // An idle slice holds at most 31 credits of a device, a refill of 16 on
+    // top of fewer than 16 kept, so only a block that holds more than the
+    // pool and all of those must saturate.
+    if (in_block[device] > 255) error_event(ERROR_POOL, edge_at, in_block[device] > 255 + 31 * SLICES);
   endfunction
 
   // Each dispatched choice must spend a credit that was returned to the block
@@ -789,7 +792,7 @@ module tdu_tb;
     if (address >= ADDRESS_POOL && address < ADDRESS_POOL + 16'h0100 && address[1:0] == 2'b00) begin
       device = int'(address[7:2]);
       if (value[31:8] != 0) return $sformatf("POOL[%0d] reads %h, bits above 7 set", device, value);
-      if (pool_settled && int'(value) != settled_pool(device))
+      if (pool_settled && settled_pool(device) >= 0 && int'(value) != settled_pool(device))
         return $sformatf("POOL[%0d] reads %0d with every slice idle, expected %0d (%0d credits in the block)",
                          device, value, settled_pool(device), in_block[device]);
       if (int'(value) > in_block_peak[device])
@@ -825,9 +828,12 @@ module tdu_tb;
 
   // With every slice idle for several sweeps each slice keeps one credit of
   // every device while the pool lasts, and the rest stays in the pool.
+  // With at least 248 credits of a device in the block, every idle slice
+  // keeps exactly 16 of them. Below that the split is not fixed, and -1
+  // leaves the read to the bound of the credits ever in the block.
   function automatic int settled_pool(int device);
-    if (in_block[device] <= SLICES) return 0;
-    return in_block[device] - SLICES > 255 ? 255 : in_block[device] - SLICES;
+    if (in_block[device] < 248) return -1;
+    return in_block[device] - 16 * SLICES > 255 ? 255 : in_block[device] - 16 * SLICES;
   endfunction
 
   // One process makes every access, so that the handshake and its judgement
@@ -1971,7 +1977,7 @@ module tdu_tb;
     read_counts();
 
     // POOL_SATURATED
-    oversupply[device_saturate] = 300;
+    oversupply[device_saturate] = 520;
     wait_network();
     wait_edges(40);
     reg_expect(ADDRESS_ERROR, 32'h2);
@@ -2138,7 +2144,7 @@ module tdu_tb;
     generator = GEN_BALANCED;
     generator_flags = FLAG_LATENCY;
     generator_budget = 100000;
-    oversupply[63] = 300;
+    oversupply[63] = 520;
     start_edge = edge_count;
     reg_access(1'b0, ADDRESS_TOKENS, 0, value, edge_request, edge_ack, acked);
     handshake_cycles = (edge_count - edge_request) / 8 + 1;
