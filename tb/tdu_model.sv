@@ -9,6 +9,7 @@ package tdu_model;
   localparam int COST_SLOTS = 1024;
   localparam int SNAPSHOTS = 9;
   localparam int HISTORY_SLOTS = 1024;
+  localparam int RECENT_SLOTS = 8;
 
   // LOOP BOUNDS
   // Loops run to variables, not constants, so that Verilator keeps them rolled.
@@ -184,6 +185,21 @@ package tdu_model;
   int hot_first;
   int hot_last;
   int dispatched_words;
+
+  // DEFERRED MISSES
+  // A choice sent to a dearer replica and a token over the latency limit are
+  // counted, and the run goes on, so that it still reports its figures. They
+  // are never cleared: Verilator 5.046 folds a clear at the start of the run
+  // into the final check, which then always reads 0.
+  int exact_choices = 0;                  // dispatched choices judged exactly
+  int dearer_choices = 0;
+  string dearer_first = "";
+  int late_tokens = 0;
+  string late_first = "";
+
+  // LAST TOKENS DISPATCHED
+  logic [127:0] recent_word [RECENT_SLOTS];
+  int recent_latency [RECENT_SLOTS];
 
   // SETUP
   function automatic void clear_tables();
@@ -444,7 +460,9 @@ package tdu_model;
   // relaxed choice may also go to a later candidate with room, because the
   // earlier ones may have lacked quota, or end as no link credit, and the
   // model then follows the block. Among candidates on one device the first
-  // with room always wins, since they share one quota.
+  // with room always wins, since they share one quota. An exact choice sent
+  // to a dearer candidate with room is counted as a miss, and the model
+  // follows the block from there.
   function automatic string judge_choice(string side, logic [8:0] expert, int layer, bit relaxed,
                                          logic [1:0] status, logic [5:0] device,
                                          int expect_status, int expect_device);
@@ -509,6 +527,7 @@ package tdu_model;
             if (best < 0 || earlier(slot, candidate_device[i], i, candidate_device[best], best)) best = i;
         if (best >= 0 && candidate_device[best] == device) chosen = best;
       end
+      if (!relaxed) exact_choices++;
     end
 
     if (chosen < 0) begin
@@ -521,10 +540,23 @@ package tdu_model;
             if (best < 0 || earlier(slot, candidate_device[i], i, candidate_device[best], best)) best = i;
         expected_text = {expected_text, $sformatf(" device %0d (candidate %0d)", candidate_device[best], best)};
       end
+      if (status == STATUS_DISPATCHED && !relaxed) begin
+        for (int i = 0; i < byte_count; i++)
+          if (valid[i] && room[slice][row][i] != 0 && candidate_device[i] == device)
+            if (chosen < 0 || earlier(0, candidate_device[i], i, candidate_device[chosen], chosen)) chosen = i;
+        if (chosen >= 0) begin
+          dearer_choices++;
+          if (dearer_first == "")
+            dearer_first = $sformatf("choice %s of expert %0d (slice %0d row %0d) went to device %0d, expected%s",
+                                     side, expert, slice, row, device, expected_text);
+        end
+      end
+    end
+
+    if (chosen < 0)
       return $sformatf("choice %s of expert %0d (slice %0d row %0d layer %0d): status %s device %0d, expected%s%s",
                        side, expert, slice, row, layer, status_name(int'(status)), device, expected_text,
                        relaxed ? " or any candidate with room or no link credit" : "");
-    end
 
     room[slice][row][chosen] = room[slice][row][chosen] - 8'd1;
     return "";
@@ -596,9 +628,11 @@ package tdu_model;
                        token[15:0], latency, STALL_LIMIT);
     if ((flags & FLAG_LATENCY) != 0) begin
       if (latency > latency_max) latency_max = latency;
-      if (latency > LATENCY_LIMIT)
-        return $sformatf("token %h: latency %0d cycles without contention, over the limit of %0d",
-                         token[15:0], latency, LATENCY_LIMIT);
+      if (latency > LATENCY_LIMIT) begin
+        late_tokens++;
+        if (late_first == "")
+          late_first = $sformatf("token %h taken at edge %0d: latency %0d cycles", token[15:0], event_edge[index], latency);
+      end
     end
     if ((flags & FLAG_STALL_BOUND) != 0 && latency > STALL_BOUND)
       return $sformatf("token %h: latency %0d cycles, over the stall limit plus the pipeline (%0d)",
@@ -615,6 +649,8 @@ package tdu_model;
     end
     if (slice_retired_edge[slice_of(expert_a)] < event_edge[index]) slice_retired_edge[slice_of(expert_a)] = event_edge[index];
     if (slice_retired_edge[slice_of(expert_b)] < event_edge[index]) slice_retired_edge[slice_of(expert_b)] = event_edge[index];
+    recent_word[dispatched_words % RECENT_SLOTS] = word;
+    recent_latency[dispatched_words % RECENT_SLOTS] = latency;
     count_tokens++;
     dispatched_words++;
     record_history(edge_left);

@@ -128,6 +128,7 @@ module tdu_tb;
   bit armed = 1'b0;
   bit reg_armed = 1'b0;
   int last_progress_edge = 0;
+  bit hold_offers = 1'b0;                   // the run drives the token and load ports itself
 
   // TOKEN OFFERS
   logic [127:0] offer_word [OFFER_SLOTS];
@@ -249,6 +250,42 @@ module tdu_tb;
     if (reason != "") fail(reason);
   endfunction
 
+  // MISSES
+  // A measured or directed case that misses its requirement is noted and the
+  // run goes on, so that it prints every figure. The run fails at its end.
+  int miss_count = 0;
+  string miss_summary = "";
+  int section_exact = 0;
+  int section_dearer = 0;
+  int section_late = 0;
+
+  function automatic void note_miss(string text);
+    $display("- miss: %s", text);
+    if (miss_count < 4) miss_summary = miss_count == 0 ? text : {miss_summary, "; ", text};
+    miss_count++;
+  endfunction
+
+  function automatic void section_start();
+    section_exact = exact_choices;
+    section_dearer = dearer_choices;
+    section_late = late_tokens;
+  endfunction
+
+  function automatic void section_report(string name);
+    $display("- %s: %0d choices judged exactly, %0d to a dearer replica, %0d tokens over the latency limit",
+             name, exact_choices - section_exact, dearer_choices - section_dearer, late_tokens - section_late);
+  endfunction
+
+  function automatic void close_misses();
+    if (dearer_choices != 0)
+      note_miss($sformatf("%0d of %0d choices judged exactly went to a dearer replica, first %s",
+                          dearer_choices, exact_choices, dearer_first));
+    if (late_tokens != 0)
+      note_miss($sformatf("%0d tokens over the latency limit of %0d, worst %0d cycles, first %s",
+                          late_tokens, LATENCY_LIMIT, latency_max, late_first));
+    if (miss_count != 0) fail($sformatf("%0d misses: %s", miss_count, miss_summary));
+  endfunction
+
   // CLOCKS
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
@@ -278,6 +315,24 @@ module tdu_tb;
   end
 
   always @(negedge rst_n) core_reset_falls = core_reset_falls + 1;
+
+  // INTAKE IN RESET
+  // The ready outputs are read at the edge itself, where a transfer would be made.
+  bit watch_intake = 1'b0;
+  int watch_edges = 0;
+  int watch_open = 0;
+  string watch_first = "";
+
+  always @(posedge clk)
+    if (watch_intake && !rst_n) begin
+      watch_edges = watch_edges + 1;
+      if (token_in_ready !== 1'b0 || load_ready !== 1'b0) begin
+        if (watch_open == 0)
+          watch_first = $sformatf("edge %0d of the reset with token_in_ready %b and load_ready %b",
+                                  watch_edges, token_in_ready, load_ready);
+        watch_open = watch_open + 1;
+      end
+    end
 
   always @(negedge clk) core_step();
 
@@ -555,7 +610,7 @@ module tdu_tb;
     int since_release;
     coming = edge_count + 1;
     record_history(edge_count);
-    if (!armed) return;
+    if (!armed || hold_offers) return;
 
     if (!rst_n) begin
       if (reset_edges >= 1 && (token_in_ready !== 1'b0 || load_ready !== 1'b0 || dispatch_valid !== 1'b0))
@@ -920,8 +975,10 @@ module tdu_tb;
   // after the falling edge that follows its last rising edge.
   task automatic assert_core_reset();
     rst_n = 1'b0;
-    token_in_valid = 1'b0;
-    load_valid = 1'b0;
+    if (!hold_offers) begin
+      token_in_valid = 1'b0;
+      load_valid = 1'b0;
+    end
     dispatch_ready = 1'b0;
     credit_return = '0;
     reset_edges = 0;
@@ -1998,6 +2055,7 @@ module tdu_tb;
     int device_early;
     int device_first;
     int handshake_edges;
+    int resets_open;
     logic [31:0] value;
     int edge_request;
     int edge_ack;
@@ -2112,6 +2170,60 @@ module tdu_tb;
     run_generator(GEN_BALANCED, 200, FLAG_RELAXED);
     wait_drain();
     read_counts();
+
+    // NO TRANSFER AT ANY EDGE IN RESET
+    // A token and a link-cost beat stay offered while rst_n falls, at another
+    // point of the cycle each time, and through the whole reset.
+    resets_open = 0;
+    for (int round = 0; round < 6; round++) begin
+      real fall_ns;
+      if (round > 0) begin
+        reload_occupancy();
+        write_control(1);
+      end
+      wait_drain();
+      @(posedge clk);
+      #(period_ns * 0.05);
+      for (int i = 0; i < 40 && (token_in_ready !== 1'b1 || load_ready !== 1'b1); i++) begin
+        @(posedge clk);
+        #(period_ns * 0.05);
+      end
+      if (token_in_ready !== 1'b1 || load_ready !== 1'b1) begin
+        note_miss($sformatf("reset %0d not run: the intake is not ready with ENABLE set", round));
+        continue;
+      end
+      hold_offers = 1'b1;
+      token_in_valid = 1'b1;
+      token_in_data = make_token(expert_at(0, 0), expert_at(1, 0));
+      load_valid = 1'b1;
+      load_addr = {TABLE_COST, 3'(random_below(8)), 4'(random_below(16)), 3'(round)};
+      load_data = random64();
+      fall_ns = period_ns * (0.1 + 0.15 * real'(round));
+      #(fall_ns);
+      watch_edges = 0;
+      watch_open = 0;
+      watch_intake = 1'b1;
+      assert_core_reset();
+      wait (reset_edges >= RESET_EDGES);
+      @(negedge clk);
+      #(period_ns * 0.1);
+      watch_intake = 1'b0;
+      token_in_valid = 1'b0;
+      load_valid = 1'b0;
+      hold_offers = 1'b0;
+      release_core_reset();
+      $display("- reset %0d, rst_n falling %0.3f ns after an edge: %0d of %0d edges in reset with a ready high%s",
+               round, period_ns * 0.05 + fall_ns, watch_open, watch_edges,
+               watch_open == 0 ? "" : {", first at ", watch_first});
+      if (watch_open != 0) resets_open++;
+    end
+    if (resets_open != 0)
+      note_miss($sformatf("a ready output high at an edge with rst_n low in %0d of 6 resets", resets_open));
+    reload_occupancy();
+    write_control(1);
+    wait_credits_spread();
+    run_generator(GEN_BALANCED, 100, FLAG_RELAXED);
+    wait_drain();
   endtask
 
   // REGISTER-PORT RESET ALONE
@@ -2461,6 +2573,7 @@ module tdu_tb;
     else if (test_name == "reset_both") run_reset_both();
     else if (test_name == "random") run_random();
     else fail($sformatf("unknown run %s", test_name));
+    close_misses();
     if (!failed) begin
       $display("run %s seed %0d: %0d tokens dispatched in %0d edges", test_name, seed, dispatched_words, edge_count);
       $display("BENCH PASS");
