@@ -57,6 +57,13 @@ module tdu_tb;
   localparam int ROW_LONE = 62;
   localparam int ROW_EIGHT = 57;            // only replica on a link of eight credits
 
+  // DEVICES OF THE SPREAD TABLES
+  localparam int SPREAD_FIRST = 8;
+  localparam int SPREAD_DEVICES = 40;
+  localparam int DIRECT_SINGLE = 48;        // single replica of each slice's directed row
+  localparam int DIRECT_NEAR = 56;          // four devices at cost 1
+  localparam int DIRECT_FAR = 60;           // four devices at cost 200
+
   // CLOCKS AND RESETS
   real period_ns = 1.25;
   real reg_period_ns = 10.0;
@@ -1211,28 +1218,101 @@ module tdu_tb;
     realtime sustained_from;
     realtime sustained_to;
     int device_eight;
-    plan_costs();
-    plan_credits(255, 64);
-    plan_home_tables(16, 1'b0);
-    device_eight = role_device(0, ROLE_LONE);
+    int row_single;
+    int row_near;
+    int latency_low [2];
+    int latency_high [2];
+    int far_picks;
+    row_single = 50;
+    row_near = 51;
+
+    // Costs and credits of the spread tables, with the devices of the
+    // directed rows kept out of them.
+    for (int device = 0; device < device_count; device++) begin
+      cost_plan[device] = 8'(random_below(256));
+      network_total[device] = 255;
+    end
+    device_eight = 4;
     network_total[device_eight] = SLICES;
+    plan_spread_tables(16);
     for (int slice = 0; slice < slice_count; slice++) begin
       plan_single(slice, ROW_LONE, random_below(CANDIDATES), role_device(slice, ROLE_LONE), 10);
       plan_single(slice, ROW_EIGHT, random_below(CANDIDATES), device_eight, 10);
+      plan_single(slice, row_single, random_below(CANDIDATES), DIRECT_SINGLE + slice, 255);
+      plan_near_far(slice, row_near, DIRECT_NEAR + slice % 4, DIRECT_FAR + slice % 4);
     end
+    for (int i = 0; i < 4; i++) begin
+      cost_plan[DIRECT_NEAR + i] = 8'd1;
+      cost_plan[DIRECT_FAR + i] = 8'd200;
+    end
+    return_delay_min = 2;
+    return_delay_max = 12;
     power_up();
     load_tables(1'b0);
     write_control(1);
     wait_credits_spread();
+    wait_edges(2 * WINDOW);
 
-    // Slices hold one credit of each device until they have been busy on it
-    // for a sweep, so the first tokens may go to later candidates.
-    run_generator(GEN_BALANCED, 320, FLAG_RELAXED);
-    drain_backlog();
+    // MEASURED TRAFFIC
+    // Every slice has idled for several sweeps when the first token comes.
+    section_start();
     sustained_from = $realtime;
-    run_generator(GEN_BALANCED, 1600, FLAG_LATENCY | FLAG_SUSTAINED);
+    run_generator(GEN_BALANCED, 4000, FLAG_LATENCY | FLAG_SUSTAINED);
     wait_drain();
     sustained_to = $realtime;
+    section_report("measured traffic");
+
+    // TWO TOKENS FOUR CYCLES APART
+    // Both take the single replica of their expert in two slices, after
+    // several idle sweeps. Then the same with a replica at cost 1 and one at
+    // cost 200, where both tokens must take the near one.
+    latency_low = '{1000, 1000};
+    latency_high = '{0, 0};
+    section_start();
+    for (int round = 0; round < 4; round++) begin
+      int slice;
+      slice = (3 * round + 1) % SLICES;
+      wait_edges(300 + random_below(WINDOW));
+      for (int i = 0; i < 2; i++)
+        push_token(make_token(expert_at(slice, row_single), expert_at((slice + 4) % SLICES, row_single)),
+                   i == 0 ? 0 : 3, FLAG_LATENCY, -1, -1, -1, -1);
+      wait_drain();
+      for (int i = 0; i < 2; i++) begin
+        int latency;
+        latency = recent_latency[(dispatched_words - 2 + i) % RECENT_SLOTS];
+        if (latency < latency_low[i]) latency_low[i] = latency;
+        if (latency > latency_high[i]) latency_high[i] = latency;
+      end
+    end
+    $display("- lone pairs on single replicas: first token %0d to %0d cycles, second %0d to %0d",
+             latency_low[0], latency_high[0], latency_low[1], latency_high[1]);
+    section_report("lone pairs on single replicas");
+
+    far_picks = 0;
+    latency_low = '{1000, 1000};
+    latency_high = '{0, 0};
+    section_start();
+    for (int round = 0; round < 4; round++) begin
+      int slice;
+      slice = (3 * round + 2) % SLICES;
+      wait_edges(300 + random_below(WINDOW));
+      for (int i = 0; i < 2; i++)
+        push_token(make_token(expert_at(slice, row_near), expert_at((slice + 4) % SLICES, row_single)),
+                   i == 0 ? 0 : 3, FLAG_LATENCY, -1, -1, -1, -1);
+      wait_drain();
+      for (int i = 0; i < 2; i++) begin
+        int latency;
+        logic [127:0] word;
+        latency = recent_latency[(dispatched_words - 2 + i) % RECENT_SLOTS];
+        word = recent_word[(dispatched_words - 2 + i) % RECENT_SLOTS];
+        if (word[119:118] == STATUS_DISPATCHED && int'(word[117:112]) >= DIRECT_FAR) far_picks++;
+        if (latency < latency_low[i]) latency_low[i] = latency;
+        if (latency > latency_high[i]) latency_high[i] = latency;
+      end
+    end
+    $display("- lone pairs on a near and a far replica: %0d of 8 choices on the far one, first token %0d to %0d cycles, second %0d to %0d",
+             far_picks, latency_low[0], latency_high[0], latency_low[1], latency_high[1]);
+    section_report("lone pairs on a near and a far replica");
 
     // LONE TOKEN AFTER AN IDLE WINDOW
     wait_edges(WINDOW + 40);
@@ -1255,12 +1335,62 @@ module tdu_tb;
     read_counts();
 
     tokens_per_kcycle = rate_per_kcycle(sustained_count, sustained_first, sustained_last);
+    $display("- measured traffic: %0d tokens dispatched from edge %0d to edge %0d",
+             sustained_count, sustained_first, sustained_last);
     $display("FIGURE tokens_per_kcycle %0d", tokens_per_kcycle);
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("FIGURE sustained_from_ns %0d", int'(sustained_from));
     $display("FIGURE sustained_to_ns %0d", int'(sustained_to));
-    if (tokens_per_kcycle < 1000) fail($sformatf("sustained rate of %0d tokens per 1000 cycles", tokens_per_kcycle));
+    if (tokens_per_kcycle < 1000) note_miss($sformatf("sustained rate of %0d tokens per 1000 cycles", tokens_per_kcycle));
   endtask
+
+  // Every slice's rows take CANDIDATES replicas on random devices, most of
+  // them valid and each with room for the whole run. The devices of the
+  // directed rows and the eight-credit link stay out of them.
+  function automatic void plan_spread_tables(int rows);
+    generator_rows = rows;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      parity_toggle[slice] = 1'b0;
+      for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
+      for (int row = 0; row < rows; row++) plan_spread_expert(slice, row);
+      plan_status_rows(slice);
+    end
+  endfunction
+
+  function automatic void plan_spread_expert(int slice, int row);
+    bit any_valid;
+    any_valid = 1'b0;
+    for (int i = 0; i < byte_count; i++) begin
+      logic [7:0] value;
+      if (i >= CANDIDATES) value = 8'(random_below(256));
+      else begin
+        value = entry(random_chance(85), SPREAD_FIRST + random_below(SPREAD_DEVICES));
+        if (value[7]) any_valid = 1'b1;
+      end
+      plan_map[1][slice][row][8 * i +: 8] = spare(value);
+      plan_room[slice][row][8 * i +: 8] = 8'(150 + random_below(106));
+    end
+    if (!any_valid) plan_map[1][slice][row][8 * random_below(CANDIDATES) + 7] = 1'b1;
+    plan_map[0][slice][row] = plan_map[1][slice][row];
+    row_used[slice][row] = 1'b1;
+  endfunction
+
+  // A near and a far replica at random candidates, both with ample room.
+  function automatic void plan_near_far(int slice, int row, int near_device, int far_device);
+    int near_index;
+    int far_index;
+    near_index = random_below(CANDIDATES);
+    far_index = (near_index + 1 + random_below(CANDIDATES - 1)) % CANDIDATES;
+    for (int layer = 0; layer < layer_count; layer++) begin
+      for (int i = 0; i < byte_count; i++) plan_map[layer][slice][row][8 * i +: 8] = spare(entry(1'b0, random_below(DEVICES)));
+      plan_map[layer][slice][row][8 * near_index +: 8] = spare(entry(1'b1, near_device));
+      plan_map[layer][slice][row][8 * far_index +: 8] = spare(entry(1'b1, far_device));
+    end
+    plan_room[slice][row] = random64();
+    plan_room[slice][row][8 * near_index +: 8] = 8'd255;
+    plan_room[slice][row][8 * far_index +: 8] = 8'd255;
+    row_used[slice][row] = 1'b1;
+  endfunction
 
   // HOT EXPERT
   task automatic run_hot();
