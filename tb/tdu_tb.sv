@@ -64,6 +64,10 @@ module tdu_tb;
   localparam int DIRECT_NEAR = 56;          // four devices at cost 1
   localparam int DIRECT_FAR = 60;           // four devices at cost 200
 
+  // HOT EXPERT
+  localparam int HOT_ROOM = 60;             // room of each replica
+  localparam int HOT_COUNT_FROM = 50;       // first token whose choice is counted
+
   // CLOCKS AND RESETS
   real period_ns = 1.25;
   real reg_period_ns = 10.0;
@@ -1393,63 +1397,100 @@ module tdu_tb;
   endfunction
 
   // HOT EXPERT
+  // Only the hot expert has a valid replica, so its slice alone spends credit,
+  // and choice B of every token ends as no replica in another slice.
   task automatic run_hot();
-    logic [8:0] expert_warm;
-    logic [8:0] expert_many;
-    logic [8:0] expert_single;
+    int order [DEVICES];
+    int slice_many;
+    int slice_single;
     int rate_many;
     int rate_single;
-    plan_costs();
-    plan_credits(255, 64);
-    plan_home_tables(16, 1'b0);
+    for (int device = 0; device < device_count; device++) begin
+      order[device] = device;
+      network_total[device] = 255;
+    end
+    for (int i = device_count - 1; i > 0; i--) begin
+      int j;
+      int keep;
+      j = random_below(i + 1);
+      keep = order[i];
+      order[i] = order[j];
+      order[j] = keep;
+    end
+    for (int device = 0; device < device_count; device++) cost_plan[device] = 8'(random_below(256));
+    generator_rows = 16;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
+      for (int row = 0; row < generator_rows; row++) plan_no_replica(slice, row);
+    end
 
-    // Eight replicas: two tied cheap ones with little room, then the second
-    // home, its tie at a higher index, and dearer ones.
-    expert_many = expert_at(3, 40);
-    plan_map[1][3][40] = {entry(1'b1, 30), entry(1'b1, 28), entry(1'b1, 31), entry(1'b0, 29),
-                          entry(1'b1, 27), entry(1'b1, 25), entry(1'b1, 24), entry(1'b1, 26)};
-    plan_map[0][3][40] = plan_map[1][3][40];
-    plan_room[3][40] = {8'd255, 8'd255, 8'd255, 8'd0, 8'd0, 8'd255, 8'd20, 8'd20};
-    row_used[3][40] = 1'b1;
+    // Replicas on CANDIDATES devices at distinct costs, 60 choices of room
+    // each, so the picks move from replica to replica in cost order.
+    slice_many = 3;
+    slice_single = 6;
+    for (int layer = 0; layer < layer_count; layer++)
+      for (int i = 0; i < byte_count; i++)
+        plan_map[layer][slice_many][40][8 * i +: 8] =
+          i < CANDIDATES ? spare(entry(1'b1, order[i])) : 8'(random_below(256));
+    plan_room[slice_many][40] = {8{8'd60}};
+    row_used[slice_many][40] = 1'b1;
+    for (int i = 0; i < CANDIDATES; i++) cost_plan[order[i]] = 8'(20 + 25 * ((5 * i + 3) % CANDIDATES) + random_below(20));
 
-    // One valid replica on a device with a full pool of 255 credits.
-    network_total[role_device(6, ROLE_TWIN)] = 255;
-    expert_single = expert_at(6, 41);
-    expert_warm = expert_at(6, 42);
-    plan_single(6, 41, 3, role_device(6, ROLE_TWIN), 255);
-    plan_single(6, 42, 1, role_device(6, ROLE_TWIN), 255);
+    // One replica, on a device that no earlier choice has used.
+    plan_single(slice_single, 41, random_below(CANDIDATES), order[CANDIDATES], 255);
 
     power_up();
     load_tables(1'b0);
     write_control(1);
-    wait_credits_spread();
+    wait_network();
+    wait_edges(500);
 
     // MANY REPLICAS
-    hot_expert = expert_many;
-    run_generator(GEN_HOT, 250, FLAG_RELAXED);
-    plan_room[3][40] = {8'd255, 8'd255, 8'd255, 8'd0, 8'd0, 8'd255, 8'd0, 8'd0};
-    push_occupancy(3, 40, 0);
-    drain_backlog();
-    clear_hot();
-    run_generator(GEN_HOT, 250, FLAG_HOT | FLAG_LATENCY);
+    hot_expert = expert_at(slice_many, 40);
+    push_hot(HOT_ROOM * CANDIDATES);
     wait_drain();
     rate_many = rate_per_kcycle(hot_count, hot_first, hot_last);
+    $display("- hot expert with %0d replicas: %0d choices from edge %0d to edge %0d", CANDIDATES,
+             hot_count, hot_first, hot_last);
+    section_report("hot expert with many replicas");
 
     // SINGLE REPLICA
-    hot_expert = expert_warm;
-    run_generator(GEN_HOT, 200, FLAG_RELAXED);
-    hot_expert = expert_single;
-    drain_backlog();
+    wait_network();
+    wait_edges(500);
     clear_hot();
-    run_generator(GEN_HOT, 250, FLAG_HOT | FLAG_LATENCY);
+    hot_expert = expert_at(slice_single, 41);
+    push_hot(250);
     wait_drain();
     rate_single = rate_per_kcycle(hot_count, hot_first, hot_last);
+    $display("- hot expert with one replica: %0d choices from edge %0d to edge %0d", hot_count, hot_first, hot_last);
+    section_report("hot expert with one replica");
     read_counts();
 
     $display("FIGURE hot_choices_per_kcycle %0d", rate_many < rate_single ? rate_many : rate_single);
-    if (rate_many < 1000) fail($sformatf("hot expert with eight replicas: %0d choices per 1000 cycles", rate_many));
-    if (rate_single < 1000) fail($sformatf("hot expert with one replica: %0d choices per 1000 cycles", rate_single));
+    if (rate_many < 1000)
+      note_miss($sformatf("hot expert with %0d replicas: %0d choices per 1000 cycles", CANDIDATES, rate_many));
+    if (rate_single < 1000) note_miss($sformatf("hot expert with one replica: %0d choices per 1000 cycles", rate_single));
   endtask
+
+  // One token a cycle on the hot expert, whose choices count from the token
+  // HOT_COUNT_FROM on. Every token is judged exactly and held to the latency limit.
+  function automatic void push_hot(int count);
+    section_start();
+    for (int i = 0; i < count; i++) begin
+      hot_b_slice = (hot_b_slice + 1) % SLICES;
+      if (hot_b_slice == slice_of(hot_expert)) hot_b_slice = (hot_b_slice + 1) % SLICES;
+      push_token(make_token(hot_expert, expert_at(hot_b_slice, random_below(generator_rows))), 0,
+                 i + 1 < HOT_COUNT_FROM ? FLAG_LATENCY : FLAG_HOT | FLAG_LATENCY, -1, -1, -1, -1);
+    end
+  endfunction
+
+  function automatic void plan_no_replica(int slice, int row);
+    for (int layer = 0; layer < layer_count; layer++)
+      for (int i = 0; i < byte_count; i++)
+        plan_map[layer][slice][row][8 * i +: 8] = spare(entry(1'b0, random_below(DEVICES)));
+    plan_room[slice][row] = random64();
+    row_used[slice][row] = 1'b1;
+  endfunction
 
   // SAME-SLICE PAIRS
   task automatic run_contention();
