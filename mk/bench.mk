@@ -11,7 +11,7 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 # A run is a test name, with a seed after the slash where it takes one.
 BENCH_RUNS := workload hot contention credits loads regs reset_core reset_reg reset_both random/1 random/2 random/3
 
-.PHONY: bench
+.PHONY: bench bench-candidates
 
 $(BENCH_DIR)/obj/Vtdu_tb: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
@@ -45,3 +45,24 @@ bench: $(BENCH_DIR)/obj/Vtdu_tb
 	done; \
 	echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed, $$total ms of run time"; \
 	test $$failed -eq 0
+
+# CANDIDATES AT THE LOW END
+# The sign-off bench cannot override parameters, so the workload and hot runs
+# are built again from a copy of the sources whose package sets CANDIDATES to
+# the low end of its range. The copied package keeps its original's time, so
+# that an unchanged tree is not built again.
+CANDIDATES_LOW := 4
+CANDIDATES_DIR := build/bench_candidates
+
+bench-candidates:
+	@grep -q '^  localparam int CANDIDATES = 8;' rtl/tdu_pkg.sv \
+		|| { echo "bench-candidates: rtl/tdu_pkg.sv has no CANDIDATES line to rewrite" >&2; exit 1; }
+	@mkdir -p $(CANDIDATES_DIR)/src
+	@cp -p -r rtl tb $(CANDIDATES_DIR)/src
+	@sed -i 's/^  localparam int CANDIDATES = 8;/  localparam int CANDIDATES = $(CANDIDATES_LOW);/' $(CANDIDATES_DIR)/src/rtl/tdu_pkg.sv
+	@grep -q '^  localparam int CANDIDATES = $(CANDIDATES_LOW);' $(CANDIDATES_DIR)/src/rtl/tdu_pkg.sv \
+		|| { echo "bench-candidates: CANDIDATES not rewritten" >&2; exit 1; }
+	@touch -r rtl/tdu_pkg.sv $(CANDIDATES_DIR)/src/rtl/tdu_pkg.sv
+	@echo "bench-candidates: CANDIDATES = $(CANDIDATES_LOW)"
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(CANDIDATES_DIR) BENCH_RUNS="workload hot" \
+		BENCH_SOURCES="$(addprefix $(CANDIDATES_DIR)/src/,$(BENCH_SOURCES))"
