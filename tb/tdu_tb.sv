@@ -1230,8 +1230,7 @@ module tdu_tb;
     row_single = 50;
     row_near = 51;
 
-    // Costs and credits of the spread tables, with the devices of the
-    // directed rows kept out of them.
+    // TABLES
     for (int device = 0; device < device_count; device++) begin
       cost_plan[device] = 8'(random_below(256));
       network_total[device] = 255;

@@ -153,6 +153,16 @@ Weaknesses found and not yet answered:
 - The top's `clk` tree is about 620 ps long at the slow corner, since it
   delays the top's flops to meet the slices' own trees.
 - Four mutants survive, each with its reason in `runs/mutants.rst`.
+- The bench measures the goals on spread tables from the first token of
+  the traffic, and directs two lone tokens, a hot expert through its
+  replica switches and a core reset under offered traffic at the block.
+  On the present RTL three of its runs fail. In `workload`, 627 of 7,569
+  choices go to a dearer replica, and the second of two tokens four cycles
+  apart takes 23 to 79 cycles. In `hot`, an expert with eight replicas
+  gets 838 choices per 1000 cycles. In `reset_core`, both ready outputs
+  are high at the first edge of each of six resets. With `CANDIDATES` set
+  to 4 (`make bench-candidates`) the workload gives 856 tokens and the hot
+  expert 904 choices per 1000 cycles.
 
 ## Tools
 
@@ -171,6 +181,12 @@ the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. It passed
 from an empty HOME on a clone at commit `cbc6bc9` in 519 s, and in the
 landing's CI at `9db8159` in 398 s.
+
+    make bench-candidates
+
+builds the bench again from a copy of the sources with `CANDIDATES` set to
+4 and runs `workload` and `hot`, since the sign-off bench takes the
+parameter only as the package sets it.
 
     make signoff
 
