@@ -295,9 +295,6 @@ module tdu_link_alloc
   logic [SLICE_W:0] demand_count;
   logic [SLICES-1:0] short_idle;
   logic [SLICE_W:0] short_count;
-  logic [COUNT_W-1:0] fill_share;
-  logic [COUNT_W-1:0] fill_amount;
-  logic fill_all;
 
   assign rank_visit = visit_at(sweep, ADD_STAGE);
   assign start = SLICE_W'((rank_visit >> DEVICE_W) + rank_visit);
@@ -342,17 +339,6 @@ module tdu_link_alloc
       demand_count = demand_count + (SLICE_W+1)'(demand[j]);
       short_count = short_count + (SLICE_W+1)'(short_idle[j]);
     end
-    if (short_count > (SLICE_W+1)'(4)) begin
-      fill_share = split_pool >> 3;
-    end else if (short_count > (SLICE_W+1)'(2)) begin
-      fill_share = split_pool >> 2;
-    end else if (short_count > (SLICE_W+1)'(1)) begin
-      fill_share = split_pool >> 1;
-    end else begin
-      fill_share = split_pool;
-    end
-    fill_amount = fill_share > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : fill_share;
-    fill_all = short_count != '0 && fill_amount != '0;
 
     first_offset = '0;
     for (int j = 0; j < SLICES; j++) begin
@@ -364,8 +350,8 @@ module tdu_link_alloc
   end
 
   logic [SLICES-1:0] rank_ones;
-  logic [SLICES-1:0] rank_fills;
-  logic [COUNT_W-1:0] rank_fill_amount;
+  logic [SLICES-1:0] rank_short;
+  logic [SLICE_W:0] rank_short_count;
   logic [SLICES-1:0] rank_demand;
   logic [SLICES-1:0] rank_first;
   logic [SLICE_W:0] rank_demand_count;
@@ -373,30 +359,33 @@ module tdu_link_alloc
   logic [2:0] rank_returned;
 
   always_ff @(posedge clk) begin
-    rank_ones <= fill_all ? '0 : ones;
-    rank_fills <= fill_all ? short_idle : '0;
-    rank_fill_amount <= fill_amount;
+    rank_ones <= ones;
+    rank_short <= short_idle;
+    rank_short_count <= short_count;
     rank_demand <= demand;
     rank_first <= first;
     rank_demand_count <= demand_count;
     // Ones go out while the pool lasts, so the rest follows from the counts alone.
-    if (fill_all) begin
-      rank_rest <= split_pool - COUNT_W'(short_count) * fill_amount;
-    end else begin
-      rank_rest <= split_pool > COUNT_W'(idle_count) ? split_pool - COUNT_W'(idle_count) : '0;
-    end
+    rank_rest <= split_pool > COUNT_W'(idle_count) ? split_pool - COUNT_W'(idle_count) : '0;
     rank_returned <= 3'((select_at(sweep_select, ADD_STAGE) & returned) != '0);
   end
 
   // SPLIT SHARE
   // Each demanding slice gets the rest shifted right by ceil(log2 n), and the
-  // first one from the start also gets what that leaves over.
+  // first one from the start also gets what that leaves over, each up to
+  // GRANT_MAX. What the demanding slices leave refills the short idle slices.
   logic [COUNT_W-1:0] share;
+  logic [COUNT_W-1:0] share_capped;
   logic [SLICE_W-1:0] others;
   logic [COUNT_W-1:0] others_total;
+  logic [COUNT_W-1:0] first_amount;
+  logic [COUNT_W-1:0] first_capped;
 
+  assign share_capped = share > COUNT_W'(GRANT_MAX) ? COUNT_W'(GRANT_MAX) : share;
   assign others = rank_demand_count == '0 ? '0 : SLICE_W'(rank_demand_count - 1'b1);
-  assign others_total = COUNT_W'(share * COUNT_W'(others));
+  assign others_total = COUNT_W'(share_capped * COUNT_W'(others));
+  assign first_amount = rank_rest - others_total;
+  assign first_capped = first_amount > COUNT_W'(GRANT_MAX) ? COUNT_W'(GRANT_MAX) : first_amount;
 
   always_comb begin
     if (rank_demand_count > (SLICE_W+1)'(4)) begin
@@ -411,56 +400,66 @@ module tdu_link_alloc
   end
 
   logic [SLICES-1:0] share_ones;
-  logic [SLICES-1:0] share_fills;
-  logic [COUNT_W-1:0] share_fill_amount;
+  logic [SLICES-1:0] share_short;
+  logic [SLICE_W:0] share_short_count;
   logic [SLICES-1:0] share_demand;
   logic [SLICES-1:0] share_first;
   logic [COUNT_W-1:0] share_each;
-  logic [COUNT_W-1:0] share_rest;
   logic [COUNT_W-1:0] share_first_amount;
-  logic share_any;
+  logic [COUNT_W-1:0] share_rest;               // after the demanding slices
   logic [2:0] share_returned;
 
   always_ff @(posedge clk) begin
     share_ones <= rank_ones;
-    share_fills <= rank_fills;
-    share_fill_amount <= rank_fill_amount;
+    share_short <= rank_short;
+    share_short_count <= rank_short_count;
     share_demand <= rank_demand;
     share_first <= rank_first;
-    share_each <= share;
-    share_rest <= rank_rest;
-    share_first_amount <= rank_rest - others_total;
-    share_any <= rank_demand_count != '0;
+    share_each <= share_capped;
+    share_first_amount <= first_capped;
+    if (rank_demand_count != '0) begin
+      share_rest <= first_amount - first_capped;
+    end else begin
+      share_rest <= rank_rest;
+    end
     share_returned <= rank_returned + 3'((select_at(sweep_select, RANK_STAGE) & returned) != '0);
   end
 
   // GRANTS
-  // A grant is capped so that a busy slice with its kept credits and one
-  // grant out of turn never passes the quota's range. What the cap leaves
-  // stays in the pool, as does the whole rest when no slice demands it.
-  logic [COUNT_W-1:0] first_grant;
+  // Short idle slices share what the demanding slices left, each up to KEEP
+  // on top of a one. What is not granted stays in the pool, where requests
+  // take it.
+  logic [COUNT_W-1:0] fill_share;
+  logic [COUNT_W-1:0] fill;
   logic [SLICES-1:0][COUNT_W-1:0] sweep_grant;
 
-  assign first_grant = share_first_amount > COUNT_W'(GRANT_MAX) ? COUNT_W'(GRANT_MAX) : share_first_amount;
+  always_comb begin
+    if (share_short_count > (SLICE_W+1)'(4)) begin
+      fill_share = share_rest >> 3;
+    end else if (share_short_count > (SLICE_W+1)'(2)) begin
+      fill_share = share_rest >> 2;
+    end else if (share_short_count > (SLICE_W+1)'(1)) begin
+      fill_share = share_rest >> 1;
+    end else begin
+      fill_share = share_rest;
+    end
+    fill = fill_share > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : fill_share;
+  end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      if (share_fills[s]) begin
-        sweep_grant[s] = share_fill_amount;
-      end else if (share_ones[s]) begin
-        sweep_grant[s] = COUNT_W'(1);
-      end else if (share_first[s]) begin
-        sweep_grant[s] = first_grant;
+      if (share_first[s]) begin
+        sweep_grant[s] = share_first_amount;
       end else if (share_demand[s]) begin
         sweep_grant[s] = share_each;
       end else begin
-        sweep_grant[s] = '0;
+        sweep_grant[s] = COUNT_W'(share_ones[s]) + (share_short[s] ? fill : '0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    leftover <= share_any ? share_first_amount - first_grant : share_rest;
+    leftover <= share_rest - COUNT_W'(share_short_count) * fill;
     returned_since <= share_returned + 3'((select_at(sweep_select, SHARE_STAGE) & returned) != '0);
   end
 
@@ -500,7 +499,7 @@ module tdu_link_alloc
       asking_device[s] = fresh ? request_device[s] : pending_device[s];
       offset = DEVICE_W'(sweep) + DEVICE_W'(1) - asking_device[s];
       sweep_busy = stage_valid[RANK_STAGE]
-          && (rank_fills[s] || rank_ones[s] || rank_first[s] || rank_demand[s]);
+          && (rank_short[s] || rank_ones[s] || rank_first[s] || rank_demand[s]);
       eligible[s] = asking[s] && !sweep_busy && offset != '0
           && !(offset >= DEVICE_W'(SUM_STAGE + 1) && offset <= DEVICE_W'(GRANT_STAGE + 1));
     end

@@ -41,7 +41,7 @@ module tdu_picker
   output logic [1:0]                          result_status,
 
   // STALL
-  output logic                                notice_valid,     // first cycle of a stall
+  output logic                                notice_valid,     // first cycle of a stall, or a pick that passed over the best candidate with room
   output logic                                skipped_valid,    // the last pick passed over the best candidate with room
   output logic                                waiting_valid,    // stalled at the last edge
   output logic [DEVICE_W-1:0]                 waiting_device    // best candidate with room
@@ -246,7 +246,7 @@ module tdu_picker
       waiting_valid <= 1'b0;
     end else begin
       result_valid <= is_choice && !stall;
-      notice_valid <= stall && stall_count == '0;
+      notice_valid <= (stall && stall_count == '0) || (is_choice && any_eligible && (picked & best_room) == '0);
       skipped_valid <= is_choice && any_eligible && (picked & best_room) == '0;
       waiting_valid <= stall;
     end

@@ -142,7 +142,7 @@ module tdu_quota_table
   assign reclaim_quota = current[reclaim_device];
   assign reclaim_quota_spent = reclaim_quota - COUNT_W'(1);
 
-  assign keep_amount = reclaim_hold ? COUNT_W'(KEEP) : '0;
+  assign keep_amount = busy_current[reclaim_device] || reclaim_hold ? COUNT_W'(KEEP) : '0;
   assign kept_unspent = (reclaim_quota > keep_amount) ? keep_amount : reclaim_quota;
   assign kept_spent = (reclaim_quota_spent > keep_amount) ? keep_amount : reclaim_quota_spent;
 

@@ -1812,17 +1812,17 @@ module tdu_tb;
     end
     pool_settled = 1'b0;
 
-    // LAST CREDIT SPENT BY THE CHOICE AHEAD
-    // Slice 0 holds the one credit of device 63 that an idle slice keeps, and
-    // both choices of a token name the expert whose cheaper replica is on it.
-    // Choice A spends the credit, so choice B, picked in the next cycle, must
-    // take the dear replica. The tries are 21 cycles apart in the sweep, so
-    // that at most one of them meets the reclaim or the refresh of the device.
-    // The model does not follow quotas, so the case gives both outcomes.
+    // BOTH CHOICES ON ONE DEVICE
+    // Both choices of a token name the expert whose cheaper replica is on
+    // device 63, which has 64 credits in the block. Choice A spends a credit
+    // of slice 0, and choice B, picked in the next cycle, must still take the
+    // cheaper replica, since the link has credit. The tries are 21 cycles
+    // apart in the sweep, so that at most one of them meets the reclaim or
+    // the refresh of the device.
     for (int trial = 0; trial < 3; trial++) begin
       offer_phase = 21 * trial;
-      push_token(make_token(expert_at(0, row_last), expert_at(0, row_last)), 0, FLAG_RELAXED,
-                 0, device_last, 0, device_dear);
+      push_token(make_token(expert_at(0, row_last), expert_at(0, row_last)), 0, 0,
+                 0, device_last, 0, device_last);
       wait_offered();
       offer_phase = -1;
       wait_drain();
