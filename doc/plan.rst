@@ -146,13 +146,12 @@ cycles apart.
    ``d``. The slice takes its quota ``q`` after any spend at that edge and
    keeps ``keep`` of it:
 
-   - ``keep`` = 16 if ``hold`` is 1,
-   - else ``keep`` = 0, so every credit of ``d`` that is not spent goes to the
-     waiting slices at this visit.
+   - ``keep`` = 16 if the slice spent a credit of ``d`` since its previous
+     reclaim of ``d`` (the slice is *busy* on ``d``), or if ``hold`` is 1,
+   - else ``keep`` = 0.
 
    It returns ``q - keep`` when ``q`` is above ``keep``, and answers with the
-   returned amount and four flags: *busy* (it spent a credit of ``d`` since
-   its previous reclaim of ``d``), *waiting* (its pick stage is
+   returned amount and four flags: *busy*, *waiting* (its pick stage is
    stalled and the best candidate with room is on ``d``), *empty* (its quota
    of ``d`` is now zero) and *short* (it is now below 16).
 2. **Grant.** When the answers have reached the pool, the top splits the pool
@@ -163,19 +162,20 @@ The split rule at the grant of ``d``:
 
 - If some slice answered *waiting*, the demanding slices are those, and no
   other slice gets anything.
-- Otherwise the idle slices (not *busy*) are refilled first. The ``m`` idle
-  slices that answered *short* each get ``p >> ceil(log2 m)``, at most 16.
-  When that share is zero, every idle slice that answered *empty* gets one
-  credit instead, in index order from a start that rotates by one at every
-  visit, while the pool lasts. The demanding slices are then those that
-  answered *busy*.
-- The rest of the pool is split over the ``n`` demanding slices: each gets
-  ``p >> ceil(log2 n)``, and the first of them from the rotating start also
-  gets what is left over. The whole pool, up to the cap, is handed out
-  whenever some slice demands it. A grant is at most 223, so that a quota
-  with its kept 16 and one grant out of turn never passes 255, and what the
-  cap leaves stays in the pool.
-- With no demanding slice the rest stays in the pool.
+- Otherwise every idle slice (not *busy*) that answered *empty* gets one
+  credit, in index order from a start that rotates by one at every visit,
+  while the pool lasts. The demanding slices are then those that answered
+  *busy*.
+- The rest ``r`` of the pool is split over the ``n`` demanding slices: each
+  gets ``r >> ceil(log2 n)``, and the first of them from the rotating start
+  also gets what is left over. A grant to a demanding slice is at most 223,
+  so that a quota with its kept 16 and one grant out of turn never passes
+  255.
+- What the demanding slices leave, ``r'``, goes to the ``m`` idle slices
+  that answered *short*: each gets ``r' >> ceil(log2 m)``, at most 16, on
+  top of its one. So idle slices are refilled only from credit that no busy
+  slice takes.
+- What is still left stays in the pool, where requests take it.
 
 Between visits a slice can ask for credit out of turn. It sends a request
 with the device when a pick leaves it fewer than 15 credits of that device.
@@ -213,9 +213,11 @@ network holds at least 248 credits of a device and every slice is idle, every
 slice keeps 16 credits of it. Credits that idle slices hold move to a waiting
 slice within one window.
 
-A slice reports a stall at once: in the first cycle of a stall it sends a
-notice with the device of its best candidate with room, and the top sets the
-waiting flag of that device. The flag clears when the reclaim of the device
+A slice reports a stall at once: in the first cycle of a stall, and after a
+pick that passed over its best candidate with room for lack of quota, it
+sends a notice with the device of that candidate, and the top sets the
+waiting flag of that device. So idle slices give up what they keep of a
+link that another slice lacks, at its next visit. The flag clears when the reclaim of the device
 is sent, and a notice or a *waiting* answer after that sets it again, so a
 notice that arrives between a reclaim and its grant holds for the next visit.
 From the stall to the grant that follows it takes at most 3 cycles for the
@@ -307,7 +309,7 @@ port                         dir  meaning
 ``reply_waiting``            out
 ``reply_empty``              out
 ``reply_short``              out  keeps fewer than 16
-``stall_valid``              out  first cycle of a stall
+``stall_valid``              out  first cycle of a stall, or a pick that passed over its best candidate with room
 ``request_valid``            out  asks for credit of ``request_device``
 ``request_device[5:0]``      out  device of the request, or of the best candidate with room in a stall
 ``rsp_valid``                out  result of one choice
