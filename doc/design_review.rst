@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed by reading against the requirements, for faults in
 ordinary operation, at limits, errors and mode changes, and against the
-budgets. A second reading added S1 to S3. Each row gives the failing case,
+budgets. A second reading added S1 to S3, and the review of the credit
+requests out of turn (*Link credits* in the plan) added L1 to L10. Each row
+gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
 or model that covers it. Every bench run named below passed in the sign-off
 command's bench, coverage and mutants checks of the RTL frozen at commit
@@ -118,9 +120,9 @@ passed 6 of 6 at the frozen and at the ECO levels.
        reach the pool leaves every slice without credit every other window
        when the pool is small, and strands reclaimed credits of a hot slice.
      - serious
-     - A refresh adds to the quota. Each visit reclaims first, keeping 16 in
-       a busy slice and 1 in an idle one, and grants the pool a fixed
-       distance later, after the remainders have arrived.
+     - A refresh adds to the quota. Each visit reclaims first, keeping up to
+       16 in every slice unless another slice waits, and grants the pool a
+       fixed distance later, after the remainders have arrived.
      - bench runs ``workload`` (lone tokens in twelve windows in a row on a
        link of eight credits) and ``hot``, model ``credit.m``
    * - S2
@@ -143,3 +145,83 @@ passed 6 of 6 at the frozen and at the ECO levels.
      - The slice's row buffer has two entries with its own credit counter at
        the top, and a row leaves the buffer only when its write is made.
      - bench run ``loads``, model ``pick.m``
+   * - L1
+     - Link ``d`` has 4 credits, all kept by idle slice 1. Token T spends
+       one in slice 1 with choice B, which makes slice 1 busy, and choice A
+       stalls in slice 0. At the next reclaim the busy slice 1 keeps its 3,
+       and at the one after, 124 cycles on, the grant comes too late for
+       the stall limit of 128, so A is dropped with 3 credits unused.
+     - serious
+     - None. A busy slice keeps 16 when another slice waits, as before the
+       requests. Keeping nothing there made a busy slice run dry between
+       the reclaim and the grant, pass over its replica and mark the device
+       again at every visit (bench run ``credits``, busy at every visit).
+     - open, listed in the README
+   * - L2
+     - Slice 1 keeps every credit of a scarce link ``d``, and an expert of
+       slice 0 with a cheaper replica on ``d`` always takes its dearer one,
+       so nothing ever asks for ``d``.
+     - serious
+     - A pick that passes over its best candidate with room for lack of
+       quota sends a request for that device and a stall notice, so idle
+       slices give up what they keep of it at its next visit.
+     - bench run ``credits`` (busy at every visit, both choices on one
+       device)
+   * - L3
+     - A link of 100 credits: eight idle slices are short, the pool cannot
+       give each 16, so each keeps one for ever, and a hot expert moving to
+       that link stalls 7 cycles.
+     - serious
+     - Short idle slices share what the demanding slices leave, each up to
+       16, instead of 16 or nothing.
+     - bench runs ``credits`` (links of 64 credits) and ``workload``
+   * - L4
+     - Seven other slices ask at the same time and the sweep holds the pool,
+       so a grant out of turn comes 20 cycles after the request, later than
+       the 14 credits left.
+     - serious
+     - Partly. A request goes out when a pick leaves fewer than 15, the
+       second spend of a window, so uniform traffic seldom asks. Eight
+       slices asking at once can still make a burst wait.
+     - open, listed in the README
+   * - L5
+     - The sweep grants a slice on many devices in a row, so its grant out
+       of turn waits for the refresh port.
+     - serious
+     - Partly. The round robin skips a slice whose port is taken and serves
+       the others. A slice busy on many consecutive devices still waits.
+     - open, listed in the README
+   * - L6
+     - Grants follow neither use nor need, so credits move to slices that
+       seldom spend them and the pool empties.
+     - serious
+     - Partly. Grants out of turn are 16 and follow the second spend of a
+       window, and idle slices are refilled only from what busy slices
+       leave. The split over busy slices still ignores how much each spent.
+     - open, listed in the README
+   * - L7
+     - The blind time after a grant out of turn had no stated origin and no
+       margin.
+     - minor
+     - The plan gives the request path edge by edge, and the ignored edges
+       from one before the grant leaves to four after. A grant of zero also
+       serves the request.
+     - bench runs ``workload``, ``hot`` and ``random`` (the quota table's
+       assertion that a refresh never passes 255)
+   * - L8
+     - A core reset alone in traffic leaves credits in flight.
+     - minor
+     - None needed. The network resets its credit state with the core, as
+       the interface note says under *Resets*.
+     - bench run ``reset_core``
+   * - L9
+     - "The whole pool is handed out" contradicts the cap on a grant.
+     - minor
+     - The plan states the cap on each grant to a demanding slice.
+     - text only
+   * - L10
+     - The unit tables and the record of RTL changes after the freeze did
+       not name the change.
+     - minor
+     - Both name it, with its reason.
+     - text only
