@@ -57,6 +57,17 @@ module tdu_tb;
   localparam int ROW_LONE = 62;
   localparam int ROW_EIGHT = 57;            // only replica on a link of eight credits
 
+  // DEVICES OF THE SPREAD TABLES
+  localparam int SPREAD_FIRST = 8;
+  localparam int SPREAD_DEVICES = 40;
+  localparam int DIRECT_SINGLE = 48;        // single replica of each slice's directed row
+  localparam int DIRECT_NEAR = 56;          // four devices at cost 1
+  localparam int DIRECT_FAR = 60;           // four devices at cost 200
+
+  // HOT EXPERT
+  localparam int HOT_ROOM = 60;             // room of each replica
+  localparam int HOT_COUNT_FROM = 50;       // first token whose choice is counted
+
   // CLOCKS AND RESETS
   real period_ns = 1.25;
   real reg_period_ns = 10.0;
@@ -128,6 +139,7 @@ module tdu_tb;
   bit armed = 1'b0;
   bit reg_armed = 1'b0;
   int last_progress_edge = 0;
+  bit hold_offers = 1'b0;                   // the run drives the token and load ports itself
 
   // TOKEN OFFERS
   logic [127:0] offer_word [OFFER_SLOTS];
@@ -249,6 +261,42 @@ module tdu_tb;
     if (reason != "") fail(reason);
   endfunction
 
+  // MISSES
+  // A measured or directed case that misses its requirement is noted and the
+  // run goes on, so that it prints every figure. The run fails at its end.
+  int miss_count = 0;
+  string miss_summary = "";
+  int section_exact = 0;
+  int section_dearer = 0;
+  int section_late = 0;
+
+  function automatic void note_miss(string text);
+    $display("- miss: %s", text);
+    if (miss_count < 4) miss_summary = miss_count == 0 ? text : {miss_summary, "; ", text};
+    miss_count++;
+  endfunction
+
+  function automatic void section_start();
+    section_exact = exact_choices;
+    section_dearer = dearer_choices;
+    section_late = late_tokens;
+  endfunction
+
+  function automatic void section_report(string name);
+    $display("- %s: %0d choices judged exactly, %0d to a dearer replica, %0d tokens over the latency limit",
+             name, exact_choices - section_exact, dearer_choices - section_dearer, late_tokens - section_late);
+  endfunction
+
+  function automatic void close_misses();
+    if (dearer_choices != 0)
+      note_miss($sformatf("%0d of %0d choices judged exactly went to a dearer replica, first %s",
+                          dearer_choices, exact_choices, dearer_first));
+    if (late_tokens != 0)
+      note_miss($sformatf("%0d tokens over the latency limit of %0d, worst %0d cycles, first %s",
+                          late_tokens, LATENCY_LIMIT, latency_max, late_first));
+    if (miss_count != 0) fail($sformatf("%0d misses: %s", miss_count, miss_summary));
+  endfunction
+
   // CLOCKS
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
@@ -278,6 +326,24 @@ module tdu_tb;
   end
 
   always @(negedge rst_n) core_reset_falls = core_reset_falls + 1;
+
+  // INTAKE IN RESET
+  // The ready outputs are read at the edge itself, where a transfer would be made.
+  bit watch_intake = 1'b0;
+  int watch_edges = 0;
+  int watch_open = 0;
+  string watch_first = "";
+
+  always @(posedge clk)
+    if (watch_intake && !rst_n) begin
+      watch_edges = watch_edges + 1;
+      if (token_in_ready !== 1'b0 || load_ready !== 1'b0) begin
+        if (watch_open == 0)
+          watch_first = $sformatf("edge %0d of the reset with token_in_ready %b and load_ready %b",
+                                  watch_edges, token_in_ready, load_ready);
+        watch_open = watch_open + 1;
+      end
+    end
 
   always @(negedge clk) core_step();
 
@@ -464,7 +530,10 @@ module tdu_tb;
   function automatic void credit_in(int device, int edge_at);
     in_block[device]++;
     if (in_block[device] > in_block_peak[device]) in_block_peak[device] = in_block[device];
-    if (in_block[device] > 255) error_event(ERROR_POOL, edge_at, in_block[device] > 255 + SLICES);
+    // An idle slice holds at most 31 credits of a device, a refill of 16 on
+    // top of fewer than 16 kept, so only a block that holds more than the
+    // pool and all of those must saturate.
+    if (in_block[device] > 255) error_event(ERROR_POOL, edge_at, in_block[device] > 255 + 31 * SLICES);
   endfunction
 
   // Each dispatched choice must spend a credit that was returned to the block
@@ -555,7 +624,7 @@ module tdu_tb;
     int since_release;
     coming = edge_count + 1;
     record_history(edge_count);
-    if (!armed) return;
+    if (!armed || hold_offers) return;
 
     if (!rst_n) begin
       if (reset_edges >= 1 && (token_in_ready !== 1'b0 || load_ready !== 1'b0 || dispatch_valid !== 1'b0))
@@ -789,7 +858,7 @@ module tdu_tb;
     if (address >= ADDRESS_POOL && address < ADDRESS_POOL + 16'h0100 && address[1:0] == 2'b00) begin
       device = int'(address[7:2]);
       if (value[31:8] != 0) return $sformatf("POOL[%0d] reads %h, bits above 7 set", device, value);
-      if (pool_settled && int'(value) != settled_pool(device))
+      if (pool_settled && settled_pool(device) >= 0 && int'(value) != settled_pool(device))
         return $sformatf("POOL[%0d] reads %0d with every slice idle, expected %0d (%0d credits in the block)",
                          device, value, settled_pool(device), in_block[device]);
       if (int'(value) > in_block_peak[device])
@@ -825,9 +894,12 @@ module tdu_tb;
 
   // With every slice idle for several sweeps each slice keeps one credit of
   // every device while the pool lasts, and the rest stays in the pool.
+  // With at least 248 credits of a device in the block, every idle slice
+  // keeps exactly 16 of them. Below that the split is not fixed, and -1
+  // leaves the read to the bound of the credits ever in the block.
   function automatic int settled_pool(int device);
-    if (in_block[device] <= SLICES) return 0;
-    return in_block[device] - SLICES > 255 ? 255 : in_block[device] - SLICES;
+    if (in_block[device] < 248) return -1;
+    return in_block[device] - 16 * SLICES > 255 ? 255 : in_block[device] - 16 * SLICES;
   endfunction
 
   // One process makes every access, so that the handshake and its judgement
@@ -920,8 +992,10 @@ module tdu_tb;
   // after the falling edge that follows its last rising edge.
   task automatic assert_core_reset();
     rst_n = 1'b0;
-    token_in_valid = 1'b0;
-    load_valid = 1'b0;
+    if (!hold_offers) begin
+      token_in_valid = 1'b0;
+      load_valid = 1'b0;
+    end
     dispatch_ready = 1'b0;
     credit_return = '0;
     reset_edges = 0;
@@ -1154,28 +1228,100 @@ module tdu_tb;
     realtime sustained_from;
     realtime sustained_to;
     int device_eight;
-    plan_costs();
-    plan_credits(255, 64);
-    plan_home_tables(16, 1'b0);
-    device_eight = role_device(0, ROLE_LONE);
+    int row_single;
+    int row_near;
+    int latency_low [2];
+    int latency_high [2];
+    int far_picks;
+    row_single = 50;
+    row_near = 51;
+
+    // TABLES
+    for (int device = 0; device < device_count; device++) begin
+      cost_plan[device] = 8'(random_below(256));
+      network_total[device] = 255;
+    end
+    device_eight = 4;
     network_total[device_eight] = SLICES;
+    plan_spread_tables(16);
     for (int slice = 0; slice < slice_count; slice++) begin
       plan_single(slice, ROW_LONE, random_below(CANDIDATES), role_device(slice, ROLE_LONE), 10);
       plan_single(slice, ROW_EIGHT, random_below(CANDIDATES), device_eight, 10);
+      plan_single(slice, row_single, random_below(CANDIDATES), DIRECT_SINGLE + slice, 255);
+      plan_near_far(slice, row_near, DIRECT_NEAR + slice % 4, DIRECT_FAR + slice % 4);
     end
+    for (int i = 0; i < 4; i++) begin
+      cost_plan[DIRECT_NEAR + i] = 8'd1;
+      cost_plan[DIRECT_FAR + i] = 8'd200;
+    end
+    return_delay_min = 2;
+    return_delay_max = 12;
     power_up();
     load_tables(1'b0);
     write_control(1);
     wait_credits_spread();
+    wait_edges(2 * WINDOW);
 
-    // Slices hold one credit of each device until they have been busy on it
-    // for a sweep, so the first tokens may go to later candidates.
-    run_generator(GEN_BALANCED, 320, FLAG_RELAXED);
-    drain_backlog();
+    // MEASURED TRAFFIC
+    // Every slice has idled for several sweeps when the first token comes.
+    section_start();
     sustained_from = $realtime;
-    run_generator(GEN_BALANCED, 1600, FLAG_LATENCY | FLAG_SUSTAINED);
+    run_generator(GEN_BALANCED, 4000, FLAG_LATENCY | FLAG_SUSTAINED);
     wait_drain();
     sustained_to = $realtime;
+    section_report("measured traffic");
+
+    // TWO TOKENS FOUR CYCLES APART
+    // Both take the single replica of their expert in two slices, after
+    // several idle sweeps. Then the same with a replica at cost 1 and one at
+    // cost 200, where both tokens must take the near one.
+    latency_low = '{1000, 1000};
+    latency_high = '{0, 0};
+    section_start();
+    for (int round = 0; round < 4; round++) begin
+      int slice;
+      slice = (3 * round + 1) % SLICES;
+      wait_edges(300 + random_below(WINDOW));
+      for (int i = 0; i < 2; i++)
+        push_token(make_token(expert_at(slice, row_single), expert_at((slice + 4) % SLICES, row_single)),
+                   i == 0 ? 0 : 3, FLAG_LATENCY, -1, -1, -1, -1);
+      wait_drain();
+      for (int i = 0; i < 2; i++) begin
+        int latency;
+        latency = recent_latency[(dispatched_words - 2 + i) % RECENT_SLOTS];
+        if (latency < latency_low[i]) latency_low[i] = latency;
+        if (latency > latency_high[i]) latency_high[i] = latency;
+      end
+    end
+    $display("- lone pairs on single replicas: first token %0d to %0d cycles, second %0d to %0d",
+             latency_low[0], latency_high[0], latency_low[1], latency_high[1]);
+    section_report("lone pairs on single replicas");
+
+    far_picks = 0;
+    latency_low = '{1000, 1000};
+    latency_high = '{0, 0};
+    section_start();
+    for (int round = 0; round < 4; round++) begin
+      int slice;
+      slice = (3 * round + 2) % SLICES;
+      wait_edges(300 + random_below(WINDOW));
+      for (int i = 0; i < 2; i++)
+        push_token(make_token(expert_at(slice, row_near), expert_at((slice + 4) % SLICES, row_single)),
+                   i == 0 ? 0 : 3, FLAG_LATENCY, -1, -1, -1, -1);
+      wait_drain();
+      for (int i = 0; i < 2; i++) begin
+        int latency;
+        logic [127:0] word;
+        latency = recent_latency[(dispatched_words - 2 + i) % RECENT_SLOTS];
+        word = recent_word[(dispatched_words - 2 + i) % RECENT_SLOTS];
+        if (word[119:118] == STATUS_DISPATCHED && int'(word[117:112]) >= DIRECT_FAR) far_picks++;
+        if (latency < latency_low[i]) latency_low[i] = latency;
+        if (latency > latency_high[i]) latency_high[i] = latency;
+      end
+    end
+    $display("- lone pairs on a near and a far replica: %0d of 8 choices on the far one, first token %0d to %0d cycles, second %0d to %0d",
+             far_picks, latency_low[0], latency_high[0], latency_low[1], latency_high[1]);
+    section_report("lone pairs on a near and a far replica");
 
     // LONE TOKEN AFTER AN IDLE WINDOW
     wait_edges(WINDOW + 40);
@@ -1198,71 +1344,158 @@ module tdu_tb;
     read_counts();
 
     tokens_per_kcycle = rate_per_kcycle(sustained_count, sustained_first, sustained_last);
+    $display("- measured traffic: %0d tokens dispatched from edge %0d to edge %0d",
+             sustained_count, sustained_first, sustained_last);
     $display("FIGURE tokens_per_kcycle %0d", tokens_per_kcycle);
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("FIGURE sustained_from_ns %0d", int'(sustained_from));
     $display("FIGURE sustained_to_ns %0d", int'(sustained_to));
-    if (tokens_per_kcycle < 1000) fail($sformatf("sustained rate of %0d tokens per 1000 cycles", tokens_per_kcycle));
+    if (tokens_per_kcycle < 1000) note_miss($sformatf("sustained rate of %0d tokens per 1000 cycles", tokens_per_kcycle));
   endtask
 
+  // Every slice's rows take CANDIDATES replicas on random devices, most of
+  // them valid and each with room for the whole run. The devices of the
+  // directed rows and the eight-credit link stay out of them.
+  function automatic void plan_spread_tables(int rows);
+    generator_rows = rows;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      parity_toggle[slice] = 1'b0;
+      for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
+      for (int row = 0; row < rows; row++) plan_spread_expert(slice, row);
+      plan_status_rows(slice);
+    end
+  endfunction
+
+  function automatic void plan_spread_expert(int slice, int row);
+    bit any_valid;
+    any_valid = 1'b0;
+    for (int i = 0; i < byte_count; i++) begin
+      logic [7:0] value;
+      if (i >= CANDIDATES) value = 8'(random_below(256));
+      else begin
+        value = entry(random_chance(85), SPREAD_FIRST + random_below(SPREAD_DEVICES));
+        if (value[7]) any_valid = 1'b1;
+      end
+      plan_map[1][slice][row][8 * i +: 8] = spare(value);
+      plan_room[slice][row][8 * i +: 8] = 8'(150 + random_below(106));
+    end
+    if (!any_valid) plan_map[1][slice][row][8 * random_below(CANDIDATES) + 7] = 1'b1;
+    plan_map[0][slice][row] = plan_map[1][slice][row];
+    row_used[slice][row] = 1'b1;
+  endfunction
+
+  // A near and a far replica at random candidates, both with ample room.
+  function automatic void plan_near_far(int slice, int row, int near_device, int far_device);
+    int near_index;
+    int far_index;
+    near_index = random_below(CANDIDATES);
+    far_index = (near_index + 1 + random_below(CANDIDATES - 1)) % CANDIDATES;
+    for (int layer = 0; layer < layer_count; layer++) begin
+      for (int i = 0; i < byte_count; i++) plan_map[layer][slice][row][8 * i +: 8] = spare(entry(1'b0, random_below(DEVICES)));
+      plan_map[layer][slice][row][8 * near_index +: 8] = spare(entry(1'b1, near_device));
+      plan_map[layer][slice][row][8 * far_index +: 8] = spare(entry(1'b1, far_device));
+    end
+    plan_room[slice][row] = random64();
+    plan_room[slice][row][8 * near_index +: 8] = 8'd255;
+    plan_room[slice][row][8 * far_index +: 8] = 8'd255;
+    row_used[slice][row] = 1'b1;
+  endfunction
+
   // HOT EXPERT
+  // Only the hot expert has a valid replica, so its slice alone spends credit,
+  // and choice B of every token ends as no replica in another slice.
   task automatic run_hot();
-    logic [8:0] expert_warm;
-    logic [8:0] expert_many;
-    logic [8:0] expert_single;
+    int order [DEVICES];
+    int slice_many;
+    int slice_single;
     int rate_many;
     int rate_single;
-    plan_costs();
-    plan_credits(255, 64);
-    plan_home_tables(16, 1'b0);
+    for (int device = 0; device < device_count; device++) begin
+      order[device] = device;
+      network_total[device] = 255;
+    end
+    for (int i = device_count - 1; i > 0; i--) begin
+      int j;
+      int keep;
+      j = random_below(i + 1);
+      keep = order[i];
+      order[i] = order[j];
+      order[j] = keep;
+    end
+    for (int device = 0; device < device_count; device++) cost_plan[device] = 8'(random_below(256));
+    generator_rows = 16;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
+      for (int row = 0; row < generator_rows; row++) plan_no_replica(slice, row);
+    end
 
-    // Eight replicas: two tied cheap ones with little room, then the second
-    // home, its tie at a higher index, and dearer ones.
-    expert_many = expert_at(3, 40);
-    plan_map[1][3][40] = {entry(1'b1, 30), entry(1'b1, 28), entry(1'b1, 31), entry(1'b0, 29),
-                          entry(1'b1, 27), entry(1'b1, 25), entry(1'b1, 24), entry(1'b1, 26)};
-    plan_map[0][3][40] = plan_map[1][3][40];
-    plan_room[3][40] = {8'd255, 8'd255, 8'd255, 8'd0, 8'd0, 8'd255, 8'd20, 8'd20};
-    row_used[3][40] = 1'b1;
+    // Replicas on CANDIDATES devices at distinct costs, 60 choices of room
+    // each, so the picks move from replica to replica in cost order.
+    slice_many = 3;
+    slice_single = 6;
+    for (int layer = 0; layer < layer_count; layer++)
+      for (int i = 0; i < byte_count; i++)
+        plan_map[layer][slice_many][40][8 * i +: 8] =
+          i < CANDIDATES ? spare(entry(1'b1, order[i])) : 8'(random_below(256));
+    plan_room[slice_many][40] = {8{8'd60}};
+    row_used[slice_many][40] = 1'b1;
+    for (int i = 0; i < CANDIDATES; i++) cost_plan[order[i]] = 8'(20 + 25 * ((5 * i + 3) % CANDIDATES) + random_below(20));
 
-    // One valid replica on a device with a full pool of 255 credits.
-    network_total[role_device(6, ROLE_TWIN)] = 255;
-    expert_single = expert_at(6, 41);
-    expert_warm = expert_at(6, 42);
-    plan_single(6, 41, 3, role_device(6, ROLE_TWIN), 255);
-    plan_single(6, 42, 1, role_device(6, ROLE_TWIN), 255);
+    // One replica, on a device that no earlier choice has used.
+    plan_single(slice_single, 41, random_below(CANDIDATES), order[CANDIDATES], 255);
 
     power_up();
     load_tables(1'b0);
     write_control(1);
-    wait_credits_spread();
+    wait_network();
+    wait_edges(500);
 
     // MANY REPLICAS
-    hot_expert = expert_many;
-    run_generator(GEN_HOT, 250, FLAG_RELAXED);
-    plan_room[3][40] = {8'd255, 8'd255, 8'd255, 8'd0, 8'd0, 8'd255, 8'd0, 8'd0};
-    push_occupancy(3, 40, 0);
-    drain_backlog();
-    clear_hot();
-    run_generator(GEN_HOT, 250, FLAG_HOT | FLAG_LATENCY);
+    hot_expert = expert_at(slice_many, 40);
+    push_hot(HOT_ROOM * CANDIDATES);
     wait_drain();
     rate_many = rate_per_kcycle(hot_count, hot_first, hot_last);
+    $display("- hot expert with %0d replicas: %0d choices from edge %0d to edge %0d", CANDIDATES,
+             hot_count, hot_first, hot_last);
+    section_report("hot expert with many replicas");
 
     // SINGLE REPLICA
-    hot_expert = expert_warm;
-    run_generator(GEN_HOT, 200, FLAG_RELAXED);
-    hot_expert = expert_single;
-    drain_backlog();
+    wait_network();
+    wait_edges(500);
     clear_hot();
-    run_generator(GEN_HOT, 250, FLAG_HOT | FLAG_LATENCY);
+    hot_expert = expert_at(slice_single, 41);
+    push_hot(250);
     wait_drain();
     rate_single = rate_per_kcycle(hot_count, hot_first, hot_last);
+    $display("- hot expert with one replica: %0d choices from edge %0d to edge %0d", hot_count, hot_first, hot_last);
+    section_report("hot expert with one replica");
     read_counts();
 
     $display("FIGURE hot_choices_per_kcycle %0d", rate_many < rate_single ? rate_many : rate_single);
-    if (rate_many < 1000) fail($sformatf("hot expert with eight replicas: %0d choices per 1000 cycles", rate_many));
-    if (rate_single < 1000) fail($sformatf("hot expert with one replica: %0d choices per 1000 cycles", rate_single));
+    if (rate_many < 1000)
+      note_miss($sformatf("hot expert with %0d replicas: %0d choices per 1000 cycles", CANDIDATES, rate_many));
+    if (rate_single < 1000) note_miss($sformatf("hot expert with one replica: %0d choices per 1000 cycles", rate_single));
   endtask
+
+  // One token a cycle on the hot expert, whose choices count from the token
+  // HOT_COUNT_FROM on. Every token is judged exactly and held to the latency limit.
+  function automatic void push_hot(int count);
+    section_start();
+    for (int i = 0; i < count; i++) begin
+      hot_b_slice = (hot_b_slice + 1) % SLICES;
+      if (hot_b_slice == slice_of(hot_expert)) hot_b_slice = (hot_b_slice + 1) % SLICES;
+      push_token(make_token(hot_expert, expert_at(hot_b_slice, random_below(generator_rows))), 0,
+                 i + 1 < HOT_COUNT_FROM ? FLAG_LATENCY : FLAG_HOT | FLAG_LATENCY, -1, -1, -1, -1);
+    end
+  endfunction
+
+  function automatic void plan_no_replica(int slice, int row);
+    for (int layer = 0; layer < layer_count; layer++)
+      for (int i = 0; i < byte_count; i++)
+        plan_map[layer][slice][row][8 * i +: 8] = spare(entry(1'b0, random_below(DEVICES)));
+    plan_room[slice][row] = random64();
+    row_used[slice][row] = 1'b1;
+  endfunction
 
   // SAME-SLICE PAIRS
   task automatic run_contention();
@@ -1579,17 +1812,17 @@ module tdu_tb;
     end
     pool_settled = 1'b0;
 
-    // LAST CREDIT SPENT BY THE CHOICE AHEAD
-    // Slice 0 holds the one credit of device 63 that an idle slice keeps, and
-    // both choices of a token name the expert whose cheaper replica is on it.
-    // Choice A spends the credit, so choice B, picked in the next cycle, must
-    // take the dear replica. The tries are 21 cycles apart in the sweep, so
-    // that at most one of them meets the reclaim or the refresh of the device.
-    // The model does not follow quotas, so the case gives both outcomes.
+    // BOTH CHOICES ON ONE DEVICE
+    // Both choices of a token name the expert whose cheaper replica is on
+    // device 63, which has 64 credits in the block. Choice A spends a credit
+    // of slice 0, and choice B, picked in the next cycle, must still take the
+    // cheaper replica, since the link has credit. The tries are 21 cycles
+    // apart in the sweep, so that at most one of them meets the reclaim or
+    // the refresh of the device.
     for (int trial = 0; trial < 3; trial++) begin
       offer_phase = 21 * trial;
-      push_token(make_token(expert_at(0, row_last), expert_at(0, row_last)), 0, FLAG_RELAXED,
-                 0, device_last, 0, device_dear);
+      push_token(make_token(expert_at(0, row_last), expert_at(0, row_last)), 0, 0,
+                 0, device_last, 0, device_last);
       wait_offered();
       offer_phase = -1;
       wait_drain();
@@ -1971,7 +2204,7 @@ module tdu_tb;
     read_counts();
 
     // POOL_SATURATED
-    oversupply[device_saturate] = 300;
+    oversupply[device_saturate] = 520;
     wait_network();
     wait_edges(40);
     reg_expect(ADDRESS_ERROR, 32'h2);
@@ -1998,6 +2231,7 @@ module tdu_tb;
     int device_early;
     int device_first;
     int handshake_edges;
+    int resets_open;
     logic [31:0] value;
     int edge_request;
     int edge_ack;
@@ -2112,6 +2346,60 @@ module tdu_tb;
     run_generator(GEN_BALANCED, 200, FLAG_RELAXED);
     wait_drain();
     read_counts();
+
+    // NO TRANSFER AT ANY EDGE IN RESET
+    // A token and a link-cost beat stay offered while rst_n falls, at another
+    // point of the cycle each time, and through the whole reset.
+    resets_open = 0;
+    for (int round = 0; round < 6; round++) begin
+      real fall_ns;
+      if (round > 0) begin
+        reload_occupancy();
+        write_control(1);
+      end
+      wait_drain();
+      @(posedge clk);
+      #(period_ns * 0.05);
+      for (int i = 0; i < 40 && (token_in_ready !== 1'b1 || load_ready !== 1'b1); i++) begin
+        @(posedge clk);
+        #(period_ns * 0.05);
+      end
+      if (token_in_ready !== 1'b1 || load_ready !== 1'b1) begin
+        note_miss($sformatf("reset %0d not run: the intake is not ready with ENABLE set", round));
+        continue;
+      end
+      hold_offers = 1'b1;
+      token_in_valid = 1'b1;
+      token_in_data = make_token(expert_at(0, 0), expert_at(1, 0));
+      load_valid = 1'b1;
+      load_addr = {TABLE_COST, 3'(random_below(8)), 4'(random_below(16)), 3'(round)};
+      load_data = random64();
+      fall_ns = period_ns * (0.1 + 0.15 * real'(round));
+      #(fall_ns);
+      watch_edges = 0;
+      watch_open = 0;
+      watch_intake = 1'b1;
+      assert_core_reset();
+      wait (reset_edges >= RESET_EDGES);
+      @(negedge clk);
+      #(period_ns * 0.1);
+      watch_intake = 1'b0;
+      token_in_valid = 1'b0;
+      load_valid = 1'b0;
+      hold_offers = 1'b0;
+      release_core_reset();
+      $display("- reset %0d, rst_n falling %0.3f ns after an edge: %0d of %0d edges in reset with a ready high%s",
+               round, period_ns * 0.05 + fall_ns, watch_open, watch_edges,
+               watch_open == 0 ? "" : {", first at ", watch_first});
+      if (watch_open != 0) resets_open++;
+    end
+    if (resets_open != 0)
+      note_miss($sformatf("a ready output high at an edge with rst_n low in %0d of 6 resets", resets_open));
+    reload_occupancy();
+    write_control(1);
+    wait_credits_spread();
+    run_generator(GEN_BALANCED, 100, FLAG_RELAXED);
+    wait_drain();
   endtask
 
   // REGISTER-PORT RESET ALONE
@@ -2138,7 +2426,7 @@ module tdu_tb;
     generator = GEN_BALANCED;
     generator_flags = FLAG_LATENCY;
     generator_budget = 100000;
-    oversupply[63] = 300;
+    oversupply[63] = 520;
     start_edge = edge_count;
     reg_access(1'b0, ADDRESS_TOKENS, 0, value, edge_request, edge_ack, acked);
     handshake_cycles = (edge_count - edge_request) / 8 + 1;
@@ -2461,6 +2749,7 @@ module tdu_tb;
     else if (test_name == "reset_both") run_reset_both();
     else if (test_name == "random") run_random();
     else fail($sformatf("unknown run %s", test_name));
+    close_misses();
     if (!failed) begin
       $display("run %s seed %0d: %0d tokens dispatched in %0d edges", test_name, seed, dispatched_words, edge_count);
       $display("BENCH PASS");
