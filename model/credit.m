@@ -2,12 +2,15 @@
 const
   SLICES: 2;
   DEVICES: 1;
-  NETWORK_CREDITS: 5;       -- one more than a quota holds
+  NETWORK_CREDITS: 5;
   POOL_MAX: 5;
-  QUOTA_MAX: 4;             -- 255 scaled down
   KEEP: 2;                  -- 16 scaled down
-  TOP_UP_MAX: 1;            -- 32 scaled down
-  GRANT_MAX: QUOTA_MAX - KEEP - TOP_UP_MAX;
+  TOP_UP_MAX: 1;            -- 16 scaled down
+  REQUEST_BELOW: KEEP - 1;  -- 15 scaled down
+  GRANT_MAX: 1;             -- 223 scaled down
+
+  -- The width is set one below keep, cap and top-up added up. No quota gets past 3 here, so the width check is tight.
+  QUOTA_MAX: KEEP + GRANT_MAX + TOP_UP_MAX - 1;
   WINDOW: 8;                -- sweep steps, one device a step
   STALL_LIMIT: 16;          -- two windows, as 128 is two windows of 64
   READ_AGE: 5;              -- reclaim sent to pool read
@@ -353,6 +356,10 @@ var
   shorts: 0..SLICES;
   any_waiting: boolean;
   demand: array [slice_t] of boolean;
+  refill: array [slice_t] of boolean;
+  refilled: boolean;
+  rest: sum_t;
+  part: sum_t;
   first: boolean;
   grant: array [slice_t] of sum_t;
   s: slice_t;
@@ -389,7 +396,7 @@ begin
   -- A request is stale if the pick that made it could not yet see a grant out of turn on its way to the slice.
   for i: slice_t do
     clear_request(new_request[i]);
-    if i < REQUESTERS & ((spends[i] & quota[i][device_at[i]] - 1 < KEEP) | (fails[i] & !drops[i])) then
+    if i < REQUESTERS & ((spends[i] & quota[i][device_at[i]] - 1 < REQUEST_BELOW) | (fails[i] & !drops[i])) then
       new_request[i].valid := true;
       new_request[i].device := device_at[i];
       new_request[i].stale := carries_top_up(refresh_strip[i]) | carries_top_up(refresh_pin[i]);
@@ -514,73 +521,93 @@ begin
     if writing[e] then
       available := visit[e].held;
       any_waiting := false;
-      shorts := 0;
       for i: slice_t do
         any_waiting := any_waiting | visit[e].answer[i].waiting;
-        if visit[e].answer[i].short & !visit[e].answer[i].busy then
-          shorts := shorts + 1;
-        endif;
         grant[i] := 0;
       end;
       given := 0;
 
+      -- demand, and one credit for each empty idle slice
       if any_waiting then
         for i: slice_t do
           demand[i] := visit[e].answer[i].waiting;
+          refill[i] := false;
         end;
       else
-        if available >= shorts * KEEP then
-          for i: slice_t do
-            if visit[e].answer[i].short & !visit[e].answer[i].busy then
-              cover "a short idle slice is refilled" true;
-              grant[i] := KEEP;
-              given := given + KEEP;
-            endif;
-          end;
-        else
-          for k: slice_t do
-            s := (rotate[e] + k) % SLICES;
-            if visit[e].answer[s].empty & !visit[e].answer[s].busy & given < available then
-              cover "an idle slice gets one credit" true;
-              grant[s] := 1;
-              given := given + 1;
-            endif;
-          end;
-        endif;
+        for k: slice_t do
+          s := (rotate[e] + k) % SLICES;
+          if visit[e].answer[s].empty & !visit[e].answer[s].busy & given < available then
+            cover "an idle slice gets one credit" true;
+            grant[s] := 1;
+            given := given + 1;
+          endif;
+        end;
         for i: slice_t do
           demand[i] := visit[e].answer[i].busy;
+          refill[i] := visit[e].answer[i].short & !visit[e].answer[i].busy;
         end;
       endif;
 
+      -- demanding slices
+      refilled := false;
       demanders := 0;
+      shorts := 0;
       for i: slice_t do
         if demand[i] then
           demanders := demanders + 1;
         endif;
+        if refill[i] then
+          shorts := shorts + 1;
+        endif;
       end;
 
       if demanders > 0 then
-        share := (available - given) >> ceil_log2(demanders);
+        rest := available - given;
+        share := rest >> ceil_log2(demanders);
         first := true;
         for k: slice_t do
           s := (rotate[e] + k) % SLICES;
           if demand[s] then
-            grant[s] := grant[s] + share;
+            part := share;
             if first then
-              grant[s] := grant[s] + (available - given) - demanders * share;
+              part := rest - (demanders - 1) * share;
               first := false;
             endif;
+            if part > GRANT_MAX then
+              cover "a grant is capped" true;
+              part := GRANT_MAX;
+            endif;
+            grant[s] := grant[s] + part;
+            given := given + part;
           endif;
         end;
       endif;
 
-      given := 0;
-      for i: slice_t do
-        if demand[i] & grant[i] > GRANT_MAX then
-          cover "a grant is capped" true;
-          grant[i] := GRANT_MAX;
+      -- short idle slices
+      if shorts > 0 then
+        part := (available - given) >> ceil_log2(shorts);
+        if part > KEEP then
+          part := KEEP;
         endif;
-        given := given + grant[i];
+        refilled := part > 0;
+        for i: slice_t do
+          if refill[i] then
+            grant[i] := grant[i] + part;
+            given := given + part;
+          endif;
+        end;
+      endif;
+
+      if refilled then
+        cover "a short idle slice is refilled" true;
+        for i: slice_t do
+          if demand[i] & grant[i] < GRANT_MAX then
+            error "an idle slice is refilled with credit that a demanding slice could take";
+          endif;
+        end;
+      endif;
+
+      for i: slice_t do
         if grant[i] > 0 & visit[e].answer[i].waiting then
           cover "a waiting slice is granted" true;
           granted_to_waiter[e] := true;
@@ -624,8 +651,8 @@ begin
     eligible[i] := false;
     if asking[i].valid then
       d := asking[i].device;
-      eligible[i] := pool[d] > 0 & !sending[d] & !reading[d] & !holding[d];
-      if pool[d] > 0 & !eligible[i] & !sending[d] then
+      eligible[i] := !sending[d] & !reading[d] & !holding[d];
+      if reading[d] | holding[d] then
         cover "a request waits while the sweep holds its pool" true;
       endif;
     endif;
@@ -645,29 +672,35 @@ begin
       if pool[d] < amount then
         amount := pool[d];
       endif;
-      if new_refresh[s].valid then
-        error "two refreshes leave on one port at one edge";
-      endif;
-      new_refresh[s].valid := true;
-      new_refresh[s].device := d;
-      new_refresh[s].grant := amount;
-      new_refresh[s].top_up := true;
-      next_pool[d] := next_pool[d] - amount;
-      if fails[s] & device_at[s] = d then
-        granted_to_waiter[d] := true;
+
+      -- An empty pool still serves the request, with no refresh, and the slice goes blind as after any grant.
+      if amount = 0 then
+        cover "a request is served from an empty pool" true;
+      else
+        if new_refresh[s].valid then
+          error "two refreshes leave on one port at one edge";
+        endif;
+        new_refresh[s].valid := true;
+        new_refresh[s].device := d;
+        new_refresh[s].grant := amount;
+        new_refresh[s].top_up := true;
+        next_pool[d] := next_pool[d] - amount;
+        if fails[s] & device_at[s] = d then
+          granted_to_waiter[d] := true;
+        endif;
+
+        -- Requests still on their way were made before this grant.
+        if request_pin[s].valid then
+          request_pin[s].stale := true;
+        endif;
+        if new_request[s].valid then
+          new_request[s].stale := true;
+        endif;
       endif;
 
       clear_request(asking[s]);
       blind[s] := BLIND;
       round := (s + 1) % SLICES;
-
-      -- Requests still on their way were made before this grant.
-      if request_pin[s].valid then
-        request_pin[s].stale := true;
-      endif;
-      if new_request[s].valid then
-        new_request[s].stale := true;
-      endif;
     elsif blind[s] > 0 then
       blind[s] := blind[s] - 1;
     endif;
