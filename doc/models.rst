@@ -19,8 +19,9 @@ counterexample each (see Counterexamples below). The plan now carries both
 fixes: the waiting flag of a device clears when its reclaim leaves and is set
 again by any later notice or *waiting* answer, and swap-end waits until every
 row buffer credit is back at the top. The models follow the plan as it now
-stands, including the keep of 16, the refill of short idle slices and the
-credit requests out of turn, and both pass.
+stands, including the keep of 16, the refill of short idle slices from what
+the demanding slices leave and the credit requests out of turn, which an
+empty pool now serves with nothing. Both pass.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +37,10 @@ credit requests out of turn, and both pass.
      - 3 s
      - fails, an idle slice keeps a credit that a waiting choice asked for
    * - ``credit.m``
-     - keep of 16, refills and requests out of turn, as the plan now says
-     - 9,658,157
-     - 153 s
+     - refills after the demanding slices and grants out of turn from an
+       empty pool, as the plan now says
+     - 11,128,673
+     - 183 s
      - passes
    * - ``pick.m``
      - first issue of the plan
@@ -48,18 +50,22 @@ credit requests out of turn, and both pass.
    * - ``pick.m``
      - swap-end waits for the row credits, as the plan now says
      - 3,790,516
-     - 201 s
+     - 216 s
      - passes
 
-Each check was also seen to fail once on a deliberately broken copy: a lost
-reclaim amount and a pool that kept what it granted broke conservation, a
-split that ignored waiting slices broke the pool check, a network with more
-credits than the width broke the width check, a picker without the forward
-broke the room check, a quota read one stage early spent a credit that was not
-there, and a top that pushed rows without credit overflowed the row buffer.
-The checks added for the requests out of turn failed on these copies of
-``credit.m``, each at once unless a time is given:
+The last ``make model`` took 418 s for both models, with the machine shared
+with a layout run on six cores, so the times of other runs may differ.
 
+Each check was also seen to fail once on a deliberately broken copy. In
+``pick.m`` a picker without the forward broke the room check, a quota read
+one stage early spent a credit that was not there, and a top that pushed rows
+without credit overflowed the row buffer. In ``credit.m`` a lost reclaim
+amount and a pool that kept what it granted broke conservation. The other
+checks of ``credit.m`` failed on these copies, each at once unless a time is
+given:
+
+- A split that ignored waiting slices left a pool credit with a waiting
+  slice for more than two windows.
 - A blind time of three edges served a request that a pick had made before
   the previous grant out of turn landed.
 - A grant out of turn allowed while the sweep holds the pool took a credit
@@ -67,9 +73,16 @@ The checks added for the requests out of turn failed on these copies of
   conservation.
 - A grant out of turn allowed at the edge that sends the reclaim met the
   reclaim at the slice.
-- A quota of 3 with the cap at the quota width less the keep passed its
-  width after 84 s. A short idle slice kept 1, took a grant out of turn of 1
-  between the reclaim and the grant, and was then refilled with 2.
+- A grant out of turn of 2 passed the width of 3 after 122 s. An empty idle
+  slice was refilled to 3, kept 2 at the next reclaim and then took a grant
+  out of turn of 2.
+- A split that refilled the short idle slices before the demanding slices
+  refilled an idle slice while a busy slice got less than the cap.
+- A refill taken from the whole pool rather than from what the demanding
+  slices left handed out more than the pool held.
+
+We ran the first two and the last three of these copies on the model as it
+now stands, and the others on its previous version.
 
 Credit model
 ------------
@@ -86,7 +99,7 @@ plan are scaled down together.
      - model
    * - quota width
      - 255
-     - 4
+     - 3
    * - pool width
      - 255
      - 5
@@ -97,10 +110,16 @@ plan are scaled down together.
      - 16
      - 2
    * - largest grant out of turn
-     - 32
+     - 16
      - 1
    * - largest grant of the sweep to a demanding slice
-     - 207
+     - 223
+     - 1
+   * - largest refill of a short idle slice
+     - 16, the keep
+     - 2, the keep
+   * - a pick asks for credit when it leaves fewer than
+     - 15
      - 1
    * - window
      - 64 cycles
@@ -124,12 +143,17 @@ plan are scaled down together.
      - 8 entries
      - 2 entries
 
-The cap keeps the plan's sum: the quota width is the keep, the largest grant
-out of turn and the largest sweep grant added up. The link holds one credit
-more than a quota can, so that the width check rests on the split rule and
-the requests rather than on conservation. In the design the link's credits
-are at most the pool's 255, and conservation alone keeps a quota within
-8 bits.
+In the plan the quota width is the keep, the cap and the largest grant out of
+turn added up. In the model these add up to 4, but no quota reaches 4 under
+the present rules, so we set the width to 3, which the run reaches. With the
+width at 4 a full run (11,128,673 states, 194 s) found no error but never
+filled a quota, so its cover failed the run. The link holds two credits more than a quota can, so that the width
+check rests on the split rule and the requests rather than on conservation.
+In the design the link's credits are at most the pool's 255, and
+conservation alone keeps a quota within 8 bits.
+
+With a keep of 2 the request threshold scales to 1, so a pick asks only when
+it leaves the quota empty, and in every cycle of a stall.
 
 The sweep steps through the window one position an edge and visits the device
 at position 0, so the other seven positions stand for the visits of other
@@ -152,7 +176,10 @@ pick up to two edges after the grant still reads the quota without it, so a
 request from such a pick reaches the top up to four edges after the grant,
 and the top ignores the slice's requests for those four edges. The plan's six
 cycles follow from its own flops in the same way. A request is not served at
-``t``, ``t + 5`` or ``t + 6`` and waits in the top for the next edge.
+``t``, ``t + 5`` or ``t + 6`` and waits in the top for the next edge. A
+request whose pool is empty is served with nothing. No refresh leaves, but
+the request is cleared and the slice's requests are ignored for four edges,
+as after any other grant out of turn.
 
 A token carries two choices, each with one replica that has room, on a slice
 that the rule picks. Its choices enter their lanes at the accept edge and the
@@ -171,8 +198,10 @@ The model checks these properties:
   quota passes its width. The quota check covers grants out of turn that land
   at any edge between a reclaim and its grant.
 - No grant out of turn serves a request that a pick made before the slice's
-  previous grant out of turn was applied, so a slice has at most one such
-  grant in flight.
+  previous grant out of turn with credit was applied, so a slice has at most
+  one such grant in flight.
+- A short idle slice is refilled only when every demanding slice got the
+  cap. Idle slices then take only credit that no demanding slice could.
 - Every message arrives in a state that expects it. A sweep refresh without an
   outstanding reclaim, a reclaim before the previous grant, a reclaim and a
   refresh of one device at one slice at one edge, two refreshes on one port,
@@ -196,7 +225,8 @@ Covers show that the run reaches a busy slice keeping credits, a refill of a
 short idle slice, the one credit of an empty idle slice, a capped grant, a
 grant to a waiting slice, a grant out of turn landing between a reclaim and
 its grant, a request ignored after a grant out of turn, a request held back
-while the sweep holds the pool, a full quota and a drop for no link credit.
+while the sweep holds the pool, a request served from an empty pool, a full
+quota and a drop for no link credit.
 
 To write the model we had to decide these points, which the plan leaves open:
 
@@ -210,37 +240,30 @@ To write the model we had to decide these points, which the plan leaves open:
 - A slice answers *waiting* when its pick fails for lack of quota on ``d`` in
   the cycle that ends at the reclaim edge, the first cycle of a stall
   included.
-- A notice that reaches the top at the edge of the grant sets the flag. With
-  the other order the model fails even at the shortest distance.
+- A notice that reaches the top at the edge that sends the reclaim sets the
+  flag again, so it holds for the next visit.
 - A credit return that reaches the pool at the read or later is added at the
   write, so it waits for the next visit.
 - The stall limit counts failed tries, and the choice is dropped at the try
   that reaches the limit. The try that drops sends no request.
-- A pick asks for credit when its own quota less its spend is below the keep.
-  A refresh that lands at the same edge is not seen by that pick.
-- A request is served only when its pool holds a credit. Until then it waits
-  in the top, and a newer request of the slice replaces it.
-- The cap of 207 applies to the grants of the demanding slices, as the
-  plan's split rule places it. In the model the cap is below the keep, so a
-  capped refill would change the rule.
 
 The model leaves out a second device, so the sweep's grant never meets a
 grant out of turn on one refresh port. The rule that a grant out of turn
 waits for a cycle in which the sweep grants that slice nothing is therefore
-not exercised, although two refreshes on one port would be an error. Slice 1
-sends no requests, so the round robin over the slices is not exercised
-either. With both slices asking, the model passed every check in 315 s
-(16,507,939 states, on a machine shared with a second run), past the
-time-out, but it did not reach a full quota. The model also leaves out the
-cost ranking and further replicas, the latency of the crossbars and of the
-reorder buffer, back-pressure on the dispatch port, the lane credit loop,
-the reset with the window in which returns are ignored, and pool saturation,
-which needs a network that returns more than it holds.
+not exercised, although two refreshes on one port would be an error. Each
+choice has one candidate, so no pick passes over a better candidate for lack
+of quota. The stall notice and the request that the plan sends after such a
+pick are left out. Slice 1 sends no requests, so the round robin over the
+slices is not exercised either. With both slices asking, an earlier version of
+the model already ran for 315 s, past the time-out. The model also leaves
+out the cost ranking and further replicas, the latency of the crossbars and
+of the reorder buffer, back-pressure on the dispatch port, the lane credit
+loop, the reset with the window in which returns are ignored, and pool
+saturation, which needs a network that returns more than it holds.
 
-The model does not show that the sweep's cap needs room for a grant out of
-turn. With the cap at the quota width less the keep and six credits on the
-link, a full run (13,153,922 states) found no quota past its width. The
-width check fails on the refill path instead, as listed above.
+The model does not show that the refill needs its cap at the keep. A copy
+without that cap passed every check in 216 s, since with five credits on the
+link no refill lifted a quota past 3.
 
 Pick model
 ----------
