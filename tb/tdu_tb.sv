@@ -68,6 +68,14 @@ module tdu_tb;
   localparam int HOT_ROOM = 60;             // room of each replica
   localparam int HOT_COUNT_FROM = 50;       // first token whose choice is counted
 
+  // BURSTS ON SINGLE DEVICES
+  localparam int ROW_BURST = 42;
+  localparam int ROW_GROUPS = 44;           // first of eight rows, one device group each
+  localparam int ROW_SINGLE_CREDIT = 43;
+  localparam int BURST_LENGTH = 40;
+  localparam int BURST_PHASE = 14;          // sweep position, less the device, that starts a burst after its visit
+  localparam int GROUP_ROOM = 20;           // room of every replica in the group rows
+
   // CLOCKS AND RESETS
   real period_ns = 1.25;
   real reg_period_ns = 10.0;
@@ -1402,14 +1410,18 @@ module tdu_tb;
   endfunction
 
   // HOT EXPERT
-  // Only the hot expert has a valid replica, so its slice alone spends credit,
-  // and choice B of every token ends as no replica in another slice.
+  int burst_device [SLICES];
+
+  // Until the bursts only the hot expert has a valid replica, so its slice
+  // alone spends credit, and choice B of every token ends as no replica in
+  // another slice.
   task automatic run_hot();
     int order [DEVICES];
     int slice_many;
     int slice_single;
     int rate_many;
     int rate_single;
+    int device_single;
     for (int device = 0; device < device_count; device++) begin
       order[device] = device;
       network_total[device] = 255;
@@ -1444,6 +1456,18 @@ module tdu_tb;
     // One replica, on a device that no earlier choice has used.
     plan_single(slice_single, 41, random_below(CANDIDATES), order[CANDIDATES], 255);
 
+    // Rows of the bursts, of the device groups and of a link with one credit
+    // in every slice.
+    device_single = order[CANDIDATES + 1 + SLICES];
+    network_total[device_single] = 1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      plan_no_replica(slice, ROW_NO_REPLICA);
+      plan_single(slice, ROW_SINGLE_CREDIT, random_below(CANDIDATES), device_single, 255);
+      burst_device[slice] = order[CANDIDATES + 1 + slice];
+      plan_single(slice, ROW_BURST, random_below(CANDIDATES), burst_device[slice], 255);
+      for (int round = 0; round < 8; round++) plan_group(slice, ROW_GROUPS + round, (round + slice) % 8, device_single);
+    end
+
     power_up();
     load_tables(1'b0);
     write_control(1);
@@ -1469,6 +1493,62 @@ module tdu_tb;
     rate_single = rate_per_kcycle(hot_count, hot_first, hot_last);
     $display("- hot expert with one replica: %0d choices from edge %0d to edge %0d", hot_count, hot_first, hot_last);
     section_report("hot expert with one replica");
+
+    // BURST AFTER THE VISIT IN EVERY SLICE
+    // Each slice takes 40 choices in a row on its single replica, from two
+    // cycles after the sweep's grant of that device reaches it. The kept 16
+    // run out long before the next visit, so the burst lives on grants out
+    // of turn. A map write follows the last choice while that choice's row
+    // is still held for the pick stage, and must spend no credit.
+    section_start();
+    for (int slice = 0; slice < slice_count; slice++) begin
+      wait_network();
+      wait_edges(WINDOW);
+      offer_phase = (BURST_PHASE + burst_device[slice]) % WINDOW;
+      push_burst_token(slice);
+      wait_offered();
+      offer_phase = -1;
+      for (int i = 1; i < BURST_LENGTH; i++) push_burst_token(slice);
+      wait_offered();
+      push_map(1 - intake_layer, slice, ROW_BURST, 0);
+      wait_drain();
+    end
+    section_report("bursts after the visit");
+
+    // EVERY DEVICE IN EVERY SLICE
+    // Row ROW_GROUPS + k of slice s holds the devices of group (k + s) % 8,
+    // so at any time the slices work on different groups. All eight slices
+    // run at once, a choice every four cycles each, and every slice spends
+    // GROUP_ROOM credits of every device but the one-credit link.
+    section_start();
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 4 * GROUP_ROOM * CANDIDATES; i++)
+        push_token(make_token(expert_at(i % SLICES, ROW_GROUPS + round), expert_at((i + 4) % SLICES, ROW_GROUPS + round)),
+                   0, FLAG_LATENCY, -1, -1, -1, -1);
+      wait_offered();
+    end
+    wait_drain();
+    section_report("every device in every slice");
+
+    // POOLS WITH EVERY SLICE IDLE
+    // Every credit that a slice lost or made shows as a pool off its settled value.
+    wait_network();
+    wait_edges(3 * WINDOW + 40);
+    pool_settled = 1'b1;
+    for (int device = 0; device < device_count; device++) reg_read(ADDRESS_POOL + 16'(4 * device));
+    pool_settled = 1'b0;
+
+    // STALLED SLICE AND A LINK OF ONE CREDIT
+    // Every other link keeps 16 in each slice, so the sweep leaves the
+    // refresh ports free for grants out of turn. The first choice finds the
+    // credit wherever the idle slices left it.
+    withhold[device_single] = 1'b1;
+    push_token(make_token(expert_at(0, ROW_SINGLE_CREDIT), expert_at(1, ROW_NO_REPLICA)), 0, FLAG_STALL_BOUND,
+               0, device_single, 2, -1);
+    wait_drain();
+    while (ready_return[device_single] == 0) @(negedge clk);
+    take_returned_credit(device_single, ROW_SINGLE_CREDIT, 2 * SLICES);
+    withhold[device_single] = 1'b0;
     read_counts();
 
     $display("FIGURE hot_choices_per_kcycle %0d", rate_many < rate_single ? rate_many : rate_single);
@@ -1487,6 +1567,24 @@ module tdu_tb;
       push_token(make_token(hot_expert, expert_at(hot_b_slice, random_below(generator_rows))), 0,
                  i + 1 < HOT_COUNT_FROM ? FLAG_LATENCY : FLAG_HOT | FLAG_LATENCY, -1, -1, -1, -1);
     end
+  endfunction
+
+  function automatic void push_burst_token(int slice);
+    int other;
+    other = (slice + 1 + random_below(SLICES - 1)) % SLICES;
+    push_token(make_token(expert_at(slice, ROW_BURST), expert_at(other, random_below(generator_rows))), 0, FLAG_LATENCY,
+               0, burst_device[slice], 2, -1);
+  endfunction
+
+  // Candidate i on device 8 * group + i, with room for GROUP_ROOM choices.
+  // The excluded device is left invalid.
+  function automatic void plan_group(int slice, int row, int group, int excluded);
+    for (int layer = 0; layer < layer_count; layer++)
+      for (int i = 0; i < byte_count; i++)
+        plan_map[layer][slice][row][8 * i +: 8] =
+          i < CANDIDATES ? spare(entry(8 * group + i != excluded, 8 * group + i)) : 8'(random_below(256));
+    plan_room[slice][row] = {8{8'(GROUP_ROOM)}};
+    row_used[slice][row] = 1'b1;
   endfunction
 
   function automatic void plan_no_replica(int slice, int row);
@@ -1591,6 +1689,44 @@ module tdu_tb;
     plan_room[slice][row][8 * low_index +: 8] = 8'(1 + random_below(255));
     plan_room[slice][row][8 * high_index +: 8] = 8'(1 + random_below(255));
   endfunction
+
+  // RETURNED CREDIT TAKEN OUT OF TURN
+  // The network holds the only credit of the device while a choice stalls
+  // in each slice in turn, and returns it just after the sweep has read the
+  // pool of the device, so the next visit is a window away. The stalled
+  // slice asks whenever the top listens, and must take the credit from the
+  // pool through a grant out of turn. The limit covers the blind time of 6
+  // edges after a grant of zero, 8 edges from the request to the pick, 5
+  // while the sweep holds the pool, and the pipeline behind the pick.
+  localparam int RETURN_PHASE = 12;         // sweep position, less the device, just after the visit reads its pool
+  localparam int REQUEST_LOOP_EDGES = 30;   // from the return to the dispatch word
+
+  task automatic take_returned_credit(int device, int row, int trials);
+    int worst;
+    worst = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      int slice;
+      int delay;
+      int loaded;
+      slice = trial % SLICES;
+      delay = 20 + random_below(20);
+      offer_phase = (RETURN_PHASE + device - delay + 2 * WINDOW) % WINDOW;
+      push_token(make_token(expert_at(slice, row), expert_at((slice + 1) % SLICES, ROW_NO_REPLICA)), 0,
+                 FLAG_STALL_BOUND, 0, device, 2, -1);
+      wait_offered();
+      offer_phase = -1;
+      return_at[device] = last_accept_edge + delay;
+      wait_drain();
+      loaded = last_accept_edge + recent_latency[(dispatched_words - 1) % RECENT_SLOTS];
+      if (loaded - return_at[device] > worst) worst = loaded - return_at[device];
+      if (loaded - return_at[device] > REQUEST_LOOP_EDGES)
+        note_miss($sformatf("slice %0d dispatched its stalled choice on device %0d %0d cycles after the credit came back, limit %0d",
+                            slice, device, loaded - return_at[device], REQUEST_LOOP_EDGES));
+      while (ready_return[device] == 0) @(negedge clk);
+    end
+    $display("- returned credit of device %0d taken out of turn: dispatched at most %0d cycles after the return",
+             device, worst);
+  endtask
 
   // SCARCE CREDITS
   task automatic run_credits();
@@ -2733,7 +2869,10 @@ module tdu_tb;
     clear_model();
     for (int device = 0; device < device_count; device++) network_total[device] = 0;
     if (test_name == "workload") run_workload();
-    else if (test_name == "hot") run_hot();
+    else if (test_name == "hot") begin
+      edge_limit = 30000;
+      run_hot();
+    end
     else if (test_name == "contention") run_contention();
     else if (test_name == "credits") begin
       edge_limit = 30000;
