@@ -1844,6 +1844,12 @@ module tdu_tb;
       wait_drain();
       while (ready_return[device_notice] == 0) @(negedge clk);
     end
+
+    // RETURNED CREDIT TAKEN OUT OF TURN
+    // The case of the hot run on links of 64 credits, where every idle
+    // slice keeps fewer than 16 of each device. The network still holds
+    // the one credit of the device.
+    take_returned_credit(device_notice, 34, 2 * SLICES);
     withhold[device_notice] = 1'b0;
     wait_credits_spread();
 

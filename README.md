@@ -135,6 +135,14 @@ Open: nothing is listed in `signoff/pending`.
 
 Weaknesses found and not yet answered:
 
+- Bench run `credits` fails on the present RTL. The allocator treats a
+  slice's refresh port as taken whenever that slice is short of 16 credits
+  of the device that the sweep is ranking, even when the sweep then grants
+  it nothing. On links below 248 credits every idle slice is short of every
+  device, so no grant out of turn is ever made there. A choice stalled on a
+  link of one credit is dispatched 74 cycles after the credit reaches the
+  pool, instead of within the request loop (12 cycles in run `hot`, where
+  slices keep 16), and `credits` ends with 16 misses.
 - The top's ECO stage repairs once, on the route before its own, and does
   not act on the timing of the route that it makes. A miss that its
   repair causes reaches sign-off, as `clean_1`'s did.
