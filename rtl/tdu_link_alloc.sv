@@ -189,6 +189,8 @@ module tdu_link_alloc
 
   // TOP-UP GRANT STATE
   logic top_up_valid;
+  logic top_up_blocked;                         // the sweep grants the chosen slice at the same edge
+  logic top_up_go;
   logic [SLICES-1:0] top_up_slice;
   logic [DEVICE_W-1:0] top_up_device;
   logic [DEVICES-1:0] top_up_select;            // one-hot, the pool that the grant takes from
@@ -471,7 +473,8 @@ module tdu_link_alloc
   // request until it is served.
   //
   // The grant is chosen one edge before it leaves and takes its pool at
-  // that edge. It skips a device whose pool the sweep holds between its read
+  // that edge. When the sweep grants the chosen slice anything at that edge,
+  // the port is the sweep's, and the request goes back to pending. It skips a device whose pool the sweep holds between its read
   // and its write, or whose reclaim leaves at the same edge, since either
   // would lose the grant. After a slice is served, its requests are ignored
   // for the six edges in which they can still predate the grant, so it has
@@ -493,14 +496,11 @@ module tdu_link_alloc
     for (int s = 0; s < SLICES; s++) begin
       logic fresh;
       logic [DEVICE_W-1:0] offset;
-      logic sweep_busy;
       fresh = request_valid[s] && blind[s] == '0;
       asking[s] = pending[s] || fresh;
       asking_device[s] = fresh ? request_device[s] : pending_device[s];
       offset = DEVICE_W'(sweep) + DEVICE_W'(1) - asking_device[s];
-      sweep_busy = stage_valid[RANK_STAGE]
-          && (rank_short[s] || rank_ones[s] || rank_first[s] || rank_demand[s]);
-      eligible[s] = asking[s] && !sweep_busy && offset != '0
+      eligible[s] = asking[s] && offset != '0
           && !(offset >= DEVICE_W'(SUM_STAGE + 1) && offset <= DEVICE_W'(GRANT_STAGE + 1));
     end
 
@@ -533,12 +533,21 @@ module tdu_link_alloc
         if (chosen[s]) begin
           round <= SLICE_W'(s) + 1'b1;
         end
+        if (top_up_slice[s] && top_up_blocked) begin
+          pending[s] <= 1'b1;
+          blind[s] <= '0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     pending_device <= asking_device;
+    for (int s = 0; s < SLICES; s++) begin
+      if (top_up_slice[s] && top_up_blocked) begin
+        pending_device[s] <= top_up_device;
+      end
+    end
   end
 
   // TOP-UP GRANT
@@ -556,8 +565,14 @@ module tdu_link_alloc
   end
 
   always_comb begin
+    top_up_blocked = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      top_up_blocked = top_up_blocked | (top_up_slice[s] && sweep_grant[s] != '0);
+    end
+    top_up_blocked = top_up_valid && stage_valid[SHARE_STAGE] && top_up_blocked;
+    top_up_go = top_up_valid && !top_up_blocked;
     for (int d = 0; d < DEVICES; d++) begin
-      top_up_select[d] = top_up_valid && top_up_device == DEVICE_W'(d);
+      top_up_select[d] = top_up_go && top_up_device == DEVICE_W'(d);
     end
   end
 
@@ -571,14 +586,14 @@ module tdu_link_alloc
       refresh_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        refresh_valid[s] <= stage_valid[SHARE_STAGE] || (top_up_slice[s] && top_up_valid && top_up_amount != '0);
+        refresh_valid[s] <= stage_valid[SHARE_STAGE] || (top_up_slice[s] && top_up_go && top_up_amount != '0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (top_up_slice[s] && top_up_valid) begin
+      if (top_up_slice[s] && top_up_go) begin
         refresh_device[s] <= top_up_device;
         refresh_grant[s] <= top_up_amount;
       end else begin
