@@ -258,7 +258,8 @@ is in progress. Swap in progress is set when the intake reaches swap-begin,
 after the items taken before it, and cleared when swap-end flips the layer.
 ``ERROR`` bits are sticky and clear when written with 1. A bit that is set and
 cleared at the same edge stays set. A count or pool read is a snapshot at the
-edge at which the read is made. A write to CONTROL takes effect for tokens
+edge at which the read is made. A dispatch word taken at an edge is in the
+counts two edges later. A write to CONTROL takes effect for tokens
 offered from the next cycle on; whether a token offered while the write lands
 is taken is free.
 
