@@ -54,24 +54,23 @@ module tdu_quota_table
   logic [DEVICES-1:0] refresh_held_hit;       // one-hot refresh_held_device, or zero
 
   logic [DEVICES-1:0] spend_hit;
+  logic [DEVICES-1:0][COUNT_W-1:0] replaced;  // the flop value with the held reclaim or refresh
   logic [DEVICES-1:0][COUNT_W-1:0] current;
   logic [DEVICES-1:0] busy_current;
 
   for (genvar d = 0; d < DEVICES; d++) begin : g_current
-    logic [COUNT_W-1:0] replaced;
-
     always_comb begin
       if (reclaim_held_hit[d]) begin
-        replaced = reclaim_held_value;
+        replaced[d] = reclaim_held_value;
       end else if (refresh_held_hit[d]) begin
-        replaced = refresh_held_value;
+        replaced[d] = refresh_held_value;
       end else begin
-        replaced = quota[d];
+        replaced[d] = quota[d];
       end
     end
 
     assign spend_hit[d] = spend_held && spend_held_device == DEVICE_W'(d);
-    assign current[d] = spend_hit[d] ? replaced - COUNT_W'(1) : replaced;
+    assign current[d] = spend_hit[d] ? replaced[d] - COUNT_W'(1) : replaced[d];
     assign busy_current[d] = busy[d] || spend_hit[d];
   end
 
@@ -215,9 +214,19 @@ module tdu_quota_table
   // more at once, so a burst on one device does not wait for the sweep. A
   // pick that passed over a nearer device for lack of quota, and every cycle
   // of a stall, ask for the best candidate with room instead.
+  // The low test is made beside each counter and selected by the decoded
+  // spend, rather than by a 64-way lookup of the spent quota. It is written
+  // out for REQUEST_BELOW of 15 (upper half zero, lower half not all ones),
+  // which maps to fewer cells than a compare, and a check below holds it to
+  // the compare.
+  logic [DEVICES-1:0] spend_low_hit;
   logic spend_low;
 
-  assign spend_low = spend_held && current[spend_held_device] < COUNT_W'(REQUEST_BELOW);
+  for (genvar d = 0; d < DEVICES; d++) begin : g_spend_low
+    assign spend_low_hit[d] = spend_hit[d] && ~|current[d][COUNT_W-1:4] && ~&current[d][3:0];
+  end
+
+  assign spend_low = |spend_low_hit;
   assign request_valid = spend_low || skipped_valid || waiting_valid;
   assign request_device = skipped_valid || waiting_valid ? waiting_device : spend_held_device;
 
@@ -227,6 +236,8 @@ module tdu_quota_table
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
 
+  initial assert (REQUEST_BELOW == 15);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reset_seen <= 1'b1;
@@ -235,6 +246,7 @@ module tdu_quota_table
       assert (!spend_valid || current[spend_device] != '0);
       assert (!(reclaim_valid && refresh_valid && reclaim_device == refresh_device));
       assert (!refresh_valid || {1'b0, current[refresh_device]} + {1'b0, refresh_grant} <= (COUNT_W + 1)'(255));
+      assert (spend_low == (spend_held && current[spend_held_device] < COUNT_W'(REQUEST_BELOW)));
     end
   end
 `endif
