@@ -65,6 +65,7 @@
       "+test=hot",
       "+test=contention",
       "+test=credits",
+      "+test=requests",
       "+test=loads",
       "+test=regs",
       "+test=reset_core",

@@ -75,6 +75,8 @@ module tdu_tb;
   localparam int BURST_LENGTH = 40;
   localparam int BURST_PHASE = 14;          // sweep position, less the device, that starts a burst after its visit
   localparam int GROUP_ROOM = 20;           // room of every replica in the group rows
+  localparam int ROW_REQUESTS = 16;         // first of the rows of run requests, 16 / CANDIDATES for each residue of 4
+  localparam int REQUEST_ROOM = 20;         // room of each replica there, and the step of its orbit of devices
 
   // CLOCKS AND RESETS
   real period_ns = 1.25;
@@ -1408,6 +1410,68 @@ module tdu_tb;
     plan_room[slice][row][8 * far_index +: 8] = 8'd255;
     row_used[slice][row] = 1'b1;
   endfunction
+
+  // REQUESTS ON EVERY DEVICE
+  // Each slice spends every device in bursts of one choice a cycle, from
+  // the sweep's visit of that device on, so that the 16 that an idle slice
+  // keeps run out long before the next visit and each burst lives on the
+  // request made when a pick leaves fewer than 15. The devices of one
+  // residue modulo 4 form the orbit d, d + 20, d + 40 and so on, with costs
+  // rising along it. A row holds CANDIDATES consecutive devices of an orbit
+  // with room for REQUEST_ROOM choices each, so its picks move to the next
+  // device after REQUEST_ROOM choices, just as the sweep reaches that
+  // device. Choice A goes to slice s and choice B to slice s + 4, both on
+  // the same row, and every choice is judged exactly and held to the
+  // latency limit.
+  task automatic run_requests();
+    int orbit [4][16];
+    int rows_per_residue;
+    rows_per_residue = 16 / CANDIDATES;
+    for (int residue = 0; residue < 4; residue++)
+      for (int i = 0; i < 16; i++) begin
+        orbit[residue][i] = (residue + REQUEST_ROOM * i) % DEVICES;
+        cost_plan[orbit[residue][i]] = 8'(10 + 10 * i);
+      end
+    for (int device = 0; device < device_count; device++) network_total[device] = 255;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
+      for (int r = 0; r < 4 * rows_per_residue; r++)
+        for (int layer = 0; layer < layer_count; layer++)
+          for (int i = 0; i < byte_count; i++)
+            plan_map[layer][slice][ROW_REQUESTS + r][8 * i +: 8] = i < CANDIDATES
+                ? spare(entry(1'b1, orbit[r / rows_per_residue][(r % rows_per_residue) * CANDIDATES + i]))
+                : 8'(random_below(256));
+      for (int r = 0; r < 4 * rows_per_residue; r++) begin
+        plan_room[slice][ROW_REQUESTS + r] = {8{8'(REQUEST_ROOM)}};
+        row_used[slice][ROW_REQUESTS + r] = 1'b1;
+      end
+    end
+
+    power_up();
+    load_tables(1'b0);
+    write_control(1);
+    wait_network();
+    wait_edges(500);
+
+    section_start();
+    for (int pair = 0; pair < 4; pair++) begin
+      wait_edges(3 * WINDOW);
+      for (int r = 0; r < 4 * rows_per_residue; r++) begin
+        int first_device;
+        first_device = orbit[r / rows_per_residue][(r % rows_per_residue) * CANDIDATES];
+        wait_network();
+        wait_edges(WINDOW);
+        offer_phase = (BURST_PHASE + first_device) % WINDOW;
+        push_plain(expert_at(pair, ROW_REQUESTS + r), expert_at(pair + 4, ROW_REQUESTS + r), 0, FLAG_LATENCY);
+        wait_offered();
+        offer_phase = -1;
+        for (int i = 1; i < REQUEST_ROOM * CANDIDATES; i++)
+          push_plain(expert_at(pair, ROW_REQUESTS + r), expert_at(pair + 4, ROW_REQUESTS + r), 0, FLAG_LATENCY);
+        wait_drain();
+      end
+    end
+    section_report("bursts on every device in every slice");
+  endtask
 
   // HOT EXPERT
   int burst_device [SLICES];
@@ -2883,6 +2947,10 @@ module tdu_tb;
     else if (test_name == "credits") begin
       edge_limit = 30000;
       run_credits();
+    end
+    else if (test_name == "requests") begin
+      edge_limit = 30000;
+      run_requests();
     end
     else if (test_name == "loads") run_loads();
     else if (test_name == "regs") begin
