@@ -52,7 +52,6 @@
       "+test=hot",
       "+test=contention",
       "+test=credits",
-      "+test=requests",
       "+test=loads",
       "+test=regs",
       "+test=reset_core",

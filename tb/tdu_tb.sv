@@ -75,7 +75,7 @@ module tdu_tb;
   localparam int BURST_LENGTH = 40;
   localparam int BURST_PHASE = 14;          // sweep position, less the device, that starts a burst after its visit
   localparam int GROUP_ROOM = 20;           // room of every replica in the group rows
-  localparam int ROW_REQUESTS = 16;         // first of the rows of run requests, 16 / CANDIDATES for each residue of 4
+  localparam int ROW_REQUESTS = 16;         // first of the rows of the request bursts, 16 / CANDIDATES for each residue of 4
   localparam int REQUEST_ROOM = 20;         // room of each replica there, and the step of its orbit of devices
 
   // CLOCKS AND RESETS
@@ -1422,11 +1422,14 @@ module tdu_tb;
   // device after REQUEST_ROOM choices, just as the sweep reaches that
   // device. Choice A goes to slice s and choice B to slice s + 4, both on
   // the same row, and every choice is judged exactly and held to the
-  // latency limit.
+  // latency limit. The section follows the hot expert in run hot, after a
+  // core reset that gives every link 255 credits again.
   task automatic run_requests();
     int orbit [4][16];
     int rows_per_residue;
     rows_per_residue = 16 / CANDIDATES;
+    wait_drain();
+    wait_network();
     for (int residue = 0; residue < 4; residue++)
       for (int i = 0; i < 16; i++) begin
         orbit[residue][i] = (residue + REQUEST_ROOM * i) % DEVICES;
@@ -1447,8 +1450,8 @@ module tdu_tb;
       end
     end
 
-    power_up();
-    load_tables(1'b0);
+    core_reset_pulse(RESET_EDGES);
+    load_tables(1'b1);
     write_control(1);
     wait_network();
     wait_edges(500);
@@ -2940,17 +2943,14 @@ module tdu_tb;
     for (int device = 0; device < device_count; device++) network_total[device] = 0;
     if (test_name == "workload") run_workload();
     else if (test_name == "hot") begin
-      edge_limit = 30000;
+      edge_limit = 50000;
       run_hot();
+      run_requests();
     end
     else if (test_name == "contention") run_contention();
     else if (test_name == "credits") begin
       edge_limit = 30000;
       run_credits();
-    end
-    else if (test_name == "requests") begin
-      edge_limit = 30000;
-      run_requests();
     end
     else if (test_name == "loads") run_loads();
     else if (test_name == "regs") begin
