@@ -1662,6 +1662,43 @@ module tdu_tb;
     row_used[slice][row] = 1'b1;
   endfunction
 
+  // CREDITS MOVING BETWEEN SLICES
+  // A core reset gives each link of these cases its own total and every
+  // other link none.
+  localparam int ROW_MOVES = 20;            // one-credit link in every slice
+
+  task automatic run_credit_moves();
+    int device_one;
+    device_one = 63;
+
+    // TABLES
+    for (int device = 0; device < device_count; device++) network_total[device] = 0;
+    network_total[device_one] = 1;
+    cost_plan[device_one] = 8'd20;
+    device_scarce[device_one] = 1'b1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
+      plan_no_replica(slice, ROW_NO_REPLICA);
+      plan_single(slice, ROW_MOVES, random_below(CANDIDATES), device_one, 255);
+    end
+    core_reset_pulse(RESET_EDGES);
+    load_tables(1'b0);
+    write_control(1);
+    wait_credits_spread();
+    wait_edges(WINDOW);
+
+    // ONE CREDIT FOR BOTH CHOICES
+    // Choice A takes the link's only credit, wherever it was kept, and the
+    // credit comes back only after the token leaves. Choice B is picked right
+    // behind A and must find no quota, so it ends as no link credit.
+    for (int slice = 1; slice < slice_count; slice += 4) begin
+      wait_network();
+      push_token(make_token(expert_at(slice, ROW_MOVES), expert_at(slice, ROW_MOVES)), 0, 0,
+                 0, device_one, 3, -1);
+      wait_drain();
+    end
+  endtask
+
   // SAME-SLICE PAIRS
   task automatic run_contention();
     plan_costs();
@@ -1740,6 +1777,7 @@ module tdu_tb;
     wait_drain();
     ready_mode = READY_HIGH;
     read_counts();
+    run_credit_moves();
   endtask
 
   function automatic void plan_cost_pair(int slice, int row);
