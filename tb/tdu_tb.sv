@@ -1664,23 +1664,47 @@ module tdu_tb;
 
   // CREDITS MOVING BETWEEN SLICES
   // A core reset gives each link of these cases its own total and every
-  // other link none.
-  localparam int ROW_MOVES = 20;            // one-credit link in every slice
+  // other link none. Once settled, every idle slice keeps one credit of the
+  // eight-credit link and eight of the 64-credit link, so those pools are
+  // empty. The dear fallback link has 255, so an idle slice holds 16 of it
+  // and the first pick that falls back asks for no credit of its own device.
+  localparam int ROW_MOVES = 20;            // one-credit link in every slice, then the row of each case
 
   task automatic run_credit_moves();
     int device_one;
+    int device_skip;
+    int device_return;
+    int device_fallback;
+    int slice_skip;
+    int slice_return;
+    int pooled_checks;
     device_one = 63;
+    device_skip = 50;
+    device_return = 52;
+    device_fallback = 40;
+    slice_skip = 2;
+    slice_return = 3;
 
     // TABLES
     for (int device = 0; device < device_count; device++) network_total[device] = 0;
     network_total[device_one] = 1;
+    network_total[device_skip] = 64;
+    network_total[device_return] = 8;
+    network_total[device_fallback] = 255;
     cost_plan[device_one] = 8'd20;
+    cost_plan[device_skip] = 8'd20;
+    cost_plan[device_return] = 8'd20;
+    cost_plan[device_fallback] = 8'd200;
     device_scarce[device_one] = 1'b1;
+    device_scarce[device_skip] = 1'b1;
+    device_scarce[device_return] = 1'b1;
     for (int slice = 0; slice < slice_count; slice++) begin
       for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
       plan_no_replica(slice, ROW_NO_REPLICA);
       plan_single(slice, ROW_MOVES, random_below(CANDIDATES), device_one, 255);
     end
+    plan_fallback(slice_skip, ROW_MOVES + 1, device_skip, device_fallback);
+    plan_fallback(slice_return, ROW_MOVES + 1, device_return, device_fallback);
     core_reset_pulse(RESET_EDGES);
     load_tables(1'b0);
     write_control(1);
@@ -1697,6 +1721,54 @@ module tdu_tb;
                  0, device_one, 3, -1);
       wait_drain();
     end
+
+    // IDLE CREDITS MOVE TO A PASSED-OVER REPLICA
+    // The network keeps back what the slice spends, so after its own credits
+    // its choices pass over the cheap replica. Each such pick reports the
+    // device, so the next visit must hand the slice what the idle slices
+    // keep, and a choice two windows later takes the cheap replica again.
+    withhold[device_skip] = 1'b1;
+    for (int i = 0; i < 12; i++)
+      push_plain(expert_at(slice_skip, ROW_MOVES + 1), expert_at(slice_skip, ROW_MOVES + 1), 0, 0);
+    wait_drain();
+    wait_edges(2 * WINDOW + 40);
+    push_token(make_token(expert_at(slice_skip, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA)), 0, 0,
+               0, device_skip, 2, -1);
+    wait_drain();
+    withhold[device_skip] = 1'b0;
+
+    // POOLED CREDIT TAKEN AFTER A PASSED-OVER REPLICA
+    // The first token spends the slice's one credit, which the network puts
+    // back in the pool two edges after the token leaves. The second, 14
+    // cycles later, finds no quota and takes the dear replica, and its request
+    // must bring the pooled credit, so a third token 16 cycles after it takes
+    // the cheap replica. The third is sent only when the first two went that
+    // way, since a visit of the device in between hands the credit over too.
+    return_delay_min = 2;
+    return_delay_max = 2;
+    pooled_checks = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [127:0] first;
+      logic [127:0] second;
+      wait_credits_spread();
+      wait_edges(random_below(WINDOW));
+      push_plain(expert_at(slice_return, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA), 0, 0);
+      push_plain(expert_at(slice_return, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA), 13, 0);
+      wait_drain();
+      first = recent_word[(dispatched_words - 2) % RECENT_SLOTS];
+      second = recent_word[(dispatched_words - 1) % RECENT_SLOTS];
+      if (first[119:112] == {STATUS_DISPATCHED, 6'(device_return)}
+          && second[119:112] == {STATUS_DISPATCHED, 6'(device_fallback)}) begin
+        while (edge_count < last_accept_edge + 15) @(negedge clk);
+        push_token(make_token(expert_at(slice_return, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA)), 0, 0,
+                   0, device_return, 2, -1);
+        wait_drain();
+        pooled_checks++;
+      end
+    end
+    if (pooled_checks == 0) fail("no try of the pooled credit case passed over the cheap replica");
+    return_delay_min = 1;
+    return_delay_max = 12;
   endtask
 
   // SAME-SLICE PAIRS
