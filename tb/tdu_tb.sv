@@ -1665,15 +1665,17 @@ module tdu_tb;
   // CREDITS MOVING BETWEEN SLICES
   // A core reset gives each link of these cases its own total and every
   // other link none. Once settled, every idle slice keeps one credit of the
-  // eight-credit link and eight of the 64-credit link, so those pools are
-  // empty. The dear fallback link has 255, so an idle slice holds 16 of it
-  // and the first pick that falls back asks for no credit of its own device.
+  // eight-credit link, eight of the 64-credit link and sixteen of the
+  // 128-credit link, so those pools are empty. The dear fallback link has
+  // 255, so an idle slice holds 16 of it and the first pick that falls back
+  // asks for no credit of its own device.
   localparam int ROW_MOVES = 20;            // one-credit link in every slice, then the row of each case
 
   task automatic run_credit_moves();
     int device_one;
     int device_skip;
     int device_return;
+    int device_busy [2];
     int device_fallback;
     int slice_skip;
     int slice_return;
@@ -1681,6 +1683,7 @@ module tdu_tb;
     device_one = 63;
     device_skip = 50;
     device_return = 52;
+    device_busy = '{44, 56};
     device_fallback = 40;
     slice_skip = 2;
     slice_return = 3;
@@ -1690,14 +1693,20 @@ module tdu_tb;
     network_total[device_one] = 1;
     network_total[device_skip] = 64;
     network_total[device_return] = 8;
+    network_total[device_busy[0]] = 128;
+    network_total[device_busy[1]] = 128;
     network_total[device_fallback] = 255;
     cost_plan[device_one] = 8'd20;
     cost_plan[device_skip] = 8'd20;
     cost_plan[device_return] = 8'd20;
+    cost_plan[device_busy[0]] = 8'd20;
+    cost_plan[device_busy[1]] = 8'd20;
     cost_plan[device_fallback] = 8'd200;
     device_scarce[device_one] = 1'b1;
     device_scarce[device_skip] = 1'b1;
     device_scarce[device_return] = 1'b1;
+    device_scarce[device_busy[0]] = 1'b1;
+    device_scarce[device_busy[1]] = 1'b1;
     for (int slice = 0; slice < slice_count; slice++) begin
       for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
       plan_no_replica(slice, ROW_NO_REPLICA);
@@ -1705,6 +1714,10 @@ module tdu_tb;
     end
     plan_fallback(slice_skip, ROW_MOVES + 1, device_skip, device_fallback);
     plan_fallback(slice_return, ROW_MOVES + 1, device_return, device_fallback);
+    for (int pair = 0; pair < 2; pair++) begin
+      plan_fallback(4 + pair, ROW_MOVES + 1, device_busy[pair], device_fallback);
+      plan_single(6 + pair, ROW_MOVES + 1, random_below(CANDIDATES), device_busy[pair], 255);
+    end
     core_reset_pulse(RESET_EDGES);
     load_tables(1'b0);
     write_control(1);
@@ -1769,6 +1782,24 @@ module tdu_tb;
     if (pooled_checks == 0) fail("no try of the pooled credit case passed over the cheap replica");
     return_delay_min = 1;
     return_delay_max = 12;
+
+    // BUSY SLICE KEEPS ITS CREDITS FOR A WAITING ONE
+    // Slice 6 or 7 spends its credits and the pool, which the network keeps
+    // back, and stalls. The reclaim after its notice takes all that idle
+    // slices keep, but slice 4 or 5, which spends a credit every 24 cycles,
+    // is busy and keeps its own, so each of its choices takes the cheap
+    // replica.
+    for (int pair = 0; pair < 2; pair++) begin
+      withhold[device_busy[pair]] = 1'b1;
+      push_plain(expert_at(4 + pair, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA), 0, 0);
+      for (int i = 0; i < 12; i++)
+        push_plain(expert_at(6 + pair, ROW_MOVES + 1), expert_at(6 + pair, ROW_MOVES + 1), 0, 0);
+      for (int i = 0; i < 7; i++)
+        push_token(make_token(expert_at(4 + pair, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA)), 23, 0,
+                   0, device_busy[pair], 2, -1);
+      wait_drain();
+      withhold[device_busy[pair]] = 1'b0;
+    end
   endtask
 
   // SAME-SLICE PAIRS
