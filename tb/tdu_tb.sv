@@ -2071,6 +2071,10 @@ module tdu_tb;
       else push_token(word, 6, FLAG_LATENCY, 0, device_busy[0], 0, device_busy[1]);
     end
     wait_drain();
+
+    // CREDIT HELD WHERE IT IS NOT SPENT
+    load_held_credit_rows();
+    near_credit_in_spent_slice();
   endtask
 
   // A cheap replica at the last index and a dear one at index 0, both with ample room.
@@ -2085,6 +2089,153 @@ module tdu_tb;
     plan_room[slice][row][7:0] = 8'd255;
     row_used[slice][row] = 1'b1;
   endfunction
+
+  // CREDIT HELD WHERE IT IS NOT SPENT
+  // A link's credit sits in slices that do not spend it while one slice
+  // needs it. The interface (Choosing a replica) lets a slice wait for credit
+  // only when the credit of a device is short in the whole block, and
+  // promises that a lone token or a burst on one device after an idle window
+  // is not delayed. So while the block holds credit of a link, each choice
+  // takes the nearest replica with room, a burst after idle windows meets
+  // the latency limit, and no choice ends as no link credit. Each case keeps
+  // the dispatch words of its tokens and judges them itself, so that a miss
+  // is noted and the run goes on to the next case.
+  localparam int HELD_ROW = 40;             // row of every expert of these cases
+  localparam int HELD_IDLE_EDGES = 3 * WINDOW + 40;
+  localparam int SPENT_NEAR = 33;           // cost 1
+  localparam int SPENT_FAR = 34;            // cost 200
+  localparam int SPENT_FIRST = 60;          // tokens on the slice that spends the near device first
+  localparam int SPENT_THEN = 40;           // tokens on the expert with a near and a far replica
+
+  logic [127:0] kept_word [$];
+  int kept_latency [$];
+  int kept_next = 0;
+  int kept_device = 0;
+  int kept_low = 0;                         // fewest credits of kept_device in the block while draining
+
+  function automatic void keep_start(int device);
+    kept_word.delete();
+    kept_latency.delete();
+    kept_next = dispatched_words;
+    kept_device = device;
+    kept_low = in_block[device];
+  endfunction
+
+  function automatic void keep_new();
+    if (in_block[kept_device] < kept_low) kept_low = in_block[kept_device];
+    while (kept_next < dispatched_words) begin
+      if (dispatched_words - kept_next > RECENT_SLOTS) fail("bench lost dispatch words of a case");
+      kept_word.push_back(recent_word[kept_next % RECENT_SLOTS]);
+      kept_latency.push_back(recent_latency[kept_next % RECENT_SLOTS]);
+      kept_next++;
+    end
+  endfunction
+
+  // wait_drain, keeping every word dispatched on the way.
+  task automatic drain_kept();
+    while (offer_head != offer_tail || beat_head != beat_tail || tokens_outstanding()) begin
+      @(negedge clk);
+      keep_new();
+    end
+    @(negedge clk);
+    keep_new();
+  endtask
+
+  function automatic int kept_worst(int first, int count);
+    int worst;
+    worst = 0;
+    for (int i = first; i < first + count; i++) if (kept_latency[i] > worst) worst = kept_latency[i];
+    return worst;
+  endfunction
+
+  function automatic int kept_late(int first, int count);
+    int late;
+    late = 0;
+    for (int i = first; i < first + count; i++) if (kept_latency[i] > LATENCY_LIMIT) late++;
+    return late;
+  endfunction
+
+  // Every link gets 255 credits, and a new layer holds the rows of the
+  // cases below. Choice B of their tokens names the no-replica row of a
+  // slice that they leave alone.
+  task automatic load_held_credit_rows();
+    int layer;
+    wait_drain();
+    wait_network();
+    for (int device = 0; device < device_count; device++)
+      if (network_total[device] < 255) begin
+        ready_return[device] += 255 - network_total[device];
+        network_total[device] = 255;
+      end
+    cost_plan[SPENT_NEAR] = 8'd1;
+    cost_plan[SPENT_FAR] = 8'd200;
+    push_cost_group(SPENT_NEAR / 8, 0);
+    if (SPENT_FAR / 8 != SPENT_NEAR / 8) push_cost_group(SPENT_FAR / 8, 0);
+
+    plan_single(1, HELD_ROW, random_below(CANDIDATES), SPENT_NEAR, 255);
+    plan_near_far(2, HELD_ROW, SPENT_NEAR, SPENT_FAR);
+    layer = 1 - intake_layer;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      push_map(layer, slice, ROW_NO_REPLICA, 0);
+      if (row_used[slice][HELD_ROW]) push_map(layer, slice, HELD_ROW, 0);
+    end
+    push_swap_begin(0);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      push_occupancy(slice, ROW_NO_REPLICA, 0);
+      if (row_used[slice][HELD_ROW]) push_occupancy(slice, HELD_ROW, 0);
+    end
+    push_swap_end(0);
+    wait_loads();
+    settle_loads();
+  endtask
+
+  // NEAR CREDIT HELD BY A SLICE THAT SPENT IT
+  // Slice 1 takes one choice a cycle on its only replica, on the near
+  // device, for SPENT_FIRST cycles. Slice 2 then takes one choice a cycle
+  // for SPENT_THEN cycles of an expert with replicas on the near device at
+  // cost 1 and on a far device at cost 200, both with room. The network
+  // returns each credit 200 to 300 cycles after its dispatch, so at most 100
+  // of the near device's 255 credits are away, and every choice of slice 2
+  // must take the near replica, every token within the latency limit. Each
+  // round starts after idle windows, at another position of the sweep.
+  task automatic near_credit_in_spent_slice();
+    return_delay_min = 200;
+    return_delay_max = 300;
+    section_start();
+    for (int round = 0; round < 4; round++) begin
+      int near_choices;
+      int worst;
+      int late;
+      wait_network();
+      wait_edges(HELD_IDLE_EDGES);
+      keep_start(SPENT_NEAR);
+      offer_phase = (BURST_PHASE + SPENT_NEAR + 16 * round) % WINDOW;
+      for (int i = 0; i < SPENT_FIRST + SPENT_THEN; i++) begin
+        push_token(make_token(expert_at(i < SPENT_FIRST ? 1 : 2, HELD_ROW), expert_at(3, ROW_NO_REPLICA)), 0,
+                   FLAG_LATENCY, -1, -1, 2, -1);
+        if (i == 0) begin
+          wait_offered();
+          offer_phase = -1;
+        end
+      end
+      drain_kept();
+      if (kept_word.size() != SPENT_FIRST + SPENT_THEN) fail("near credit in a spent slice: tokens lost");
+      near_choices = 0;
+      for (int i = SPENT_FIRST; i < SPENT_FIRST + SPENT_THEN; i++)
+        if (kept_word[i][119:118] == STATUS_DISPATCHED && int'(kept_word[i][117:112]) == SPENT_NEAR) near_choices++;
+      worst = kept_worst(0, SPENT_FIRST + SPENT_THEN);
+      late = kept_late(0, SPENT_FIRST + SPENT_THEN);
+      $display("- near credit held by a spent slice, round %0d: %0d of %0d choices on the near device, worst token %0d cycles, at least %0d of %0d credits in the block",
+               round, near_choices, SPENT_THEN, worst, kept_low, network_total[SPENT_NEAR]);
+      if (near_choices != SPENT_THEN)
+        note_miss($sformatf("near credit held by a spent slice, round %0d: %0d of %0d choices of slice 2 took the far replica while at least %0d of the near device's %0d credits were in the block",
+                            round, SPENT_THEN - near_choices, SPENT_THEN, kept_low, network_total[SPENT_NEAR]));
+      if (late != 0)
+        note_miss($sformatf("near credit held by a spent slice, round %0d: %0d of %0d tokens over the latency limit of %0d, worst %0d cycles",
+                            round, late, SPENT_FIRST + SPENT_THEN, LATENCY_LIMIT, worst));
+    end
+    section_report("near credit held by a spent slice");
+  endtask
 
   // TABLE LOADS
   task automatic run_loads();
