@@ -2075,6 +2075,7 @@ module tdu_tb;
     // CREDIT HELD WHERE IT IS NOT SPENT
     load_held_credit_rows();
     near_credit_in_spent_slice();
+    burst_on_partial_link();
   endtask
 
   // A cheap replica at the last index and a dear one at index 0, both with ample room.
@@ -2106,6 +2107,8 @@ module tdu_tb;
   localparam int SPENT_FAR = 34;            // cost 200
   localparam int SPENT_FIRST = 60;          // tokens on the slice that spends the near device first
   localparam int SPENT_THEN = 40;           // tokens on the expert with a near and a far replica
+  localparam int PARTIAL_LOW = 35;          // link of 64 credits
+  localparam int PARTIAL_HIGH = 36;         // link of 128 credits
 
   logic [127:0] kept_word [$];
   int kept_latency [$];
@@ -2155,18 +2158,22 @@ module tdu_tb;
     return late;
   endfunction
 
-  // Every link gets 255 credits, and a new layer holds the rows of the
-  // cases below. Choice B of their tokens names the no-replica row of a
-  // slice that they leave alone.
+  // Every link but the partial ones gets 255 credits, and a new layer
+  // holds the rows of the cases below. Choice B of their tokens names the
+  // no-replica row of a slice that they leave alone.
   task automatic load_held_credit_rows();
     int layer;
     wait_drain();
     wait_network();
+    if (network_total[PARTIAL_LOW] != 64 || network_total[PARTIAL_HIGH] != 64)
+      fail("partial links not at 64 credits before their cases");
     for (int device = 0; device < device_count; device++)
-      if (network_total[device] < 255) begin
+      if (network_total[device] < 255 && device != PARTIAL_LOW && device != PARTIAL_HIGH) begin
         ready_return[device] += 255 - network_total[device];
         network_total[device] = 255;
       end
+    ready_return[PARTIAL_HIGH] += 64;
+    network_total[PARTIAL_HIGH] = 128;
     cost_plan[SPENT_NEAR] = 8'd1;
     cost_plan[SPENT_FAR] = 8'd200;
     push_cost_group(SPENT_NEAR / 8, 0);
@@ -2174,6 +2181,8 @@ module tdu_tb;
 
     plan_single(1, HELD_ROW, random_below(CANDIDATES), SPENT_NEAR, 255);
     plan_near_far(2, HELD_ROW, SPENT_NEAR, SPENT_FAR);
+    plan_single(4, HELD_ROW, random_below(CANDIDATES), PARTIAL_LOW, 255);
+    plan_single(6, HELD_ROW, random_below(CANDIDATES), PARTIAL_HIGH, 255);
     layer = 1 - intake_layer;
     for (int slice = 0; slice < slice_count; slice++) begin
       push_map(layer, slice, ROW_NO_REPLICA, 0);
@@ -2235,6 +2244,52 @@ module tdu_tb;
                             round, late, SPENT_FIRST + SPENT_THEN, LATENCY_LIMIT, worst));
     end
     section_report("near credit held by a spent slice");
+  endtask
+
+  // BURST ON A LINK BELOW 248 CREDITS
+  // A link of 64 and one of 128 credits, used by no other expert, with
+  // returns 2 to 12 cycles after dispatch. After idle windows one slice
+  // takes 40 choices, one a cycle, on its only replica, on that link. At one
+  // choice a cycle at most 13 credits are away, so the link is not short,
+  // and every token must meet the latency limit. Each link takes a burst
+  // just after the visit of its device and one half a window later.
+  task automatic burst_on_partial_link();
+    return_delay_min = 2;
+    return_delay_max = 12;
+    section_start();
+    for (int trial = 0; trial < 4; trial++) begin
+      int device;
+      int slice;
+      int worst;
+      int late;
+      string when;
+      device = trial < 2 ? PARTIAL_LOW : PARTIAL_HIGH;
+      slice = trial < 2 ? 4 : 6;
+      wait_network();
+      wait_edges(HELD_IDLE_EDGES);
+      keep_start(device);
+      offer_phase = (BURST_PHASE + device + 32 * (trial % 2)) % WINDOW;
+      for (int i = 0; i < BURST_LENGTH; i++) begin
+        push_token(make_token(expert_at(slice, HELD_ROW), expert_at(0, ROW_NO_REPLICA)), 0, FLAG_LATENCY,
+                   -1, -1, 2, -1);
+        if (i == 0) begin
+          wait_offered();
+          offer_phase = -1;
+        end
+      end
+      drain_kept();
+      if (kept_word.size() != BURST_LENGTH) fail("burst on a partial link: tokens lost");
+      worst = kept_worst(0, BURST_LENGTH);
+      late = kept_late(0, BURST_LENGTH);
+      when = trial % 2 == 0 ? string'("just after") : string'("half a window after");
+      $display("- burst on a link of %0d credits, %s the visit: worst token %0d cycles, %0d of %0d over the limit, at most %0d credits away",
+               network_total[device], when, worst, late, BURST_LENGTH, network_total[device] - kept_low);
+      if (late != 0)
+        note_miss($sformatf("burst on a link of %0d credits, %s the visit: %0d of %0d tokens over the latency limit of %0d, worst %0d cycles, with at most %0d credits away",
+                            network_total[device], when, late, BURST_LENGTH, LATENCY_LIMIT, worst,
+                            network_total[device] - kept_low));
+    end
+    section_report("bursts on links below 248 credits");
   endtask
 
   // TABLE LOADS
