@@ -2076,6 +2076,7 @@ module tdu_tb;
     load_held_credit_rows();
     near_credit_in_spent_slice();
     burst_on_partial_link();
+    choice_beside_kept_credit();
   endtask
 
   // A cheap replica at the last index and a dear one at index 0, both with ample room.
@@ -2109,6 +2110,9 @@ module tdu_tb;
   localparam int SPENT_THEN = 40;           // tokens on the expert with a near and a far replica
   localparam int PARTIAL_LOW = 35;          // link of 64 credits
   localparam int PARTIAL_HIGH = 36;         // link of 128 credits
+  localparam int REFUSED = 18;              // link whose network holds no credit at first
+  localparam int REFUSED_RETURNS = 5;
+  localparam int REFUSED_GAP = 200;         // from the first token to the second, less the offset
 
   logic [127:0] kept_word [$];
   int kept_latency [$];
@@ -2158,17 +2162,18 @@ module tdu_tb;
     return late;
   endfunction
 
-  // Every link but the partial ones gets 255 credits, and a new layer
-  // holds the rows of the cases below. Choice B of their tokens names the
-  // no-replica row of a slice that they leave alone.
+  // Every link but the partial ones and the refused one gets 255 credits,
+  // and a new layer holds the rows of the cases below. Choice B of their
+  // tokens names the no-replica row of a slice that they leave alone.
   task automatic load_held_credit_rows();
     int layer;
     wait_drain();
     wait_network();
     if (network_total[PARTIAL_LOW] != 64 || network_total[PARTIAL_HIGH] != 64)
       fail("partial links not at 64 credits before their cases");
+    if (network_total[REFUSED] != 0 || in_block[REFUSED] != 0) fail("refused link not empty before its case");
     for (int device = 0; device < device_count; device++)
-      if (network_total[device] < 255 && device != PARTIAL_LOW && device != PARTIAL_HIGH) begin
+      if (network_total[device] < 255 && device != PARTIAL_LOW && device != PARTIAL_HIGH && device != REFUSED) begin
         ready_return[device] += 255 - network_total[device];
         network_total[device] = 255;
       end
@@ -2183,6 +2188,8 @@ module tdu_tb;
     plan_near_far(2, HELD_ROW, SPENT_NEAR, SPENT_FAR);
     plan_single(4, HELD_ROW, random_below(CANDIDATES), PARTIAL_LOW, 255);
     plan_single(6, HELD_ROW, random_below(CANDIDATES), PARTIAL_HIGH, 255);
+    plan_single(5, HELD_ROW, random_below(CANDIDATES), REFUSED, 255);
+    plan_single(7, HELD_ROW, random_below(CANDIDATES), REFUSED, 255);
     layer = 1 - intake_layer;
     for (int slice = 0; slice < slice_count; slice++) begin
       push_map(layer, slice, ROW_NO_REPLICA, 0);
@@ -2290,6 +2297,95 @@ module tdu_tb;
                             network_total[device] - kept_low));
     end
     section_report("bursts on links below 248 credits");
+  endtask
+
+  // CHOICE BESIDE CREDIT KEPT IN ANOTHER SLICE
+  // No slice holds a credit of the device, and the network keeps back every
+  // credit of it that comes back, so none returns within a trial, as with
+  // returns 1000 cycles after dispatch. A token waits in slice 7, the
+  // network returns five credits 20 to 28 cycles after it, and slice 7, the
+  // only one waiting, is granted them at the next visit and spends one.
+  // REFUSED_GAP cycles and an offset later a token puts choice A in slice 5
+  // and choice B in slice 7, which spends another. Three credits of the
+  // device are then in the block, so choice A must be dispatched to it. The
+  // token is relaxed, so that the model follows a refusal, and the case
+  // judges choice A itself. The offset takes every second position of the
+  // sweep. The credits left in the block are spent after each trial, so
+  // that the next one starts with none.
+  task automatic choice_beside_kept_credit();
+    int refused_count;
+    string refused_offsets;
+    int refused_low;
+    int worst;
+    logic [8:0] expert_a;
+    logic [8:0] expert_b;
+    expert_a = expert_at(5, HELD_ROW);
+    expert_b = expert_at(7, HELD_ROW);
+    return_delay_min = 2;
+    return_delay_max = 12;
+    withhold[REFUSED] = 1'b1;
+    network_total[REFUSED] = REFUSED_RETURNS;
+    ready_return[REFUSED] = REFUSED_RETURNS;
+    refused_count = 0;
+    refused_offsets = "";
+    refused_low = 255;
+    worst = 0;
+    for (int offset = 0; offset < WINDOW; offset += 2) begin
+      logic [127:0] word;
+      int accept_first;
+      int returns_from;
+      // The first token is taken about 48 cycles before the visit of the
+      // device reads its pool, so the five returns are in the pool by then,
+      // and it must be dispatched within the stall limit.
+      offer_phase = (RETURN_PHASE + REFUSED - 48 + 2 * WINDOW) % WINDOW;
+      push_token(make_token(expert_b, expert_at(0, ROW_NO_REPLICA)), 0, FLAG_STALL_BOUND, 0, REFUSED, 2, -1);
+      wait_offered();
+      offer_phase = -1;
+      accept_first = last_accept_edge;
+      returns_from = accept_first + 20;
+      for (int i = 0; i < REFUSED_RETURNS; i++) begin
+        return_at[REFUSED] = returns_from + 2 * i;
+        while (edge_count < returns_from + 2 * i) @(negedge clk);
+      end
+      wait_drain();
+      if (edge_count > accept_first + REFUSED_GAP - 10) fail("choice beside kept credit: first token dispatched late");
+      while (edge_count < accept_first + REFUSED_GAP + offset - 10) @(negedge clk);
+      keep_start(REFUSED);
+      offer_phase = (accept_first - release_edge + REFUSED_GAP + offset) % WINDOW;
+      push_token(make_token(expert_a, expert_b), 0, FLAG_RELAXED, -1, -1, 0, REFUSED);
+      wait_offered();
+      offer_phase = -1;
+      if (last_accept_edge != accept_first + REFUSED_GAP + offset) fail("choice beside kept credit: token taken late");
+      drain_kept();
+      if (kept_word.size() != 1) fail("choice beside kept credit: token lost");
+      word = kept_word[0];
+      if (kept_latency[0] > worst) worst = kept_latency[0];
+      if (word[119:118] != STATUS_DISPATCHED || int'(word[117:112]) != REFUSED) begin
+        if (refused_count == 0)
+          $display("- choice beside kept credit: first miss at offset %0d, status %s after %0d cycles", offset,
+                   status_name(int'(word[119:118])), kept_latency[0]);
+        refused_offsets = refused_count == 0 ? $sformatf("%0d", offset) : $sformatf("%s, %0d", refused_offsets, offset);
+        if (kept_low < refused_low) refused_low = kept_low;
+        refused_count++;
+      end
+
+      // The block spends what is left, so that the next trial starts with
+      // no credit of the device in it.
+      wait_edges(2 * WINDOW);
+      for (int i = in_block[REFUSED]; i > 0; i--)
+        push_token(make_token(expert_b, expert_at(0, ROW_NO_REPLICA)), 0, FLAG_STALL_BOUND, 0, REFUSED, 2, -1);
+      wait_drain();
+      while (due_head[REFUSED] != due_tail[REFUSED]) @(negedge clk);
+      if (in_block[REFUSED] != 0 || ready_return[REFUSED] != REFUSED_RETURNS)
+        fail($sformatf("choice beside kept credit: %0d credits left in the block, %0d in the network",
+                       in_block[REFUSED], ready_return[REFUSED]));
+    end
+    withhold[REFUSED] = 1'b0;
+    $display("- choice beside kept credit: choice A dispatched at %0d of %0d offsets, worst %0d cycles",
+             WINDOW / 2 - refused_count, WINDOW / 2, worst);
+    if (refused_count != 0)
+      note_miss($sformatf("choice beside kept credit: choice A not dispatched to device %0d at %0d of %0d offsets (%s), while at least %0d of its credits were in the block",
+                          REFUSED, refused_count, WINDOW / 2, refused_offsets, refused_low));
   endtask
 
   // TABLE LOADS
@@ -3155,7 +3251,7 @@ module tdu_tb;
     end
     else if (test_name == "contention") run_contention();
     else if (test_name == "credits") begin
-      edge_limit = 30000;
+      edge_limit = 60000;
       run_credits();
     end
     else if (test_name == "loads") run_loads();
