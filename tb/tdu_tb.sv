@@ -2212,6 +2212,12 @@ module tdu_tb;
       else push_token(word, 6, FLAG_LATENCY, 0, device_busy[0], 0, device_busy[1]);
     end
     wait_drain();
+
+    // CREDIT HELD WHERE IT IS NOT SPENT
+    load_held_credit_rows();
+    near_credit_in_spent_slice();
+    burst_on_partial_link();
+    choice_beside_kept_credit();
   endtask
 
   // A cheap replica at the last index and a dear one at index 0, both with ample room.
@@ -2226,6 +2232,302 @@ module tdu_tb;
     plan_room[slice][row][7:0] = 8'd255;
     row_used[slice][row] = 1'b1;
   endfunction
+
+  // CREDIT HELD WHERE IT IS NOT SPENT
+  // A link's credit sits in slices that do not spend it while one slice
+  // needs it. The interface (Choosing a replica) lets a slice wait for credit
+  // only when the credit of a device is short in the whole block, and
+  // promises that a lone token or a burst on one device after an idle window
+  // is not delayed. So while the block holds credit of a link, each choice
+  // takes the nearest replica with room, a burst after idle windows meets
+  // the latency limit, and no choice ends as no link credit. Each case keeps
+  // the dispatch words of its tokens and judges them itself, so that a miss
+  // is noted and the run goes on to the next case.
+  localparam int HELD_ROW = 40;             // row of every expert of these cases
+  localparam int HELD_IDLE_EDGES = 3 * WINDOW + 40;
+  localparam int SPENT_NEAR = 33;           // cost 1
+  localparam int SPENT_FAR = 34;            // cost 200
+  localparam int SPENT_FIRST = 60;          // tokens on the slice that spends the near device first
+  localparam int SPENT_THEN = 40;           // tokens on the expert with a near and a far replica
+  localparam int PARTIAL_LOW = 35;          // link of 64 credits
+  localparam int PARTIAL_HIGH = 36;         // link of 128 credits
+  localparam int REFUSED = 18;              // link whose network holds no credit at first
+  localparam int REFUSED_RETURNS = 5;
+  localparam int REFUSED_GAP = 200;         // from the first token to the second, less the offset
+
+  logic [127:0] kept_word [$];
+  int kept_latency [$];
+  int kept_next = 0;
+  int kept_device = 0;
+  int kept_low = 0;                         // fewest credits of kept_device in the block while draining
+
+  function automatic void keep_start(int device);
+    kept_word.delete();
+    kept_latency.delete();
+    kept_next = dispatched_words;
+    kept_device = device;
+    kept_low = in_block[device];
+  endfunction
+
+  function automatic void keep_new();
+    if (in_block[kept_device] < kept_low) kept_low = in_block[kept_device];
+    while (kept_next < dispatched_words) begin
+      if (dispatched_words - kept_next > RECENT_SLOTS) fail("bench lost dispatch words of a case");
+      kept_word.push_back(recent_word[kept_next % RECENT_SLOTS]);
+      kept_latency.push_back(recent_latency[kept_next % RECENT_SLOTS]);
+      kept_next++;
+    end
+  endfunction
+
+  // wait_drain, keeping every word dispatched on the way.
+  task automatic drain_kept();
+    while (offer_head != offer_tail || beat_head != beat_tail || tokens_outstanding()) begin
+      @(negedge clk);
+      keep_new();
+    end
+    @(negedge clk);
+    keep_new();
+  endtask
+
+  function automatic int kept_worst(int first, int count);
+    int worst;
+    worst = 0;
+    for (int i = first; i < first + count; i++) if (kept_latency[i] > worst) worst = kept_latency[i];
+    return worst;
+  endfunction
+
+  function automatic int kept_late(int first, int count);
+    int late;
+    late = 0;
+    for (int i = first; i < first + count; i++) if (kept_latency[i] > LATENCY_LIMIT) late++;
+    return late;
+  endfunction
+
+  // Every link but the partial ones and the refused one gets 255 credits,
+  // and a new layer holds the rows of the cases below. Choice B of their
+  // tokens names the no-replica row of a slice that they leave alone.
+  task automatic load_held_credit_rows();
+    int layer;
+    wait_drain();
+    wait_network();
+    if (network_total[PARTIAL_LOW] != 64 || network_total[PARTIAL_HIGH] != 64)
+      fail("partial links not at 64 credits before their cases");
+    if (network_total[REFUSED] != 0 || in_block[REFUSED] != 0) fail("refused link not empty before its case");
+    for (int device = 0; device < device_count; device++)
+      if (network_total[device] < 255 && device != PARTIAL_LOW && device != PARTIAL_HIGH && device != REFUSED) begin
+        ready_return[device] += 255 - network_total[device];
+        network_total[device] = 255;
+      end
+    ready_return[PARTIAL_HIGH] += 64;
+    network_total[PARTIAL_HIGH] = 128;
+    cost_plan[SPENT_NEAR] = 8'd1;
+    cost_plan[SPENT_FAR] = 8'd200;
+    push_cost_group(SPENT_NEAR / 8, 0);
+    if (SPENT_FAR / 8 != SPENT_NEAR / 8) push_cost_group(SPENT_FAR / 8, 0);
+
+    plan_single(1, HELD_ROW, random_below(CANDIDATES), SPENT_NEAR, 255);
+    plan_near_far(2, HELD_ROW, SPENT_NEAR, SPENT_FAR);
+    plan_single(4, HELD_ROW, random_below(CANDIDATES), PARTIAL_LOW, 255);
+    plan_single(6, HELD_ROW, random_below(CANDIDATES), PARTIAL_HIGH, 255);
+    plan_single(5, HELD_ROW, random_below(CANDIDATES), REFUSED, 255);
+    plan_single(7, HELD_ROW, random_below(CANDIDATES), REFUSED, 255);
+    layer = 1 - intake_layer;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      push_map(layer, slice, ROW_NO_REPLICA, 0);
+      if (row_used[slice][HELD_ROW]) push_map(layer, slice, HELD_ROW, 0);
+    end
+    push_swap_begin(0);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      push_occupancy(slice, ROW_NO_REPLICA, 0);
+      if (row_used[slice][HELD_ROW]) push_occupancy(slice, HELD_ROW, 0);
+    end
+    push_swap_end(0);
+    wait_loads();
+    settle_loads();
+  endtask
+
+  // NEAR CREDIT HELD BY A SLICE THAT SPENT IT
+  // Slice 1 takes one choice a cycle on its only replica, on the near
+  // device, for SPENT_FIRST cycles. Slice 2 then takes one choice a cycle
+  // for SPENT_THEN cycles of an expert with replicas on the near device at
+  // cost 1 and on a far device at cost 200, both with room. The network
+  // returns each credit 200 to 300 cycles after its dispatch, so at most 100
+  // of the near device's 255 credits are away, and every choice of slice 2
+  // must take the near replica, every token within the latency limit. Each
+  // round starts after idle windows, at another position of the sweep.
+  task automatic near_credit_in_spent_slice();
+    return_delay_min = 200;
+    return_delay_max = 300;
+    section_start();
+    for (int round = 0; round < 4; round++) begin
+      int near_choices;
+      int worst;
+      int late;
+      wait_network();
+      wait_edges(HELD_IDLE_EDGES);
+      keep_start(SPENT_NEAR);
+      offer_phase = (BURST_PHASE + SPENT_NEAR + 16 * round) % WINDOW;
+      for (int i = 0; i < SPENT_FIRST + SPENT_THEN; i++) begin
+        push_token(make_token(expert_at(i < SPENT_FIRST ? 1 : 2, HELD_ROW), expert_at(3, ROW_NO_REPLICA)), 0,
+                   FLAG_LATENCY, -1, -1, 2, -1);
+        if (i == 0) begin
+          wait_offered();
+          offer_phase = -1;
+        end
+      end
+      drain_kept();
+      if (kept_word.size() != SPENT_FIRST + SPENT_THEN) fail("near credit in a spent slice: tokens lost");
+      near_choices = 0;
+      for (int i = SPENT_FIRST; i < SPENT_FIRST + SPENT_THEN; i++)
+        if (kept_word[i][119:118] == STATUS_DISPATCHED && int'(kept_word[i][117:112]) == SPENT_NEAR) near_choices++;
+      worst = kept_worst(0, SPENT_FIRST + SPENT_THEN);
+      late = kept_late(0, SPENT_FIRST + SPENT_THEN);
+      $display("- near credit held by a spent slice, round %0d: %0d of %0d choices on the near device, worst token %0d cycles, at least %0d of %0d credits in the block",
+               round, near_choices, SPENT_THEN, worst, kept_low, network_total[SPENT_NEAR]);
+      if (near_choices != SPENT_THEN)
+        note_miss($sformatf("near credit held by a spent slice, round %0d: %0d of %0d choices of slice 2 took the far replica while at least %0d of the near device's %0d credits were in the block",
+                            round, SPENT_THEN - near_choices, SPENT_THEN, kept_low, network_total[SPENT_NEAR]));
+      if (late != 0)
+        note_miss($sformatf("near credit held by a spent slice, round %0d: %0d of %0d tokens over the latency limit of %0d, worst %0d cycles",
+                            round, late, SPENT_FIRST + SPENT_THEN, LATENCY_LIMIT, worst));
+    end
+    section_report("near credit held by a spent slice");
+  endtask
+
+  // BURST ON A LINK BELOW 248 CREDITS
+  // A link of 64 and one of 128 credits, used by no other expert, with
+  // returns 2 to 12 cycles after dispatch. After idle windows one slice
+  // takes 40 choices, one a cycle, on its only replica, on that link. At one
+  // choice a cycle at most 13 credits are away, so the link is not short,
+  // and every token must meet the latency limit. Each link takes a burst
+  // just after the visit of its device and one half a window later.
+  task automatic burst_on_partial_link();
+    return_delay_min = 2;
+    return_delay_max = 12;
+    section_start();
+    for (int trial = 0; trial < 4; trial++) begin
+      int device;
+      int slice;
+      int worst;
+      int late;
+      string when;
+      device = trial < 2 ? PARTIAL_LOW : PARTIAL_HIGH;
+      slice = trial < 2 ? 4 : 6;
+      wait_network();
+      wait_edges(HELD_IDLE_EDGES);
+      keep_start(device);
+      offer_phase = (BURST_PHASE + device + 32 * (trial % 2)) % WINDOW;
+      for (int i = 0; i < BURST_LENGTH; i++) begin
+        push_token(make_token(expert_at(slice, HELD_ROW), expert_at(0, ROW_NO_REPLICA)), 0, FLAG_LATENCY,
+                   -1, -1, 2, -1);
+        if (i == 0) begin
+          wait_offered();
+          offer_phase = -1;
+        end
+      end
+      drain_kept();
+      if (kept_word.size() != BURST_LENGTH) fail("burst on a partial link: tokens lost");
+      worst = kept_worst(0, BURST_LENGTH);
+      late = kept_late(0, BURST_LENGTH);
+      when = trial % 2 == 0 ? string'("just after") : string'("half a window after");
+      $display("- burst on a link of %0d credits, %s the visit: worst token %0d cycles, %0d of %0d over the limit, at most %0d credits away",
+               network_total[device], when, worst, late, BURST_LENGTH, network_total[device] - kept_low);
+      if (late != 0)
+        note_miss($sformatf("burst on a link of %0d credits, %s the visit: %0d of %0d tokens over the latency limit of %0d, worst %0d cycles, with at most %0d credits away",
+                            network_total[device], when, late, BURST_LENGTH, LATENCY_LIMIT, worst,
+                            network_total[device] - kept_low));
+    end
+    section_report("bursts on links below 248 credits");
+  endtask
+
+  // CHOICE BESIDE CREDIT KEPT IN ANOTHER SLICE
+  // No slice holds a credit of the device, and the network keeps back every
+  // credit of it that comes back, so none returns within a trial, as with
+  // returns 1000 cycles after dispatch. A token waits in slice 7, the
+  // network returns five credits 20 to 28 cycles after it, and slice 7, the
+  // only one waiting, is granted them at the next visit and spends one.
+  // REFUSED_GAP cycles and an offset later a token puts choice A in slice 5
+  // and choice B in slice 7, which spends another. Three credits of the
+  // device are then in the block, so choice A must be dispatched to it. The
+  // token is relaxed, so that the model follows a refusal, and the case
+  // judges choice A itself. The offset takes every second position of the
+  // sweep. The credits left in the block are spent after each trial, so
+  // that the next one starts with none.
+  task automatic choice_beside_kept_credit();
+    int refused_count;
+    string refused_offsets;
+    int refused_low;
+    int worst;
+    logic [8:0] expert_a;
+    logic [8:0] expert_b;
+    expert_a = expert_at(5, HELD_ROW);
+    expert_b = expert_at(7, HELD_ROW);
+    return_delay_min = 2;
+    return_delay_max = 12;
+    withhold[REFUSED] = 1'b1;
+    network_total[REFUSED] = REFUSED_RETURNS;
+    ready_return[REFUSED] = REFUSED_RETURNS;
+    refused_count = 0;
+    refused_offsets = "";
+    refused_low = 255;
+    worst = 0;
+    for (int offset = 0; offset < WINDOW; offset += 2) begin
+      logic [127:0] word;
+      int accept_first;
+      int returns_from;
+      // The first token is taken about 48 cycles before the visit of the
+      // device reads its pool, so the five returns are in the pool by then,
+      // and it must be dispatched within the stall limit.
+      offer_phase = (RETURN_PHASE + REFUSED - 48 + 2 * WINDOW) % WINDOW;
+      push_token(make_token(expert_b, expert_at(0, ROW_NO_REPLICA)), 0, FLAG_STALL_BOUND, 0, REFUSED, 2, -1);
+      wait_offered();
+      offer_phase = -1;
+      accept_first = last_accept_edge;
+      returns_from = accept_first + 20;
+      for (int i = 0; i < REFUSED_RETURNS; i++) begin
+        return_at[REFUSED] = returns_from + 2 * i;
+        while (edge_count < returns_from + 2 * i) @(negedge clk);
+      end
+      wait_drain();
+      if (edge_count > accept_first + REFUSED_GAP - 10) fail("choice beside kept credit: first token dispatched late");
+      while (edge_count < accept_first + REFUSED_GAP + offset - 10) @(negedge clk);
+      keep_start(REFUSED);
+      offer_phase = (accept_first - release_edge + REFUSED_GAP + offset) % WINDOW;
+      push_token(make_token(expert_a, expert_b), 0, FLAG_RELAXED, -1, -1, 0, REFUSED);
+      wait_offered();
+      offer_phase = -1;
+      if (last_accept_edge != accept_first + REFUSED_GAP + offset) fail("choice beside kept credit: token taken late");
+      drain_kept();
+      if (kept_word.size() != 1) fail("choice beside kept credit: token lost");
+      word = kept_word[0];
+      if (kept_latency[0] > worst) worst = kept_latency[0];
+      if (word[119:118] != STATUS_DISPATCHED || int'(word[117:112]) != REFUSED) begin
+        if (refused_count == 0)
+          $display("- choice beside kept credit: first miss at offset %0d, status %s after %0d cycles", offset,
+                   status_name(int'(word[119:118])), kept_latency[0]);
+        refused_offsets = refused_count == 0 ? $sformatf("%0d", offset) : $sformatf("%s, %0d", refused_offsets, offset);
+        if (kept_low < refused_low) refused_low = kept_low;
+        refused_count++;
+      end
+
+      // The block spends what is left, so that the next trial starts with
+      // no credit of the device in it.
+      wait_edges(2 * WINDOW);
+      for (int i = in_block[REFUSED]; i > 0; i--)
+        push_token(make_token(expert_b, expert_at(0, ROW_NO_REPLICA)), 0, FLAG_STALL_BOUND, 0, REFUSED, 2, -1);
+      wait_drain();
+      while (due_head[REFUSED] != due_tail[REFUSED]) @(negedge clk);
+      if (in_block[REFUSED] != 0 || ready_return[REFUSED] != REFUSED_RETURNS)
+        fail($sformatf("choice beside kept credit: %0d credits left in the block, %0d in the network",
+                       in_block[REFUSED], ready_return[REFUSED]));
+    end
+    withhold[REFUSED] = 1'b0;
+    $display("- choice beside kept credit: choice A dispatched at %0d of %0d offsets, worst %0d cycles",
+             WINDOW / 2 - refused_count, WINDOW / 2, worst);
+    if (refused_count != 0)
+      note_miss($sformatf("choice beside kept credit: choice A not dispatched to device %0d at %0d of %0d offsets (%s), while at least %0d of its credits were in the block",
+                          REFUSED, refused_count, WINDOW / 2, refused_offsets, refused_low));
+  endtask
 
   // TABLE LOADS
   task automatic run_loads();
@@ -3090,7 +3392,7 @@ module tdu_tb;
     end
     else if (test_name == "contention") run_contention();
     else if (test_name == "credits") begin
-      edge_limit = 30000;
+      edge_limit = 60000;
       run_credits();
     end
     else if (test_name == "loads") run_loads();
