@@ -34,7 +34,7 @@ module tdu_csr
   input  logic [31:0] drop_room,
   input  logic [31:0] drop_replica,
   input  logic [31:0] drop_credit,
-  input  logic [DEVICE_W-1:0] pool_read_device, // pool on the allocator's read port
+  output logic [DEVICE_W-1:0] pool_read_device,
   input  logic [COUNT_W-1:0] pool_read_value
 );
 
@@ -63,15 +63,15 @@ module tdu_csr
   // HANDSHAKE
   // The receiver and its read data are cleared only by the register-port
   // reset, so an access that meets a core reset either completes with the
-  // value from before it or waits for its end. A pool read waits until the
-  // allocator's sweep puts that pool on its read port, at most one window.
+  // value from before it or waits for its end.
   logic busy;
   logic pool_address;
   logic done;
   logic [31:0] read_value;
 
   assign pool_address = (hold_addr[15:8] == POOL_PAGE) & (hold_addr[1:0] == 2'b00);
-  assign done = busy & rst_n & (hold_write | ~pool_address | (pool_read_device == hold_addr[2 +: DEVICE_W]));
+  assign done = busy & rst_n;
+  assign pool_read_device = hold_addr[2 +: DEVICE_W];
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin

@@ -1,10 +1,12 @@
-// Link credit allocator with one pool per device and a sweep that reclaims and grants slice quotas.
+// Link credit allocator with one pool per device, a sweep that reclaims and grants slice quotas, and recalls out of turn.
 module tdu_link_alloc
   import tdu_pkg::*;
 #(
   localparam int SLICE_W = $clog2(SLICES),
   localparam int SWEEP_W = DEVICE_W + SLICE_W,  // device and sweep count modulo 8
-  localparam int SUM_W = COUNT_W + SLICE_W
+  localparam int SUM_W = COUNT_W + SLICE_W,
+  localparam int BUSY_GRANT_MAX = 16,         // to a busy slice at a regular visit
+  localparam int RESERVE = 16                 // pool kept for requests when idle slices are refilled
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -32,7 +34,7 @@ module tdu_link_alloc
   input  logic [SLICES-1:0][DEVICE_W-1:0] request_device,  // of the stall notice or the request
 
   // REGISTERS
-  output logic [DEVICE_W-1:0] pool_read_device,  // pool on the read port this cycle
+  input  logic [DEVICE_W-1:0] pool_read_device,
   output logic [COUNT_W-1:0] pool_read_value,
   output logic pool_saturated                   // pulse
 );
@@ -56,30 +58,49 @@ module tdu_link_alloc
   localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
 
   // SWEEP
-  // The sweep is kept both as a count and as a one-hot ring, so that every
-  // stage selects its pool by a fixed rotation instead of a decoder.
-  logic [SWEEP_W-1:0] sweep;                    // visit of the next reclaim
+  // The regular sweep is kept both as a count and as a one-hot ring. A
+  // recall takes the place of a regular visit for one cycle, so every stage
+  // carries the visit that it holds. AHEAD marks the devices that the sweep
+  // reaches within the next AHEAD_EDGES launches, which a recall avoids, so
+  // that a regular visit never meets a recall of its device in flight.
+  localparam int AHEAD_EDGES = GRANT_STAGE + 3;
+
+  logic [SWEEP_W-1:0] sweep;                    // next regular visit
   logic [DEVICES-1:0] sweep_select;
+  logic [DEVICES-1:0] ahead;
   logic [GRANT_STAGE:1] stage_valid;
+  logic [GRANT_STAGE:1][SWEEP_W-1:0] stage_visit;
+  logic [ADD_STAGE:1] stage_recall;
+  logic launch_recall;                          // this cycle's launch is an inserted recall
+  logic [DEVICES-1:0] launch_select;            // one-hot, the device that the reclaim register loads
+  logic [SWEEP_W-1:0] launch_visit;
+  logic reclaim_inserted;
+  logic reclaim_recall;
+  logic [SWEEP_W-1:0] reclaim_visit;
 
-  function automatic logic [SWEEP_W-1:0] visit_at(logic [SWEEP_W-1:0] next_visit, int stage);
-    return next_visit - SWEEP_W'(stage + 1);
-  endfunction
-
-  function automatic logic [DEVICES-1:0] select_at(logic [DEVICES-1:0] next_select, int stage);
-    return (next_select >> (stage + 1)) | (next_select << (DEVICES - stage - 1));
+  function automatic logic [DEVICES-1:0] decode(logic [SWEEP_W-1:0] visit);
+    return DEVICES'(1) << visit[DEVICE_W-1:0];
   endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep <= '0;
       sweep_select <= DEVICES'(1);
+      ahead <= {{(DEVICES-AHEAD_EDGES){1'b0}}, {AHEAD_EDGES{1'b1}}};
       stage_valid <= '0;
     end else begin
-      sweep <= sweep + 1'b1;
-      sweep_select <= {sweep_select[DEVICES-2:0], sweep_select[DEVICES-1]};
+      if (!launch_recall) begin
+        sweep <= sweep + 1'b1;
+        sweep_select <= {sweep_select[DEVICES-2:0], sweep_select[DEVICES-1]};
+        ahead <= {ahead[DEVICES-2:0], ahead[DEVICES-1]};
+      end
       stage_valid <= {stage_valid[GRANT_STAGE-1:1], reclaim_valid};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_visit <= {stage_visit[GRANT_STAGE-1:1], reclaim_visit};
+    stage_recall <= {stage_recall[ADD_STAGE-1:1], reclaim_recall};
   end
 
   // CREDIT RETURN WINDOW
@@ -103,31 +124,74 @@ module tdu_link_alloc
   assign window_open = open_count == $bits(open_count)'(OPEN_COUNT);
   assign returned = window_open ? credit_flop : '0;
 
-  // WAITING FLAGS
-  // A flag is cleared when its device is reclaimed and set again by any stall
-  // notice after that edge, so a notice that lands between the reclaim and
-  // the grant still marks the device at its next visit.
-  logic [DEVICES-1:0] waiting_flag;
-  logic [DEVICES-1:0] waiting_set;
+  // RECALL FLAGS
+  // A stall notice sets the recall flag of its device, and the next launch
+  // of the device clears it. The flag is set again by any notice after that
+  // edge, so a notice that lands between a reclaim and its grant still calls
+  // a visit. A visit that finds slices waiting and nothing to give them
+  // calls the next one, since a busy slice kept its credits at this one.
+  logic [DEVICES-1:0] recall_flag;
+  logic [DEVICES-1:0] recall_set;
   logic [SLICES-1:0] reply_waiting_q;
+  logic share_starved;                          // the visit at the share stage has waiting slices and no credit
 
   always_comb begin
-    waiting_set = '0;
+    recall_set = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (stall_valid[s]) begin
-        waiting_set[request_device[s]] = 1'b1;
+        recall_set[request_device[s]] = 1'b1;
       end
     end
-    if (stage_valid[REPLY_STAGE] && reply_waiting_q != '0) begin
-      waiting_set = waiting_set | select_at(sweep_select, REPLY_STAGE);
+    if (stage_valid[SHARE_STAGE] && share_starved) begin
+      recall_set = recall_set | decode(stage_visit[SHARE_STAGE]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting_flag <= '0;
+      recall_flag <= '0;
     end else begin
-      waiting_flag <= waiting_set | (waiting_flag & ~sweep_select);
+      recall_flag <= recall_set | (recall_flag & ~launch_select);
+    end
+  end
+
+  // RECALL CHOICE
+  // A recall is inserted at most every other edge, so the regular sweep
+  // keeps at least half its rate. It skips a device with a visit in flight,
+  // one that the sweep reaches soon, whose regular visit then serves as the
+  // recall, and the device of a grant out of turn whose refresh leaves at the
+  // same edge as the reclaim would.
+  logic [DEVICES-1:0] visiting;                 // launched and not yet past its grant
+  logic [DEVICES-1:0] recall_ready;
+  logic [DEVICES-1:0] recall_upper;
+  logic [DEVICES-1:0] recall_pick_from;
+  logic [DEVICES-1:0] recall_select;
+  logic [DEVICE_W-1:0] recall_device;
+  logic top_up_valid;
+  logic [DEVICE_W-1:0] top_up_device;
+
+  always_comb begin
+    recall_ready = recall_flag & ~visiting & ~ahead;
+    if (top_up_valid) begin
+      recall_ready[top_up_device] = 1'b0;
+    end
+    recall_upper = recall_ready & ~(sweep_select - 1'b1);
+    recall_pick_from = recall_upper != '0 ? recall_upper : recall_ready;
+    recall_select = recall_pick_from & (~recall_pick_from + 1'b1);
+    recall_device = '0;
+    for (int d = 0; d < DEVICES; d++) begin
+      recall_device = recall_device | (recall_select[d] ? DEVICE_W'(d) : '0);
+    end
+    launch_recall = reclaim_valid && !reclaim_inserted && recall_ready != '0;
+    launch_select = launch_recall ? recall_select : sweep_select;
+    launch_visit = launch_recall ? {sweep[SWEEP_W-1:DEVICE_W], recall_device} : sweep;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visiting <= '0;
+    end else begin
+      visiting <= (visiting & ~(stage_valid[GRANT_STAGE] ? decode(stage_visit[GRANT_STAGE]) : '0)) | launch_select;
     end
   end
 
@@ -137,10 +201,16 @@ module tdu_link_alloc
       reclaim_valid <= 1'b0;
       reclaim_device <= '0;
       reclaim_hold <= 1'b1;
+      reclaim_inserted <= 1'b0;
+      reclaim_recall <= 1'b0;
+      reclaim_visit <= '0;
     end else begin
       reclaim_valid <= 1'b1;
-      reclaim_device <= sweep[DEVICE_W-1:0];
-      reclaim_hold <= (waiting_flag & sweep_select) == '0;
+      reclaim_device <= launch_visit[DEVICE_W-1:0];
+      reclaim_hold <= !launch_recall && (recall_flag & sweep_select) == '0;
+      reclaim_inserted <= launch_recall;
+      reclaim_recall <= launch_recall || (recall_flag & sweep_select) != '0;
+      reclaim_visit <= launch_visit;
     end
   end
 
@@ -188,12 +258,10 @@ module tdu_link_alloc
   end
 
   // TOP-UP GRANT STATE
-  logic top_up_valid;
-  logic top_up_blocked;                         // the sweep grants the chosen slice at the same edge
+  logic top_up_blocked;
+  logic [DEVICES-1:0] top_up_select;            // one-hot, the pool that the grant takes from                         // the sweep grants the chosen slice at the same edge
   logic top_up_go;
   logic [SLICES-1:0] top_up_slice;
-  logic [DEVICE_W-1:0] top_up_device;
-  logic [DEVICES-1:0] top_up_select;            // one-hot, the pool that the grant takes from
   logic [COUNT_W-1:0] top_up_pool;
   logic [COUNT_W-1:0] top_up_amount;
   logic [COUNT_W-1:0] top_up_left;
@@ -206,7 +274,6 @@ module tdu_link_alloc
   logic [DEVICES-1:0][COUNT_W-1:0] pool;
   logic [DEVICES-1:0][COUNT_W-1:0] pool_next;
   logic [DEVICES-1:0] pool_overflow;
-  logic [DEVICES-1:0] add_select;
   logic [DEVICES-1:0] write_select;
   logic [COUNT_W-1:0] add_pool;
   logic [SUM_W:0] add_total;
@@ -217,20 +284,19 @@ module tdu_link_alloc
   logic [COUNT_W+1:0] write_total;
   logic [COUNT_W-1:0] write_value;
 
-  assign add_select = select_at(sweep_select, SUM_STAGE);
-  assign write_select = select_at(sweep_select, GRANT_STAGE);
+  assign write_select = decode(stage_visit[GRANT_STAGE]);
 
-  always_comb begin
-    add_pool = '0;
-    for (int d = 0; d < DEVICES; d++) begin
-      add_pool = add_pool | (add_select[d] ? pool[d] : '0);
-    end
-  end
+  logic [DEVICE_W-1:0] add_device;
+  logic [DEVICE_W-1:0] write_device;
 
-  assign add_total = (SUM_W+1)'(add_pool) + (SUM_W+1)'((add_select & returned) != '0) + (SUM_W+1)'(sum_q);
+  assign add_device = stage_visit[SUM_STAGE][DEVICE_W-1:0];
+  assign write_device = stage_visit[GRANT_STAGE][DEVICE_W-1:0];
+  assign add_pool = pool[add_device];
+
+  assign add_total = (SUM_W+1)'(add_pool) + (SUM_W+1)'(returned[add_device]) + (SUM_W+1)'(sum_q);
   assign add_overflow = add_total > (SUM_W+1)'(COUNT_MAX);
   assign add_value = add_overflow ? COUNT_MAX : add_total[COUNT_W-1:0];
-  assign write_total = (COUNT_W+2)'(leftover) + (COUNT_W+2)'(returned_since) + (COUNT_W+2)'((write_select & returned) != '0);
+  assign write_total = (COUNT_W+2)'(leftover) + (COUNT_W+2)'(returned_since) + (COUNT_W+2)'(returned[write_device]);
   assign write_value = write_total > (COUNT_W+2)'(COUNT_MAX) ? COUNT_MAX : write_total[COUNT_W-1:0];
 
   always_comb begin
@@ -256,8 +322,7 @@ module tdu_link_alloc
     end
   end
 
-  assign pool_read_device = DEVICE_W'(visit_at(sweep, SUM_STAGE));
-  assign pool_read_value = add_pool;
+  assign pool_read_value = pool[pool_read_device];
 
   // SPLIT INPUTS
   logic [COUNT_W-1:0] split_pool;
@@ -275,12 +340,12 @@ module tdu_link_alloc
   end
 
   // SPLIT RANK
-  // Idle slices that keep less than KEEP share the pool as demanding slices
-  // do, each up to KEEP. When that share is below one, idle slices that keep
-  // nothing get one credit each instead, in order from the start while the
-  // pool lasts, so each one compares the number of such slices ahead of it
-  // with the pool. The start slice moves by one at each visit of a device,
-  // and neighbouring devices start at different slices.
+  // Idle slices that keep nothing get one credit each, in order from the
+  // start while the pool lasts, so each one compares the number of such
+  // slices ahead of it with the pool. The start slice moves by one at each
+  // visit of a device, and neighbouring devices start at different slices.
+  // A recall gives idle slices nothing, since it is made to free their
+  // credits for a slice that needs them.
   logic [SWEEP_W-1:0] rank_visit;
   logic [SLICE_W-1:0] start;
   logic [SLICES-1:0] idle;
@@ -298,13 +363,17 @@ module tdu_link_alloc
   logic [SLICES-1:0] short_idle;
   logic [SLICE_W:0] short_count;
 
-  assign rank_visit = visit_at(sweep, ADD_STAGE);
+  assign rank_visit = stage_visit[ADD_STAGE];
   assign start = SLICE_W'((rank_visit >> DEVICE_W) + rank_visit);
   assign pool_limit = split_pool > COUNT_W'(SLICES) ? (SLICE_W+1)'(SLICES) : (SLICE_W+1)'(split_pool);
 
   always_comb begin
     if (split_waiting != '0) begin
       demand = split_waiting;
+      idle = '0;
+      short_idle = '0;
+    end else if (stage_recall[ADD_STAGE]) begin
+      demand = split_busy;
       idle = '0;
       short_idle = '0;
     end else begin
@@ -357,6 +426,8 @@ module tdu_link_alloc
   logic [SLICES-1:0] rank_demand;
   logic [SLICES-1:0] rank_first;
   logic [SLICE_W:0] rank_demand_count;
+  logic rank_waiting;
+  logic rank_recall;
   logic [COUNT_W-1:0] rank_rest;
   logic [2:0] rank_returned;
 
@@ -367,15 +438,21 @@ module tdu_link_alloc
     rank_demand <= demand;
     rank_first <= first;
     rank_demand_count <= demand_count;
+    rank_waiting <= split_waiting != '0;
+    rank_recall <= stage_recall[ADD_STAGE];
     // Ones go out while the pool lasts, so the rest follows from the counts alone.
     rank_rest <= split_pool > COUNT_W'(idle_count) ? split_pool - COUNT_W'(idle_count) : '0;
-    rank_returned <= 3'((select_at(sweep_select, ADD_STAGE) & returned) != '0);
+    rank_returned <= 3'(returned[stage_visit[ADD_STAGE][DEVICE_W-1:0]]);
   end
 
   // SPLIT SHARE
   // Each demanding slice gets the rest shifted right by ceil(log2 n), and the
-  // first one from the start also gets what that leaves over, each up to
-  // GRANT_MAX. What the demanding slices leave refills the short idle slices.
+  // first one from the start also gets what that leaves over. A waiting
+  // slice, and a busy one at a recall, gets up to GRANT_MAX. A busy slice
+  // at a regular visit gets at most BUSY_GRANT_MAX and takes more by
+  // requests, so that the pool keeps what it does not spend.
+  // What the demanding slices leave refills the short idle slices.
+  logic [COUNT_W-1:0] share_limit;
   logic [COUNT_W-1:0] share;
   logic [COUNT_W-1:0] share_capped;
   logic [SLICE_W-1:0] others;
@@ -383,11 +460,12 @@ module tdu_link_alloc
   logic [COUNT_W-1:0] first_amount;
   logic [COUNT_W-1:0] first_capped;
 
-  assign share_capped = share > COUNT_W'(GRANT_MAX) ? COUNT_W'(GRANT_MAX) : share;
+  assign share_limit = rank_waiting || rank_recall ? COUNT_W'(GRANT_MAX) : COUNT_W'(BUSY_GRANT_MAX);
+  assign share_capped = share > share_limit ? share_limit : share;
   assign others = rank_demand_count == '0 ? '0 : SLICE_W'(rank_demand_count - 1'b1);
   assign others_total = COUNT_W'(share_capped * COUNT_W'(others));
   assign first_amount = rank_rest - others_total;
-  assign first_capped = first_amount > COUNT_W'(GRANT_MAX) ? COUNT_W'(GRANT_MAX) : first_amount;
+  assign first_capped = first_amount > share_limit ? share_limit : first_amount;
 
   always_comb begin
     if (rank_demand_count > (SLICE_W+1)'(4)) begin
@@ -409,6 +487,7 @@ module tdu_link_alloc
   logic [COUNT_W-1:0] share_each;
   logic [COUNT_W-1:0] share_first_amount;
   logic [COUNT_W-1:0] share_rest;               // after the demanding slices
+  logic share_waiting;
   logic [2:0] share_returned;
 
   always_ff @(posedge clk) begin
@@ -419,31 +498,38 @@ module tdu_link_alloc
     share_first <= rank_first;
     share_each <= share_capped;
     share_first_amount <= first_capped;
+    share_waiting <= rank_waiting;
     if (rank_demand_count != '0) begin
       share_rest <= first_amount - first_capped;
     end else begin
       share_rest <= rank_rest;
     end
-    share_returned <= rank_returned + 3'((select_at(sweep_select, RANK_STAGE) & returned) != '0);
+    share_returned <= rank_returned + 3'(returned[stage_visit[RANK_STAGE][DEVICE_W-1:0]]);
   end
 
   // GRANTS
-  // Short idle slices share what the demanding slices left, each up to KEEP
-  // on top of a one. What is not granted stays in the pool, where requests
-  // take it.
+  // Short idle slices share what the demanding slices left above RESERVE,
+  // each up to KEEP on top of a one. What is not granted stays in the pool,
+  // where requests take it, so a burst on a link of few credits finds a
+  // grant out of turn there.
+  assign share_starved = share_waiting && share_first_amount == '0;
+
+  logic [COUNT_W-1:0] fill_base;
   logic [COUNT_W-1:0] fill_share;
   logic [COUNT_W-1:0] fill;
   logic [SLICES-1:0][COUNT_W-1:0] sweep_grant;
 
+  assign fill_base = share_rest > COUNT_W'(RESERVE) ? share_rest - COUNT_W'(RESERVE) : '0;
+
   always_comb begin
     if (share_short_count > (SLICE_W+1)'(4)) begin
-      fill_share = share_rest >> 3;
+      fill_share = fill_base >> 3;
     end else if (share_short_count > (SLICE_W+1)'(2)) begin
-      fill_share = share_rest >> 2;
+      fill_share = fill_base >> 2;
     end else if (share_short_count > (SLICE_W+1)'(1)) begin
-      fill_share = share_rest >> 1;
+      fill_share = fill_base >> 1;
     end else begin
-      fill_share = share_rest;
+      fill_share = fill_base;
     end
     fill = fill_share > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : fill_share;
   end
@@ -462,7 +548,7 @@ module tdu_link_alloc
 
   always_ff @(posedge clk) begin
     leftover <= share_rest - COUNT_W'(share_short_count) * fill;
-    returned_since <= share_returned + 3'((select_at(sweep_select, SHARE_STAGE) & returned) != '0);
+    returned_since <= share_returned + 3'(returned[stage_visit[SHARE_STAGE][DEVICE_W-1:0]]);
   end
 
   // CREDIT REQUESTS
@@ -474,8 +560,9 @@ module tdu_link_alloc
   //
   // The grant is chosen one edge before it leaves and takes its pool at
   // that edge. When the sweep grants the chosen slice anything at that edge,
-  // the port is the sweep's, and the request goes back to pending. It skips a device whose pool the sweep holds between its read
-  // and its write, or whose reclaim leaves at the same edge, since either
+  // the port is the sweep's, and the request goes back to pending. It skips
+  // a device whose pool a visit holds between its read and its write, and
+  // the two devices that the next regular reclaim can load, since either
   // would lose the grant. After a slice is served, its requests are ignored
   // for the six edges in which they can still predate the grant, so it has
   // at most one grant out of turn in flight.
@@ -495,13 +582,17 @@ module tdu_link_alloc
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       logic fresh;
+      logic held;
       logic [DEVICE_W-1:0] offset;
       fresh = request_valid[s] && blind[s] == '0;
       asking[s] = pending[s] || fresh;
       asking_device[s] = fresh ? request_device[s] : pending_device[s];
-      offset = DEVICE_W'(sweep) + DEVICE_W'(1) - asking_device[s];
-      eligible[s] = asking[s] && offset != '0
-          && !(offset >= DEVICE_W'(SUM_STAGE + 1) && offset <= DEVICE_W'(GRANT_STAGE + 1));
+      offset = asking_device[s] - DEVICE_W'(sweep);
+      held = 1'b0;
+      for (int k = REPLY_STAGE; k <= SHARE_STAGE; k++) begin
+        held = held | (stage_valid[k] && stage_visit[k][DEVICE_W-1:0] == asking_device[s]);
+      end
+      eligible[s] = asking[s] && offset > DEVICE_W'(1) && !held;
     end
 
     chosen = '0;
@@ -597,10 +688,21 @@ module tdu_link_alloc
         refresh_device[s] <= top_up_device;
         refresh_grant[s] <= top_up_amount;
       end else begin
-        refresh_device[s] <= DEVICE_W'(visit_at(sweep, SHARE_STAGE));
+        refresh_device[s] <= stage_visit[SHARE_STAGE][DEVICE_W-1:0];
         refresh_grant[s] <= sweep_grant[s];
       end
     end
   end
+
+  // CHECKS
+  // A device is never visited twice at once, since the second visit would
+  // read its pool before the first one writes it.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && reclaim_valid) begin
+      assert ((visiting & launch_select) == '0);
+    end
+  end
+`endif
 
 endmodule

@@ -3127,6 +3127,7 @@ module tdu_tb;
   // BOTH RESETS TOGETHER
   task automatic run_reset_both();
     int rounds;
+    bit resets_started;
     rounds = 2;
     plan_costs();
     plan_credits(64, 16);
@@ -3151,6 +3152,7 @@ module tdu_tb;
       generator = GEN_RANDOM;
       generator_flags = FLAG_RELAXED;
       generator_budget = 100000;
+      resets_started = 1'b0;
       fork
         begin
           wait_edges(100 + random_below(500));
@@ -3165,7 +3167,9 @@ module tdu_tb;
         end
         begin
           wait_edges(50);
-          while (reg_rst_n) begin
+          // The loop ends on the reset branch's flag, since an access that
+          // waits out the whole register-port reset never sees reg_rst_n low.
+          while (!resets_started) begin
             logic [31:0] value;
             int edge_request;
             int edge_ack;
@@ -3181,6 +3185,7 @@ module tdu_tb;
             begin
               wait (!rst_n);
               assert_reg_reset();
+              resets_started = 1'b1;
               generator = GEN_NONE;
               offer_head = offer_tail;
               beat_head = beat_tail;
