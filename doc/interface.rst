@@ -107,19 +107,21 @@ device is spent. Choices of one slice are handled one at a time in the order
 in which their tokens were taken, choice A before choice B, so each sees the
 room that the one before it left.
 
-Each slice keeps up to 16 credits of every device and asks the top for more
-as soon as it runs low, so while the pool of a device holds credit, a choice
-goes to the first candidate with room in that order, with no delay. The
-outcome of every choice then follows from the tables alone. When the credit
-of a device is short in the whole block, the slice waits for credit and tries
-again every cycle, for up to 128 cycles, and then gives status *no link
-credit*. How credits are shared out is in the *Link credits* section of the
-implementation plan. It guarantees that credits are conserved, that a slice
-with a hot expert takes one choice per cycle, also as it moves from one
-replica to the next, and that a lone token or a burst on one device after an
-idle window is not delayed. When the network holds at least 248 credits of a
-device and every slice has been idle for three windows, every slice keeps 16
-of them and ``POOL`` of that device reads 128 less than the network holds.
+An idle slice keeps up to 16 credits of every device, and every slice asks
+the top for more as soon as it runs low, so while the pool of a device holds
+credit, a choice goes to the first candidate with room in that order, with no
+delay. The outcome of every choice then follows from the tables alone. When a
+slice lacks credit of a device, it waits and tries again every cycle, and the
+top recalls what other slices keep of that device without spending it. When
+the credit of a device is short in the whole block, the slice waits for up to
+128 cycles and then gives status *no link credit*. How credits are shared out
+is in the *Link credits* section of the implementation plan. It guarantees
+that credits are conserved, that a slice with a hot expert takes one choice
+per cycle, also as it moves from one replica to the next, and that a lone
+token or a burst on one device after an idle window is not delayed. When the
+network holds at least 144 credits of a device and every slice has been idle
+for three windows, every slice keeps 16 of them and ``POOL`` of that device
+reads 128 less than the network holds.
 
 Link credits
 ------------
@@ -210,29 +212,17 @@ after the first edge that samples ``reg_req`` low. The host must not raise
 an unmapped address is acknowledged, a read returns 0 and a write has no
 effect.
 
-The access time is bounded. It is counted in rising edges of ``reg_clk``,
-from the first edge that samples ``reg_req`` high to the edge that raises
-``reg_ack``:
+The access time is bounded. Every access takes at most 5 rising edges of
+``reg_clk``, counted from the first edge that samples ``reg_req`` high to the
+edge that raises ``reg_ack``. Edge 1 registers ``reg_req`` and edge 2 raises
+the request towards ``clk``. The ``clk`` side takes four of its edges to
+synchronize the request, start and acknowledge, so the acknowledge rises at
+most 5 ns after edge 2. Edges 3 and 4 synchronize it and edge 5 raises
+``reg_ack``. The acknowledge rises at least 5 ns before the edge that must
+sample it, which covers a ``clk``-side synchronizer that settles a cycle late.
 
-===================================  ==============
-access                               edges, at most
-===================================  ==============
-any write, a read of any but POOL    5
-a read of POOL[d]                    13
-===================================  ==============
-
-Edge 1 registers ``reg_req`` and edge 2 raises the request towards ``clk``.
-The ``clk`` side takes four of its edges to synchronize the request, start
-and acknowledge, so the acknowledge rises at most 5 ns after edge 2. Edges 3
-and 4 synchronize it and edge 5 raises ``reg_ack``. A POOL read also waits
-for the allocator's sweep to put device ``d`` on its read port, which can
-take 63 ``clk`` cycles (78.75 ns) and adds at most 8 edges. In the worst
-case of either row the acknowledge rises at least 5 ns before the edge that
-must sample it, which covers a ``clk``-side synchronizer that settles a cycle
-late.
-
-The bounds hold outside resets. An access that meets a core reset may wait
-for its end (see Resets), and completes within the bound of its row counted
+The bound holds outside resets. An access that meets a core reset may wait
+for its end (see Resets), and completes within the bound counted
 from the first edge of ``reg_clk`` after ``rst_n`` rises. After ``reg_rst_n``
 rises, the front end takes ``reg_req`` from the second edge of ``reg_clk`` on.
 

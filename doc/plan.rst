@@ -114,9 +114,8 @@ These are the only stalls and bypasses of the slice pipeline.
   quota then is dropped with status *no link credit*. The bound is needed
   because a credit spent by one choice returns only after its token is
   dispatched, and that token can wait in the reorder buffer behind the stalled
-  choice. 128 cycles cover the stall notice, the next reclaiming visit of the
-  device, the grant that follows it and the transit both ways (see Link
-  credits).
+  choice. 128 cycles cover the stall notice, the recalls of the device, their
+  grants and the transit both ways (see Link credits).
 - Occupancy writes and replica map writes from table loads travel as
   operations in the slice's lane, in order with the choices. Both are made at
   the pick stage, with the row taken from the head of the slice's row buffer.
@@ -137,14 +136,20 @@ yet dispatched, and the credits dispatched and not yet returned by the network
 always add up to the credits that the network holds for that link. No credit
 is granted twice.
 
-The allocator sweeps the devices, one a cycle, so a window is 64 cycles. The
-visit of device ``d`` has two messages to every slice, a fixed number of
-cycles apart.
+Credits move between the pool and the slices in two ways. Visits reclaim what
+slices do not need and share the pool out, and requests out of turn take
+credit from the pool for a slice that runs low.
 
-1. **Reclaim.** The top sends ``reclaim(d, hold)``. ``hold`` is 1 unless a
-   slice has reported a choice waiting for ``d`` since the last reclaim of
-   ``d``. The slice takes its quota ``q`` after any spend at that edge and
-   keeps ``keep`` of it:
+Visits
+~~~~~~
+
+The allocator sweeps the devices, one a cycle, so a window is 64 cycles when
+no recall is inserted (below). A visit of device ``d`` sends two messages to
+every slice, exactly 11 cycles apart at the top.
+
+1. **Reclaim.** The top sends ``reclaim(d, hold)``. ``hold`` is 1 at a
+   regular visit and 0 at a recall. The slice takes its quota ``q`` after any
+   spend at that edge and keeps ``keep`` of it:
 
    - ``keep`` = 16 if the slice spent a credit of ``d`` since its previous
      reclaim of ``d`` (the slice is *busy* on ``d``), or if ``hold`` is 1,
@@ -162,32 +167,54 @@ The split rule at the grant of ``d``:
 
 - If some slice answered *waiting*, the demanding slices are those, and no
   other slice gets anything.
-- Otherwise every idle slice (not *busy*) that answered *empty* gets one
-  credit, in index order from a start that rotates by one at every visit,
-  while the pool lasts. The demanding slices are then those that answered
-  *busy*.
+- Otherwise, at a recall, the demanding slices are those that answered
+  *busy*, and idle slices get nothing.
+- Otherwise, at a regular visit, every idle slice (not *busy*) that answered
+  *empty* gets one credit, in index order from a start that rotates by one
+  at every visit, while the pool lasts. The demanding slices are then those
+  that answered *busy*.
 - The rest ``r`` of the pool is split over the ``n`` demanding slices: each
   gets ``r >> ceil(log2 n)``, and the first of them from the rotating start
-  also gets what is left over. A grant to a demanding slice is at most 223,
-  so that a quota with its kept 16 and one grant out of turn never passes
-  255.
-- What the demanding slices leave, ``r'``, goes to the ``m`` idle slices
-  that answered *short*: each gets ``r' >> ceil(log2 m)``, at most 16, on
-  top of its one. So idle slices are refilled only from credit that no busy
-  slice takes.
+  also gets what is left over. A grant to a waiting slice, or to a busy one
+  at a recall, is at most 223, so that a quota with its kept 16 and one
+  grant out of turn never passes 255. A grant to a busy slice at a regular
+  visit is at most 16, so that the pool keeps what a busy slice does not
+  spend, and a busy slice takes more through requests.
+- At a regular visit, what the demanding slices leave above a reserve of 16,
+  ``r'``, goes to the ``m`` idle slices that answered *short*: each gets
+  ``r' >> ceil(log2 m)``, at most 16, on top of its one.
 - What is still left stays in the pool, where requests take it.
 
-Between visits a slice can ask for credit out of turn. It sends a request
-with the device when a pick leaves it fewer than 15 credits of that device.
-It asks for the device of its best candidate with room when a pick passed
-over that candidate for lack of quota, and in every cycle of a stall. The top
-keeps the latest request of each slice and grants one request a cycle, in
-round-robin order over the slices that it can serve, with up to 16 credits
-from the pool of its device. The grant travels as a refresh on the slice's
-own refresh port, in a cycle in which the sweep grants that slice nothing.
-It is not made while the sweep holds that pool between its read and its
-write, or at the edge that sends that device's reclaim, and the request then
-waits. A grant of zero, from an empty pool, also serves the request.
+A recall is a visit inserted out of turn, which takes the credits that idle
+slices keep, and what a slice kept as busy at the visit before, to a slice
+that waits. A stall notice from a slice sets the recall flag of its device
+(see below). In a cycle whose last launch was a regular visit, the top
+launches a recall of a flagged device instead of the next regular visit, and
+the regular sweep waits for one cycle. The flagged device nearest at or
+above the sweep position goes first. A recall skips a device with a visit in
+flight between its reclaim and its grant, a device whose grant out of turn
+leaves at the same edge as the reclaim would, and a device that the regular
+sweep reaches within its next 14 visits. The regular visit of such a device
+serves as its recall, with ``hold`` 0 and the recall's split. A launch of the
+device clears its flag. A visit at which some slice waits and the pool gives
+it nothing sets the flag again, because a busy slice may have kept the
+credits that the waiting slice needs, and it is no longer busy at the next
+visit unless it spends again.
+
+Requests out of turn
+~~~~~~~~~~~~~~~~~~~~
+
+A slice sends a request with the device when a pick leaves it fewer than 15
+credits of that device. It asks for the device of its best candidate with
+room when a pick passed over that candidate for lack of quota, and in every
+cycle of a stall. The top keeps the latest request of each slice and grants
+one request a cycle, in round-robin order over the slices that it can
+serve, with up to 16 credits from the pool of its device. The grant travels
+as a refresh on the slice's own refresh port, in a cycle in which the visit
+grants that slice nothing. It is not made while a visit holds that pool
+between its read and its write, or when the device is one of the two that
+the next regular reclaim can carry, and the request then waits. A grant of
+zero, from an empty pool, also serves the request.
 
 The request path, edge by edge, for a pick at edge ``P``: the request is in
 the slice's pin flop at ``P + 1`` and in the strip at ``P + 2``. The top
@@ -201,37 +228,49 @@ one grant out of turn in flight, and a request is made with at most 14
 credits, so a quota stays below 256: 14 and 16 after a grant, or the kept 16,
 one grant of at most 223 and 16 out of turn.
 
-From a request to the first pick that can spend its grant takes 8 cycles,
-plus up to 5 while the sweep holds the pool, plus the round robin when several
-slices ask at once. A slice holds 14 credits when it asks, so it takes one
-choice a cycle on a device whose pool has credit unless other slices ask at
-the same time. A lone token or a burst on one device therefore meets the
-latency bound after an idle window, a choice goes to the nearest replica with
-room whenever its link has credit in the pool, and a slice with a hot expert
-keeps one choice per cycle through its moves between replicas. When the
-network holds at least 248 credits of a device and every slice is idle, every
-slice keeps 16 credits of it. Credits that idle slices hold move to a waiting
-slice within one window.
+Stall notices
+~~~~~~~~~~~~~
 
-A slice reports a stall at once: in the first cycle of a stall, and after a
+A slice reports a stall at once. In the first cycle of a stall, and after a
 pick that passed over its best candidate with room for lack of quota, it
-sends a notice with the device of that candidate, and the top sets the
-waiting flag of that device. So idle slices give up what they keep of a
-link that another slice lacks, at its next visit. The flag clears when the reclaim of the device
-is sent, and a notice or a *waiting* answer after that sets it again, so a
-notice that arrives between a reclaim and its grant holds for the next visit.
-From the stall to the grant that follows it takes at most 3 cycles for the
-notice, 64 for the next reclaim, and the fixed distance from the reclaim to
-the grant arriving at the slice, which the top holds to at most 16 cycles.
-The stall limit of 128 covers all of them.
+sends a notice with the device of that candidate, and the top sets the recall
+flag of that device. A notice that arrives while a visit of the device is in
+flight sets the flag for the next one. When nothing delays it, the recall's
+reclaim leaves the top 7 cycles after the pick that stalls, and its grant can
+be spent 15 cycles after that. At most eight devices are flagged by
+stalls at once, one for each slice, and recalls are launched every other
+cycle, so a recall waits at most for the visit of its device in flight (12
+cycles), the regular visit that serves it (14) or the other flagged devices
+(16). A slice that waits therefore gets the credits that idle slices keep
+within about 50 cycles, and what another slice kept as busy within one more
+recall. The stall limit of 128 covers both.
 
-A reclaimed credit that reaches the pool while some slice waits is granted at
-the next visit of its device, within one window. With no demand it stays in
-the pool, where a request can take it.
+What follows
+~~~~~~~~~~~~
+
+- A lone token or a burst on one device after an idle window finds the
+  credits that its slice keeps, and a grant out of turn 8 cycles after its
+  first pick. When the network holds at least 144 credits of a device and
+  every slice is idle, every slice keeps 16 credits of it and ``POOL`` reads
+  128 less than the network holds. With fewer, every idle slice keeps at
+  least one while the link holds eight, and the pool keeps 16 while the link
+  holds 24 or more. A link of 64 credits leaves each idle slice 6, so a burst
+  stalls for 2 cycles before its first grant out of turn, and its stall
+  notice recalls what the other slices keep.
+- A busy slice keeps what it needs through requests, and the pool keeps the
+  rest, so a slice that starts spending a device later finds credit in the
+  pool although another slice spent the device before it.
+- A slice with a hot expert takes one choice per cycle on a device whose
+  pool has credit, also through its moves between replicas, since it holds
+  14 credits when it asks and a grant comes 8 cycles later.
+- A choice goes to the nearest replica with room whenever its slice holds
+  credit of that device or the pool holds enough for its requests. A slice
+  that keeps nothing of a device after a recall takes a dearer replica with
+  credit for up to 8 cycles, until its request is granted.
 
 After a core reset, ``credit_return`` is ignored until the pools leave reset.
 Every set bit at the 16th rising edge of ``clk`` after ``rst_n`` rises, or
-later, counts. Bits at the 15th edge and before are ignored.
+later, counts. Bits at the 15th edge and earlier are ignored.
 
 Tables, layers and loads
 ------------------------
@@ -299,7 +338,7 @@ port                         dir  meaning
 ``row_data[63:0]``           in   shared by row pushes and cost writes
 ``reclaim_valid``            in   reclaim of ``reclaim_device``
 ``reclaim_device[5:0]``      in
-``reclaim_hold``             in   idle slices keep 16 credits
+``reclaim_hold``             in   idle slices keep 16 credits, low at a recall
 ``refresh_valid``            in   grant of ``refresh_device``, by the sweep or out of turn
 ``refresh_device[5:0]``      in
 ``refresh_grant[7:0]``       in   credits added to the quota
@@ -343,7 +382,7 @@ unit                job
 ==================  ==========================================================
 ``tdu_intake``      token and load skid buffers, tag allocation, layer stamp, slice hash, swap barrier, enable
 ``tdu_xbar_req``    two lanes to each slice, FIFO and row credit counters, the broadcast row bus
-``tdu_link_alloc``  64 credit pools, the sweep, reclaim and grant, the waiting flags, credit requests and grants out of turn, the ignore window after reset
+``tdu_link_alloc``  64 credit pools, the sweep and recalls, reclaim and grant, the recall flags, credit requests and grants out of turn, the ignore window after reset
 ``tdu_xbar_rsp``    eight result lanes into the reorder buffer
 ``tdu_reorder``     32-entry reorder buffer in flops, joins both choices, in-order dispatch with an output skid buffer
 ``tdu_regport``     request and acknowledge front end in ``reg_clk``
@@ -588,3 +627,12 @@ Changes after the freeze, each with its reason:
   failing bench case. The flops that drive them are cleared only at the first
   edge after ``rst_n`` falls, so that edge took a token and a load beat that
   the reset then lost.
+- ``tdu_link_alloc`` and ``tdu_csr``: stall notices call recall visits out
+  of turn, a busy slice gets at most 16 at a regular visit, idle slices are
+  refilled only above a reserve of 16 in the pool, and a POOL read takes the
+  pool flop at once (*Link credits*, *Registers* in the interface note).
+  Reason: failing bench cases. A slice that spent a device before kept up to
+  223 of its credits while another slice took the far replica, a burst on a
+  link of 64 or 128 credits waited for the visit of its device while idle
+  slices kept the credits, and a choice was dropped for no link credit while
+  a slice that had spent one credit kept three. The slices are unchanged.

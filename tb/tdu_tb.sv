@@ -15,7 +15,6 @@ module tdu_tb;
   localparam int WINDOW = DEVICES;          // edges of one allocator sweep
   localparam int REG_TIMEOUT = 120;         // reg_clk cycles for one phase of a handshake
   localparam int REG_ACK_EDGES = 5;         // reg_clk edges from reg_req to reg_ack
-  localparam int POOL_ACK_EDGES = 13;       // the same for a POOL read, which waits for the sweep
   localparam int HANG_EDGES = 2500;         // edges without a dispatch while tokens are outstanding
   localparam int RESET_EDGES = 8;           // minimum rst_n length
   localparam int REG_RESET_EDGES = 4;       // minimum reg_rst_n length
@@ -823,7 +822,7 @@ module tdu_tb;
     // needs one reg_clk edge after reg_rst_n rises before it samples reg_req.
     timed = rst_n && reg_rst_n && reg_live_edges >= 1;
     falls_at_request = core_reset_falls;
-    bound = (!write && address[15:8] == 8'h01 && address[1:0] == 2'b00) ? POOL_ACK_EDGES : REG_ACK_EDGES;
+    bound = REG_ACK_EDGES;
     waited = 0;
     while (reg_ack !== 1'b1) begin
       reg_sync();
@@ -904,11 +903,11 @@ module tdu_tb;
 
   // With every slice idle for several sweeps each slice keeps one credit of
   // every device while the pool lasts, and the rest stays in the pool.
-  // With at least 248 credits of a device in the block, every idle slice
+  // With at least 144 credits of a device in the block, every idle slice
   // keeps exactly 16 of them. Below that the split is not fixed, and -1
   // leaves the read to the bound of the credits ever in the block.
   function automatic int settled_pool(int device);
-    if (in_block[device] < 248) return -1;
+    if (in_block[device] < 144) return -1;
     return in_block[device] - 16 * SLICES > 255 ? 255 : in_block[device] - 16 * SLICES;
   endfunction
 
@@ -1665,10 +1664,10 @@ module tdu_tb;
   // CREDITS MOVING BETWEEN SLICES
   // A core reset gives each link of these cases its own total and every
   // other link none. Once settled, every idle slice keeps one credit of the
-  // eight-credit link, eight of the 64-credit link and sixteen of the
-  // 128-credit link, so those pools are empty. The dear fallback link has
-  // 255, so an idle slice holds 16 of it and the first pick that falls back
-  // asks for no credit of its own device.
+  // eight-credit link, whose pool is then empty, six of the 64-credit link
+  // and fourteen of the 128-credit link, whose pools keep 16. The dear
+  // fallback link has 255, so an idle slice holds 16 of it and the first
+  // pick that falls back asks for no credit of its own device.
   localparam int ROW_MOVES = 20;            // one-credit link in every slice, then the row of each case
 
   task automatic run_credit_moves();
@@ -2394,7 +2393,7 @@ module tdu_tb;
     section_report("near credit held by a spent slice");
   endtask
 
-  // BURST ON A LINK BELOW 248 CREDITS
+  // BURST ON A LINK BELOW 144 CREDITS
   // A link of 64 and one of 128 credits, used by no other expert, with
   // returns 2 to 12 cycles after dispatch. After idle windows one slice
   // takes 40 choices, one a cycle, on its only replica, on that link. At one
@@ -2437,7 +2436,7 @@ module tdu_tb;
                             network_total[device], when, late, BURST_LENGTH, LATENCY_LIMIT, worst,
                             network_total[device] - kept_low));
     end
-    section_report("bursts on links below 248 credits");
+    section_report("bursts on links below 144 credits");
   endtask
 
   // CHOICE BESIDE CREDIT KEPT IN ANOTHER SLICE
