@@ -569,6 +569,8 @@ module tdu_link_alloc
   localparam int BLIND_EDGES = 6;
   localparam int BLIND_W = $clog2(BLIND_EDGES + 1);
 
+  logic [SHARE_STAGE:REPLY_STAGE] held_valid;    // visits that hold their pool at the grant's edge
+  logic [SHARE_STAGE:REPLY_STAGE][DEVICE_W-1:0] held_device;
   logic [SLICES-1:0] pending;
   logic [SLICES-1:0][DEVICE_W-1:0] pending_device;
   logic [SLICES-1:0][BLIND_W-1:0] blind;
@@ -578,6 +580,11 @@ module tdu_link_alloc
   logic [SLICE_W-1:0] round;                    // first slice in the round robin
   logic [SLICES-1:0] chosen;                    // one-hot
   logic [DEVICE_W-1:0] chosen_device;
+
+  for (genvar k = REPLY_STAGE; k <= SHARE_STAGE; k++) begin : g_held
+    assign held_valid[k] = stage_valid[k];
+    assign held_device[k] = stage_visit[k][DEVICE_W-1:0];
+  end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -590,7 +597,7 @@ module tdu_link_alloc
       offset = asking_device[s] - DEVICE_W'(sweep);
       held = 1'b0;
       for (int k = REPLY_STAGE; k <= SHARE_STAGE; k++) begin
-        held = held | (stage_valid[k] && stage_visit[k][DEVICE_W-1:0] == asking_device[s]);
+        held = held | (held_valid[k] && held_device[k] == asking_device[s]);
       end
       eligible[s] = asking[s] && offset > DEVICE_W'(1) && !held;
     end
