@@ -3,20 +3,16 @@ Design review
 
 The plan was reviewed by reading against the requirements, for faults in
 ordinary operation, at limits, errors and mode changes, and against the
-budgets. A second reading added S1 to S3, and the review of the credit
-requests out of turn (*Link credits* in the plan) added L1 to L10. Each row
-gives the failing case,
+budgets. A second reading added S1 to S3, the review of the credit requests
+out of turn (*Link credits* in the plan) added L1 to L10, and the review of
+the recalls out of turn added K1 to K6. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
-or model that covers it. Every bench run named below passed in the sign-off
-command's bench, coverage and mutants checks of the RTL frozen at commit
-``2c51b56``, in the slice's sign-off run ``slice_final`` and in CI, and again
-on the RTL of commit ``4bc59ec`` (the freeze with its listed changes) in the
-sign-off runs of ``slice_final_2`` and ``top_route_8``, in those of
-``slice_final_3`` and ``top_route_17``, in the four sign-off runs of
-``clean_1`` (``make signoff`` at ``cbc6bc9``), and last in those of
-``clean_2`` (``make signoff`` at ``19b7ca2``). The models passed as
-``doc/models.rst`` records. The floorplan findings are covered by the own
-checks of ``doc/checks.rst`` on the final layouts of ``clean_2``, which
+or model that covers it. Every bench run named below passes on the RTL of
+the present design, in ``make bench`` and in the sign-off command's bench,
+coverage and mutants checks of both levels. The models passed as
+``doc/models.rst`` records, on the plan before the recalls, and do not
+model them. The floorplan findings are covered by the own checks of
+``doc/checks.rst`` on the final layouts of ``clean_2`` (release 1.0), which
 passed 6 of 6 at the frozen and at the ECO levels.
 
 .. list-table::
@@ -152,11 +148,14 @@ passed 6 of 6 at the frozen and at the ECO levels.
        and at the one after, 124 cycles on, the grant comes too late for
        the stall limit of 128, so A is dropped with 3 credits unused.
      - serious
-     - None. A busy slice keeps 16 when another slice waits, as before the
-       requests. Keeping nothing there made a busy slice run dry between
-       the reclaim and the grant, pass over its replica and mark the device
-       again at every visit (bench run ``credits``, busy at every visit).
-     - open, listed in the README
+     - A stall notice calls a recall of ``d`` out of turn, and a visit that
+       finds a waiting slice and gives it nothing calls the next one. Slice
+       1 keeps its 3 as busy at the first recall and gives them up at the
+       second, about 12 cycles later. A slice that stays busy at every
+       visit still keeps its credits (K1).
+     - bench run ``credits`` (choice beside credit kept in another slice,
+       32 offsets), bench run ``contention`` (a busy slice keeps its credits
+       when another waits)
    * - L2
      - Slice 1 keeps every credit of a scarce link ``d``, and an expert of
        slice 0 with a cheaper replica on ``d`` always takes its dearer one,
@@ -195,10 +194,12 @@ passed 6 of 6 at the frozen and at the ECO levels.
      - Grants follow neither use nor need, so credits move to slices that
        seldom spend them and the pool empties.
      - serious
-     - Partly. Grants out of turn are 16 and follow the second spend of a
-       window, and idle slices are refilled only from what busy slices
-       leave. The split over busy slices still ignores how much each spent.
-     - open, listed in the README
+     - A busy slice gets at most 16 at a regular visit and takes more
+       through requests, idle slices are refilled only above a reserve of
+       16, and recalls take what idle slices keep to a waiting slice. The
+       split over busy slices still ignores how much each spent.
+     - bench run ``credits`` (near credit held by a slice that spent it,
+       bursts on links of 64 and 128 credits)
    * - L7
      - The blind time after a grant out of turn had no stated origin and no
        margin.
@@ -225,3 +226,65 @@ passed 6 of 6 at the frozen and at the ECO levels.
      - minor
      - Both name it, with its reason.
      - text only
+   * - K1
+     - Slice 0 stalls on ``d`` while seven other slices stall on devices
+       nearer the sweep whose recalls find nothing and are flagged again.
+       Their recalls go first, ``d`` waits for its regular visit, and slice
+       0 can spend after about 107 cycles, or 125 with a second round for a
+       busy slice's credits. A slice that spends ``d`` once a window is busy
+       at every recall and keeps up to 16 while slice 0 is dropped for
+       *no link credit*.
+     - serious
+     - None yet. The plan states the sum of the delays. Serving flags in
+       the order of their notices, and a keep at a recall of only what a
+       busy slice spent, were proposed and are not built.
+     - open, listed in the README. The bench's stall-limit cases in every
+       slice pass, and no bench case stalls seven slices at once.
+   * - K2
+     - After a recall, short idle slices on a link of 144 to about 150
+       credits get shares that round to zero, so they stay at 15 and
+       ``POOL`` reads 21, not 16.
+     - serious
+     - The plan and the interface note state the settled rule from 248
+       credits, and from 144 only after a core reset. The bench holds the
+       settled pool to the rule from 248.
+     - bench run ``credits`` (settled pool reads)
+   * - K3
+     - A hot expert moves to a replica on a link of 64 credits, where its
+       slice keeps 6. Its request out of turn is spendable 8 cycles after
+       the first pick, so the move costs 2 stall cycles, and 7 after a
+       recall left the slice none.
+     - serious
+     - None. The plan and the interface note promise the rate through
+       replica moves from 80 credits a link. The bench's hot runs use links
+       of 255.
+     - bench run ``hot`` (links of 255 credits), open below 80, listed in
+       the README
+   * - K4
+     - On a link of 24 credits every slice keeps 1. A second choice of the
+       same expert one cycle after the first finds quota 0 and takes the
+       dearer replica while the pool holds 16, against "its outcome follows
+       from the tables alone".
+     - serious
+     - The interface note says when a choice takes the next candidate with
+       credit: on links below about 80 credits and after a recall.
+     - text only
+   * - K5
+     - The top ignores a served slice's requests up to edge ``A + 4``, but
+       the pick at ``A + 3`` still reads the old quota and can ask again, so
+       a second grant of 16 follows at once.
+     - minor
+     - None. The quota stays below 256 (a slice holds only its link's
+       credits), and the second grant only moves credit from the pool
+       early.
+     - bench runs ``hot`` and ``random`` (the quota table's assertion that
+       a refresh never passes 255)
+   * - K6
+     - A recall called by a pass-over notice finds no waiting slice and
+       gives a busy slice up to 223 of the pool, so a third slice starting
+       on the device finds the pool empty.
+     - minor
+     - None. The larger grant at a recall lets a burst on a link of 64
+       credits live through its recall, and the third slice's own notice
+       calls the next recall.
+     - bench run ``credits`` (bursts on links of 64 and 128 credits)

@@ -110,16 +110,21 @@ room that the one before it left.
 An idle slice keeps up to 16 credits of every device, and every slice asks
 the top for more as soon as it runs low, so while the pool of a device holds
 credit, a choice goes to the first candidate with room in that order, with no
-delay. The outcome of every choice then follows from the tables alone. When a
+delay, and its outcome follows from the tables. A slice that holds no credit
+of the first candidate's device when its choice is picked takes the next
+candidate with room and credit, until a grant reaches it 8 cycles after its
+request. That happens on links of fewer than about 80 credits, where an idle
+slice keeps fewer than 8, and after a recall left the slice none. When a
 slice lacks credit of a device, it waits and tries again every cycle, and the
 top recalls what other slices keep of that device without spending it. When
 the credit of a device is short in the whole block, the slice waits for up to
 128 cycles and then gives status *no link credit*. How credits are shared out
 is in the *Link credits* section of the implementation plan. It guarantees
 that credits are conserved, that a slice with a hot expert takes one choice
-per cycle, also as it moves from one replica to the next, and that a lone
-token or a burst on one device after an idle window is not delayed. When the
-network holds at least 144 credits of a device and every slice has been idle
+per cycle, also as it moves from one replica to the next on links of 80
+credits or more, and that a lone token or a burst on one device after an
+idle window meets the latency limit. When the
+network holds at least 248 credits of a device and every slice has been idle
 for three windows, every slice keeps 16 of them and ``POOL`` of that device
 reads 128 less than the network holds.
 

@@ -237,32 +237,45 @@ sends a notice with the device of that candidate, and the top sets the recall
 flag of that device. A notice that arrives while a visit of the device is in
 flight sets the flag for the next one. When nothing delays it, the recall's
 reclaim leaves the top 7 cycles after the pick that stalls, and its grant can
-be spent 15 cycles after that. At most eight devices are flagged by
-stalls at once, one for each slice, and recalls are launched every other
-cycle, so a recall waits at most for the visit of its device in flight (12
-cycles), the regular visit that serves it (14) or the other flagged devices
-(16). A slice that waits therefore gets the credits that idle slices keep
-within about 50 cycles, and what another slice kept as busy within one more
-recall. The stall limit of 128 covers both.
+be spent 15 cycles after that, so a lone waiting slice can spend the credits
+that idle slices keep 22 cycles after its stall begins, and what another
+slice kept as busy about 12 cycles after that. The delays add up when
+several slices stall at once. A recall waits for a visit of its device in
+flight (up to 12 cycles), and recalls of other flagged devices nearer the
+sweep position go first, one every other cycle, while a device within 14
+visits of the sweep waits for its regular visit, which then takes up to 28
+cycles. With seven other slices stalled on devices whose recalls find
+nothing, the wait reaches about 107 cycles, and about 125 with a second
+round for a busy slice's credits, which is close to the stall limit of 128.
+A slice that spends a device at least once a window is busy at every visit,
+keeps up to 16 at every recall, and can hold credit while another slice is
+dropped for *no link credit*.
 
 What follows
 ~~~~~~~~~~~~
 
 - A lone token or a burst on one device after an idle window finds the
   credits that its slice keeps, and a grant out of turn 8 cycles after its
-  first pick. When the network holds at least 144 credits of a device and
+  first pick. When the network holds at least 248 credits of a device and
   every slice is idle, every slice keeps 16 credits of it and ``POOL`` reads
-  128 less than the network holds. With fewer, every idle slice keeps at
-  least one while the link holds eight, and the pool keeps 16 while the link
-  holds 24 or more. A link of 64 credits leaves each idle slice 6, so a burst
-  stalls for 2 cycles before its first grant out of turn, and its stall
-  notice recalls what the other slices keep.
+  128 less than the network holds. From a core reset this holds from 144
+  credits, but after a recall the shares of short idle slices can round to
+  zero while the pool holds up to 21, so a slice can stay at 15. With fewer
+  credits, every idle slice keeps at least one while the link holds eight,
+  and the pool keeps 16 while the link holds 24 or more. A link of 64
+  credits leaves each idle slice 6 after a core reset, so a burst stalls for
+  2 cycles before its first grant out of turn, and its stall notice recalls
+  what the other slices keep. After a recall that left one slice busy, the
+  others keep 4 of such a link until the next refills.
 - A busy slice keeps what it needs through requests, and the pool keeps the
   rest, so a slice that starts spending a device later finds credit in the
   pool although another slice spent the device before it.
 - A slice with a hot expert takes one choice per cycle on a device whose
-  pool has credit, also through its moves between replicas, since it holds
-  14 credits when it asks and a grant comes 8 cycles later.
+  pool has credit, since it holds 14 credits when it asks and a grant comes
+  8 cycles later. It keeps that rate through its moves between replicas
+  when the next replica's link holds at least 80 credits, so that the slice
+  keeps 8 or more of it. On a smaller link a move costs up to 2 stall
+  cycles, and up to 7 after a recall left the slice none.
 - A choice goes to the nearest replica with room whenever its slice holds
   credit of that device or the pool holds enough for its requests. A slice
   that keeps nothing of a device after a recall takes a dearer replica with
@@ -323,7 +336,8 @@ port                         dir  meaning
 ``clk``                      in   core clock
 ``rst_n``                    in   synchronous core reset from the top, active low
 ``scan_en``                  in   scan shift enable
-``scan_in``, ``scan_out``    in,out  the slice's scan chain
+``scan_in``                  in   the slice's scan chain input
+``scan_out``                 out  the slice's scan chain output
 ``req_valid[1:0]``           in   one operation on each lane
 ``req_op[3:0]``              in   two bits a lane: 0 choice, 1 occupancy write, 2 map write
 ``req_tag[9:0]``             in   five bits a lane: reorder entry of the choice

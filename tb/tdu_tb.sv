@@ -903,11 +903,11 @@ module tdu_tb;
 
   // With every slice idle for several sweeps each slice keeps one credit of
   // every device while the pool lasts, and the rest stays in the pool.
-  // With at least 144 credits of a device in the block, every idle slice
+  // With at least 248 credits of a device in the block, every idle slice
   // keeps exactly 16 of them. Below that the split is not fixed, and -1
   // leaves the read to the bound of the credits ever in the block.
   function automatic int settled_pool(int device);
-    if (in_block[device] < 144) return -1;
+    if (in_block[device] < 248) return -1;
     return in_block[device] - 16 * SLICES > 255 ? 255 : in_block[device] - 16 * SLICES;
   endfunction
 
