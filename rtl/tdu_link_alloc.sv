@@ -703,10 +703,16 @@ module tdu_link_alloc
 
   // CHECKS
   // A device is never visited twice at once, since the second visit would
-  // read its pool before the first one writes it.
+  // read its pool before the first one writes it. The check starts once a
+  // reset has been seen, since the flops start at random in simulation.
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && reclaim_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && reclaim_valid) begin
       assert ((visiting & launch_select) == '0);
     end
   end
