@@ -12,7 +12,11 @@ clock and time the block.
 
 Every figure below names the run that made it. The hand-off views come
 from run ``clean_2``, one ``make signoff`` from a clean checkout at commit
-``19b7ca2``, which is release 1.0. Its top is ``top_route_27``, its top ECO
+``19b7ca2``, which is release 1.0. The present design changes the link
+credit allocator, the reset gating of the ready outputs and the POOL read
+time, with the same ports, pins and outline. Its top has not been built to
+the end or signed off, so no view of it is handed over yet, and the figures
+below are release 1.0's. Its top is ``top_route_27``, its top ECO
 level ``top_eco_6``, and its slice repeats ``slice_final_3``. The sections
 on pins, clocks, power and port budgets still give the figures of
 ``top_route_17``, an earlier top on the same floorplan, and have not been

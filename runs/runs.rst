@@ -591,6 +591,24 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 73.5%
      - 22 instances touched
      - PASS, 30 checks; ``--release`` PASS, 31 checks
+   * - ``slice_final_4``
+     - ``tdu_slice``
+     - ``8578952`` (slice sources as at ``aa05f5a``), ``make finish-tdu`` from an empty build folder
+     - +18.1 (sign-off)
+     - +7.0 (sign-off)
+     - 0
+     - 54.79% (own check)
+     - 20,012 synthesized
+     - PASS, 28 checks, at ``aa05f5a``
+   * - ``top_route_29``
+     - ``tdu``
+     - ``aa05f5a``, ``make finish-tdu`` on ``slice_final_4``
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not read
+     - not run; the top was being built when the session ended
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
@@ -664,3 +682,17 @@ recorded in ``clean_2.rst`` with its lines in
 ``clean_1``'s figures, and its top is ``top_route_27`` with its kit ECO
 ``top_eco_6``. Every level signed off in it, and the release runs on its
 build folder passed.
+
+``slice_final_4`` is the slice of the present design, built by ``make
+finish-tdu`` at ``8578952`` in an empty build folder. Its sources are those
+of ``aa05f5a``, since the slices did not change after ``029f93e``. ``make
+signoff-tdu_slice`` with ``--record`` at ``aa05f5a`` gave SIGNOFF PASS with
+28 checks, mutants 28 of 30 and 19 of 20 in control logic, and IR drop
+0.337% (lines in ``reports/signoff_slice_final_4.txt``, picture
+``slice_final_4.png``). The first such run, at ``69f9699``, failed
+``gatesim`` on all 24 runs, since the allocator's new check fired on flops
+that start at one before the reset, which ``aa05f5a`` mends. The top of
+that build folder at ``8578952`` was stopped in its detailed route, since
+the allocator changed. ``top_route_29`` is the top of the present design.
+The bench cases of the allocator change are recorded in
+``link_credit_recall.rst``.

@@ -37,21 +37,21 @@ tdu_eco,timed_endpoints,32990
 tdu_eco,wire_length_um,398802
 tdu_slice,bench_hot_choices_per_kcycle,1000
 tdu_slice,bench_latency_max_cycles,11
-tdu_slice,bench_sustained_from_ns,1269
-tdu_slice,bench_sustained_to_ns,3285
+tdu_slice,bench_sustained_from_ns,991
+tdu_slice,bench_sustained_to_ns,6008
 tdu_slice,bench_tokens_per_kcycle,1000
-tdu_slice,cell_area_um2,2493.52
+tdu_slice,cell_area_um2,2542.84
 tdu_slice,core_area_um2,5621.11
 tdu_slice,die_area_um2,5951.32
 tdu_slice,excepted_endpoints,0
 tdu_slice,exceptions,2
-tdu_slice,hold_slack_ns,0.009885
+tdu_slice,hold_slack_ns,0.00698
 tdu_slice,period_ns,1.25
-tdu_slice,power_mw,15.0593
-tdu_slice,setup_slack_ns,0.015477
-tdu_slice,synth_cells,19773
-tdu_slice,timed_endpoints,8646
-tdu_slice,wire_length_um,117764
+tdu_slice,power_mw,15.1004
+tdu_slice,setup_slack_ns,0.018056
+tdu_slice,synth_cells,20012
+tdu_slice,timed_endpoints,8666
+tdu_slice,wire_length_um,122884
 tdu_slice_eco,bench_hot_choices_per_kcycle,1000
 tdu_slice_eco,bench_latency_max_cycles,11
 tdu_slice_eco,bench_sustained_from_ns,1269

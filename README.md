@@ -11,166 +11,139 @@ ports and registers in `doc/interface.rst`.
 
 ![tdu final layout](runs/top_final.png)
 
-The final layout of the top (`top_route_27`, run `clean_2`): eight slices
-in two rows of four, the strip of top logic along the south edge, and the
-M7 straps over the slices. The slice alone is `runs/slice_final.png`.
+The final layout of the top of release 1.0 (`top_route_27`, run `clean_2`):
+eight slices in two rows of four, the strip of top logic along the south
+edge, and the M7 straps over the slices. The slice of the present design
+is `runs/slice_final_4.png`.
 
 ## Status
 
-The block is signed off. One `make signoff` from a clean checkout at
-commit `19b7ca2` (run `clean_2`, 2026-12-27 and 28, record
-`runs/clean_2.rst`, lines in `runs/reports/signoff_clean_2.txt`) rebuilt
-both levels and both ECO levels from their sources, and every level
-ended in SIGNOFF PASS:
+The present design is not signed off. Release 1.0 (commit `19b7ca2`) was
+signed off at every level in run `clean_2`. Since then the RTL has changed
+in three ways, each with its reason in the plan (*Changes after the
+freeze*):
 
-| level | sign-off | setup | hold |
+- Link credits. A slice keeps 16 credits of every device and asks for more
+  out of turn (`73dec31` to `7aa519c`, area in `029f93e`). Stall notices
+  call recall visits out of turn, a busy slice gets at most 16 at a regular
+  visit, and the pool keeps a reserve of 16 (`cbe6de7`, `55dc8ba`,
+  `aa05f5a`). The slices are unchanged since `029f93e`.
+- Resets. `token_in_ready`, `load_ready` and `dispatch_valid` are gated by
+  the synchronized core reset (`73dec31`).
+- Registers. A POOL read no longer waits for the sweep (`cbe6de7`).
+
+The levels of the present design stand as follows (figures from the runs
+named, at the commits named):
+
+| level | state | run | commit |
 |---|---|---|---|
-| `tdu_slice` | SIGNOFF PASS, 28 checks | +15.5 ps | +9.9 ps |
-| `tdu_slice_eco` | SIGNOFF PASS, 29 checks | +8.0 ps | +10.0 ps |
-| `tdu` | SIGNOFF PASS, 29 checks | +27.2 ps | +3.3 ps |
-| `tdu_eco` | SIGNOFF PASS, 30 checks | +12.6 ps | +3.7 ps |
+| `tdu_slice` | SIGNOFF PASS, 28 checks: setup +18.1 ps, hold +7.0 ps | `slice_final_4`, `make signoff-tdu_slice` | `aa05f5a` |
+| `tdu` | being rebuilt from synthesis (`top_route_29`), not signed off | `make finish-tdu` | `aa05f5a` |
+| `tdu_slice_eco`, `tdu_eco` | not rebuilt | | |
 
-Setup and hold are the worst over both modes and every corner. Flat
-timing over both levels, the scan shifts through every chain, the own
-checks of `doc/checks.rst` and the hand-off views of that run pass at
-every level, and `signoff/pending` is empty.
+The kit ECO scripts (`flow/kit_update.py`, `flow/kit_eco.tcl`) and the ECO
+stages serve the new layout unchanged, so no script of release 1.0 is
+obsolete. The release runs, the scan shifts, flat timing and the hand-off
+views have not been run on the present design.
 
-The run before it, `clean_1` at `cbc6bc9`, failed only the frozen top's
-`electrical` check, with 12 pins over the slew limit at SS (worst 637 ps)
-and 2 hold buffers over their capacitance limit (`runs/clean_1.rst`). The
-resizer in the top's ECO stage had put each of those hold buffers at its
-driver, a slice output pin, so the buffer drove the whole 80 um net to
-the strip. Commit `82ea8d1` moves each new hold buffer that stands more
-than 20 um from its one load beside that load and repairs hold again.
-Tried first on a copy of `clean_1`'s route (`runs/top_route_26_eco.rst`),
-it then went through `clean_2` unchanged.
+## Release 1.0
 
-Release 1.0 is described under *Release*.
+Release 1.0 is the design at commit `19b7ca2`, as one `make signoff` from
+a clean checkout built it (run `clean_2`, record `runs/clean_2.rst`, lines
+in `runs/reports/signoff_clean_2.txt`). Every level ended in SIGNOFF PASS,
+and `signoff run signoff/LEVEL.toml --release` then passed on each level
+on that run's build folder:
+
+| level | sign-off | release | setup | hold |
+|---|---|---|---|---|
+| `tdu_slice` | SIGNOFF PASS, 28 checks | PASS, 29 checks | +15.5 ps | +9.9 ps |
+| `tdu_slice_eco` | SIGNOFF PASS, 29 checks | PASS, 30 checks | +8.0 ps | +10.0 ps |
+| `tdu` | SIGNOFF PASS, 29 checks | PASS, 30 checks | +27.2 ps | +3.3 ps |
+| `tdu_eco` | SIGNOFF PASS, 30 checks | PASS, 31 checks | +12.6 ps | +3.7 ps |
+
+Its hand-off views are listed in `doc/integration.rst`. It has the link
+credit and reset defects that the present design repairs.
 
 ## Targets
 
 Each figure names the run that made it. Runs are listed in `runs/runs.rst`,
-and sign-off's figures are in `runs/signoff.csv`.
+and sign-off's figures are in `runs/signoff.csv`. Rows of the present design
+come first. Rows that only release 1.0 has measured say so, since the
+present top has not been built to the end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| clock | 800 MHz (1.25 ns) | slice: setup +15.5 ps, hold +9.9 ps, worst over both modes and every corner | `clean_2`, sign-off of `tdu_slice` | `19b7ca2` |
-| | | top: setup +27.2 ps, hold +3.3 ps, worst over both modes and every corner, with port-register skew of 32.8 ps against 62.5 ps | `clean_2`, sign-off of `tdu` | `19b7ca2` |
-| | | flat, both levels: function setup +15.5 ps at SS, hold +11.8 ps at SS and +3.6 ps at FF, and shift hold the same | `clean_2`, `make flat-timing` | `19b7ca2` |
-| slew and capacitance | the cell library's limits, 320 ps at the top's pins | met at both levels and at both ECO levels (13 of 13 items each) | `clean_2`, sign-off `electrical` | `19b7ca2` |
-| throughput | 1000 tokens a kcycle | 1000 | bench `workload` in sign-off | `19b7ca2` |
-| hot expert | 1000 choices a kcycle | 1000 | bench `hot` in sign-off | `19b7ca2` |
-| latency | at most 14 cycles | 11 | bench `workload` in sign-off | `19b7ca2` |
-| outline | 2:1, long side south | 380.7 x 190.35 um, exactly 2:1 | `clean_2`, own check `outline` | `19b7ca2` |
-| slice utilization | 53% | 53.91% (band 51 to 55%) | `clean_2`, own check `utilization` | `19b7ca2` |
-| channels | at most 12 um | 11.664 um in a row, 11.88 um between rows | `clean_2`, own check `channels` | `19b7ca2` |
-| layers | slice M1 to M6, top M1 to M7 | sign-off `routing` passes at both levels | `clean_2` | `19b7ca2` |
-| SLVT share | at most 25% | slice 0.57%, top 0.35%, block 0.53% | `clean_2`, own check `slvt` | `19b7ca2` |
-| static IR drop | 2.5% per rail (slice 1.0%, top 1.5%) | slice 0.342%, top 1.119%, summed 1.461% on the worst rail | `clean_2`, sign-off `ir` of both levels and own check `ir` | `19b7ca2` |
-| cells | planned about 185,000 after synthesis (plan, *Size*; first estimate 24,000 a slice and 14,000 at the top, limits of 48,000 and 28,000) | slice 19,773 synthesized and 19,587 placed, top 26,965 synthesized and 28,677 placed, block 185,149 synthesized | `clean_2`, sign-off `size` | `19b7ca2` |
-| macros | 16 | 16 (two in each slice) | `clean_2`, sign-off `macros` | `19b7ca2` |
-| bench | every run passes | 12 of 12, coverage 100% of lines and branches, mutants 29 of 30 at both levels | `clean_2`, sign-off of both levels | `19b7ca2` |
-| scan | every chain shifts | slice: 2,091 bits through 2,027 flops. Block: 37,887 bits through all nine chains (2,631, 3,393, 3,301, 2,527, 2,631, 3,394, 3,302, 2,527 and 75 flops), 34.8 minutes of Icarus | `clean_2`, `make scan-shift-tdu_slice` and `make scan-shift-tdu` | `19b7ca2` |
-| | | ECO levels: the same 2,091 bits in the slice, and 37,887 bits through the block | `clean_2`, `make scan-shift-tdu_slice_eco` and `make scan-shift-tdu_eco` | `19b7ca2` |
-| own checks | all pass | 6 of 6 at the frozen levels and 6 of 6 at the ECO levels | `clean_2`, `make checks` and `make checks-eco` | `19b7ca2` |
-| register access | 5 `reg_clk` edges from `reg_req` to `reg_ack`, 13 for a POOL read (interface note) | held in every bench run, and the mutant that made reads wait for the sweep is caught | `signoff run --only lock,design,bench,mutants` | `7091f47` |
-| kit update by ECO, slice | every target under the new kit, no withdrawn cell | SIGNOFF PASS, 29 checks: setup +8.0 ps, hold +10.0 ps, IR 0.34%. 16 instances touched, all resized in place | `clean_2`, sign-off of `tdu_slice_eco` and `make eco-diff-tdu_slice_eco` | `19b7ca2` |
-| kit update by ECO, top | every target under the new kit, no withdrawn cell | SIGNOFF PASS, 30 checks: setup +12.6 ps, hold +3.7 ps, IR 0.342% + 1.123% = 1.465% in `make checks-eco`. 22 instances touched (10 added, 12 resized, none moved) | `clean_2` (`top_eco_6`), sign-off of `tdu_eco` and `make eco-diff-tdu_eco` | `19b7ca2` |
-| kit update by ECO, block | instances touched | 150 (8 x 16 in the slices and 22 at the top) | `make eco-diff` on `clean_2` | `19b7ca2` |
-| | | flat, both ECO levels: function setup +8.0 ps at SS, hold +14.7 ps at SS and +3.4 ps at FF, and shift hold the same | `clean_2`, `make flat-timing-eco` | `19b7ca2` |
-
-The flat timing ran with `flow/flat_timing.tcl`, one session a mode and
-corner. Every figure above comes from the one run `clean_2`, made by
-`make signoff` at commit `19b7ca2` from an empty build folder, except the
-register-access row.
-
-## Release
-
-Release 1.0 is the design at commit `19b7ca2`, as `clean_2` built it.
-`signoff run signoff/LEVEL.toml --release`, which allows nothing open,
-ran on each level on that run's build folder after the run, at 4 threads:
-
-| level | release verdict |
-|---|---|
-| `tdu_slice` | SIGNOFF PASS, 29 checks |
-| `tdu_slice_eco` | SIGNOFF PASS, 30 checks |
-| `tdu` | SIGNOFF PASS, 30 checks |
-| `tdu_eco` | SIGNOFF PASS, 31 checks |
-
-The release runs also judge `record`, which `make signoff` leaves out
-since it writes the figures. Every design input that they read is
-unchanged since `19b7ca2`, and their lines are in
-`runs/reports/signoff_clean_2.txt`. The hand-off views are those that
-`make handoff` built in `clean_2`, listed in `doc/integration.rst`.
+| throughput | 1000 tokens a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `workload` in `make bench` and `make bench-candidates` | `aa05f5a` |
+| hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `hot`, the same | `aa05f5a` |
+| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4 | bench `workload`, the same | `aa05f5a` |
+| bench | every run passes | 12 of 12, coverage 100% of lines and branches, top mutants 27 of 30 (control 19 of 20) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `cbe6de7` |
+| clock, slice | 800 MHz (1.25 ns) | setup +18.1 ps, hold +7.0 ps, worst over both modes and every corner | `slice_final_4`, sign-off of `tdu_slice` | `aa05f5a` |
+| slew and capacitance, slice | the cell library's limits | met, 13 of 13 items | `slice_final_4`, sign-off `electrical` | `aa05f5a` |
+| static IR drop, slice | 1.0% of the 2.5% per rail | 0.337% on VDD, 0.321% on VSS | `slice_final_4`, sign-off `ir` | `aa05f5a` |
+| cells and macros, slice | planned about 185,000 in the block, 16 macros | 20,012 synthesized in the slice, two macros | `slice_final_4`, sign-off `size` and `macros` | `aa05f5a` |
+| slice mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `slice_final_4`, sign-off `mutants` | `aa05f5a` |
+| slice utilization | 53% | 54.79% (band 51 to 55%) | own check `utilization` on `slice_final_4` | `aa05f5a` |
+| clock, top | 800 MHz (1.25 ns) | release 1.0 only: setup +27.2 ps, hold +3.3 ps, port-register skew 32.8 ps against 62.5 ps | `clean_2`, sign-off of `tdu` | `19b7ca2` |
+| flat timing | setup and hold over both levels | release 1.0 only: setup +15.5 ps at SS, hold +3.6 ps at FF | `clean_2`, `make flat-timing` | `19b7ca2` |
+| outline | 2:1, long side south | release 1.0 only: 380.7 x 190.35 um, exactly 2:1 | `clean_2`, own check `outline` | `19b7ca2` |
+| channels | at most 12 um | release 1.0 only: 11.664 um in a row, 11.88 um between rows | `clean_2`, own check `channels` | `19b7ca2` |
+| SLVT share | at most 25% | release 1.0 only: block 0.53% | `clean_2`, own check `slvt` | `19b7ca2` |
+| static IR drop | 2.5% per rail | release 1.0 only: 1.461% summed on the worst rail | `clean_2`, own check `ir` | `19b7ca2` |
+| kit update by ECO | every target under the new kit | release 1.0 only: SIGNOFF PASS at both ECO levels, 150 instances touched in the block | `clean_2` | `19b7ca2` |
+| register access | 5 `reg_clk` edges from `reg_req` to `reg_ack` (interface note) | held in every bench run | `make bench` | `aa05f5a` |
 
 ## Open items
 
 Closed:
 
-- Specification, interface note, design review (R1 to R12, S1 to S3) and
-  the two protocol models, which pass (`doc/models.rst`).
-- Full-size RTL, frozen at `2c51b56`, and the top-level bench: 12 runs
-  pass, with 100% of lines and branches covered, and mutants caught 29 of
-  30 at both levels.
-- Sign-off of all four levels in one clean run, `clean_2`, with flat
-  timing, the scan shifts and the own checks, and release 1.0.
-- The frozen top's slew and capacitance misses of `clean_1`, closed by
-  moving the ECO stage's hold buffers beside their load (`82ea8d1`).
-- Flat timing over both levels in both modes at SS and FF, and over both
-  ECO levels. It failed on `top_route_25` and passes since `clean_1`
-  (`runs/slice_view_derate.rst`).
-- Port skew at the top, 32.8 ps on `clean_2`.
-- The register port's access bound (5 edges of `reg_clk` from `reg_req`
-  to `reg_ack`, 13 for a POOL read), in the interface note and held by the
-  bench (`runs/mutants.rst`).
-- The planned size, corrected in the plan (*Size*) to about 185,000 cells
-  after synthesis, with its reason.
-- The kit update (`make kit`, `runs/kit_update.rst`), the kit ECO of both
-  levels, the count of touched instances (`make eco-diff`) and the
-  hand-off views of all four levels (`make handoff`,
-  `doc/integration.rst`), all built by `clean_2`.
-- CI (`make ci`) passes from an empty HOME on a clone (see *Test*).
+- Specification, interface note, design review (R1 to R12, S1 to S3, L1 to
+  L10, K1 to K6) and the two protocol models, which pass on the plan before
+  the recalls (`doc/models.rst`).
+- The link credit repairs: a second token four cycles after the first
+  takes 11 cycles and the nearer replica, a hot expert takes one choice a
+  cycle through its replica moves, the random workload at `CANDIDATES` = 4
+  gives 1000 tokens a kcycle, a slice that starts on a device that another
+  slice spent before takes the near replica, and a choice beside credit
+  kept in another slice is dispatched. Each has a case in bench runs
+  `workload`, `hot` and `credits`, which failed before the repair.
+- No port takes a transfer at the first edge after `rst_n` falls (bench
+  run `reset_core`).
+- The goals are measured on spread tables from the first token of the
+  traffic, with no relaxed tokens, with the hot expert's replica moves in
+  the window, and at `CANDIDATES` = 4 and 8.
+- Release 1.0, signed off at every level.
 
-Open: nothing is listed in `signoff/pending`.
+Open:
+
+- The present top has not been built to the end or signed off, nor have
+  the ECO levels, scan shifts, flat timing, hand-off views and release
+  runs of the present design. `doc/integration.rst` gives release 1.0's
+  views.
+- A burst of 40 tokens on a link of 64 credits just after the visit of its
+  device meets the latency limit at the bench's seed, but not at 3 of 10
+  other seeds at each `CANDIDATES` (worst 15 to 18 cycles, 13 tokens over).
+  The slice keeps 6 credits, its first grant out of turn leaves the pool
+  empty, and the recall that its stall calls comes 22 cycles after the
+  stall, when the 16 granted credits are gone.
+- Design review K1: with seven other slices stalled at once, a stalled
+  slice waits about 107 to 125 cycles for its recall, and a slice that
+  spends a device once a window keeps its credits while another is dropped
+  for *no link credit*. No bench case stalls seven slices at once.
+- Design review K3: a hot expert moving to a replica on a link below 80
+  credits stalls 2 cycles a move.
+- The protocol models do not include recalls.
 
 Weaknesses found and not yet answered:
 
-- Bench run `credits` fails on the present RTL. The allocator treats a
-  slice's refresh port as taken whenever that slice is short of 16 credits
-  of the device that the sweep is ranking, even when the sweep then grants
-  it nothing. On links below 248 credits every idle slice is short of every
-  device, so no grant out of turn is ever made there. A choice stalled on a
-  link of one credit is dispatched 74 cycles after the credit reaches the
-  pool, instead of within the request loop (12 cycles in run `hot`, where
-  slices keep 16), and `credits` ends with 16 misses.
 - The top's ECO stage repairs once, on the route before its own, and does
-  not act on the timing of the route that it makes. A miss that its
-  repair causes reaches sign-off, as `clean_1`'s did.
-- The slice's ECO stage keeps the old way, with no estimate under its
-  repair and no move of its hold buffers, since the signed-off slice was
-  built so. Its sign-off passes electrical. Changing it rebuilds every
-  view and the whole top.
-- The slices' views carry no derate. The top's early derate of 0.91 was
-  set from six paths that flat timing failed on one database, and it was
-  not compared path by path over every slice output. Hold into slice
-  inputs was not compared. The top's own hand-off models have the same
-  property, and no factor was measured for them (`doc/integration.rst`,
-  *Timing views*).
-- The ECO stage reads the extracted networks reduced, since the resizer
-  stopped on the full ones.
-- The top's `clk` tree is about 620 ps long at the slow corner, since it
-  delays the top's flops to meet the slices' own trees.
-- Four mutants survive, each with its reason in `runs/mutants.rst`.
-- The bench measures the goals on spread tables from the first token of
-  the traffic, and directs two lone tokens, a hot expert through its
-  replica switches and a core reset under offered traffic at the block.
-  On the present RTL three of its runs fail. In `workload`, 627 of 7,569
-  choices go to a dearer replica, and the second of two tokens four cycles
-  apart takes 23 to 79 cycles. In `hot`, an expert with eight replicas
-  gets 838 choices per 1000 cycles. In `reset_core`, both ready outputs
-  are high at the first edge of each of six resets. With `CANDIDATES` set
-  to 4 (`make bench-candidates`) the workload gives 856 tokens and the hot
-  expert 904 choices per 1000 cycles.
+  not act on the timing of the route that it makes.
+- The slice's ECO stage has no estimate under its repair and does not move
+  its hold buffers.
+- The slices' views carry no derate measured path by path, and hold into
+  slice inputs was not compared against flat timing.
+- The ECO stage reads the extracted networks reduced.
+- The top's `clk` tree is about 620 ps long at the slow corner.
+- Mutants that survive are listed with their reasons in `runs/mutants.rst`.
 
 ## Tools
 
@@ -186,15 +159,16 @@ off. `make model` also needs Debian's `rumur`.
 
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
-with its floorplan check, and the early sign-off of both levels. It passed
-from an empty HOME on a clone at commit `cbc6bc9` in 519 s, and in the
-landing's CI at `9db8159` in 398 s.
+with its floorplan check, and the early sign-off of both levels. The
+landing's CI at `8578952` passed it in 897 s.
 
     make bench-candidates
 
 builds the bench again from a copy of the sources with `CANDIDATES` set to
 4 and runs `workload` and `hot`, since the sign-off bench takes the
-parameter only as the package sets it.
+parameter only as the package sets it. Any other run of that build, or of
+the sign-off bench at another seed, is started as
+`build/bench_candidates/obj/Vtdu_tb +test=credits +seed=N +period_ns=1.25`.
 
     make signoff
 
