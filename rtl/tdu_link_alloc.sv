@@ -67,6 +67,7 @@ module tdu_link_alloc
 
   logic [SWEEP_W-1:0] sweep;                    // next regular visit
   logic [DEVICES-1:0] sweep_select;
+  logic [DEVICES-1:0] sweep_upper;              // devices at or above the sweep position
   logic [DEVICES-1:0] ahead;
   logic [GRANT_STAGE:1] stage_valid;
   logic [GRANT_STAGE:1][SWEEP_W-1:0] stage_visit;
@@ -86,12 +87,14 @@ module tdu_link_alloc
     if (!rst_n) begin
       sweep <= '0;
       sweep_select <= DEVICES'(1);
+      sweep_upper <= '1;
       ahead <= {{(DEVICES-AHEAD_EDGES){1'b0}}, {AHEAD_EDGES{1'b1}}};
       stage_valid <= '0;
     end else begin
       if (!launch_recall) begin
         sweep <= sweep + 1'b1;
         sweep_select <= {sweep_select[DEVICES-2:0], sweep_select[DEVICES-1]};
+        sweep_upper <= sweep_select[DEVICES-1] ? '1 : {sweep_upper[DEVICES-2:0], 1'b0};
         ahead <= {ahead[DEVICES-2:0], ahead[DEVICES-1]};
       end
       stage_valid <= {stage_valid[GRANT_STAGE-1:1], reclaim_valid};
@@ -165,6 +168,7 @@ module tdu_link_alloc
   logic [DEVICES-1:0] recall_ready;
   logic [DEVICES-1:0] recall_upper;
   logic [DEVICES-1:0] recall_pick_from;
+  logic [DEVICES-1:0] recall_lower;             // a device below is ready
   logic [DEVICES-1:0] recall_select;
   logic [DEVICE_W-1:0] recall_device;
   logic top_up_valid;
@@ -175,9 +179,13 @@ module tdu_link_alloc
     if (top_up_valid) begin
       recall_ready[top_up_device] = 1'b0;
     end
-    recall_upper = recall_ready & ~(sweep_select - 1'b1);
+    recall_upper = recall_ready & sweep_upper;
     recall_pick_from = recall_upper != '0 ? recall_upper : recall_ready;
-    recall_select = recall_pick_from & (~recall_pick_from + 1'b1);
+    recall_lower[0] = 1'b0;
+    for (int d = 1; d < DEVICES; d++) begin
+      recall_lower[d] = recall_lower[d-1] | recall_pick_from[d-1];
+    end
+    recall_select = recall_pick_from & ~recall_lower;
     recall_device = '0;
     for (int d = 0; d < DEVICES; d++) begin
       recall_device = recall_device | (recall_select[d] ? DEVICE_W'(d) : '0);
