@@ -1350,6 +1350,7 @@ module tdu_tb;
       wait_edges(WINDOW + 5);
     end
     wait_drain();
+    credit_back_to_spending_slice(device_eight);
     read_counts();
 
     tokens_per_kcycle = rate_per_kcycle(sustained_count, sustained_first, sustained_last);
@@ -1799,6 +1800,25 @@ module tdu_tb;
       wait_drain();
       withhold[device_busy[pair]] = 1'b0;
     end
+  endtask
+
+  // ONE CREDIT BACK TO A SLICE THAT SPENT IT
+  // Slice 0 spends the one credit that it keeps of the eight-credit link, and
+  // the network returns it to the pool two edges after the token leaves. The
+  // slice is busy and empty at the next visit, which must hand the credit
+  // back, so a lone token in slice 0 some windows later finds its credit at
+  // once. A credit lost at such a visit leaves the slice none for good.
+  task automatic credit_back_to_spending_slice(int device);
+    return_delay_min = 2;
+    return_delay_max = 2;
+    for (int trial = 0; trial < 5; trial++) begin
+      wait_edges(3 * WINDOW + random_below(WINDOW));
+      push_token(make_token(expert_at(0, ROW_EIGHT), expert_at(3, ROW_NO_REPLICA)), 0, FLAG_LATENCY,
+                 0, device, 2, -1);
+      wait_drain();
+    end
+    return_delay_min = 2;
+    return_delay_max = 12;
   endtask
 
   // SAME-SLICE PAIRS
