@@ -428,12 +428,12 @@ Memories
 
 Every slice holds two macros of the platform, so the block holds 16.
 
-=============  ======================  ============  ===================================================
-instance       macro                   words x bits contents
-=============  ======================  ============  ===================================================
-replica map    ``fakeregfile_128x64``  128 x 64     row ``{layer, expert row}``, candidate ``i`` in bits ``8i+7:8i``
-occupancy      ``fakeregfile_64x64``   64 x 64      row ``expert row``, room of candidate ``i`` in bits ``8i+7:8i``
-=============  ======================  ============  ===================================================
+===========  ======================  ============  ================================================================
+instance     macro                   words x bits  contents
+===========  ======================  ============  ================================================================
+replica map  ``fakeregfile_128x64``  128 x 64      row ``{layer, expert row}``, candidate ``i`` in bits ``8i+7:8i``
+occupancy    ``fakeregfile_64x64``   64 x 64       row ``expert row``, room of candidate ``i`` in bits ``8i+7:8i``
+===========  ======================  ============  ================================================================
 
 Both are two-port, one read and one write, with both clocks on ``clk``. Read
 data comes 218 ps after the read clock edge in the typical-only view, which

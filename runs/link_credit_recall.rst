@@ -45,7 +45,7 @@ Tried and dropped on the way, each on ``make bench``:
   the recall gave it only 16 of the 42 credits that it freed.
 
 Lines from ``make bench`` at ``8578952`` with the new cases, and at
-``aa05f5a``::
+``6f3ed59``::
 
     credits        FAIL    1613 ms  BENCH FAIL 13 misses: near credit held by a spent slice, round 0: 16 of 40 ...
     credits        pass    2459 ms
@@ -54,7 +54,7 @@ Results
 -------
 
 ===========================================  ======================  ==============
-case (bench run ``credits``)                 ``8578952``             ``aa05f5a``
+case (bench run ``credits``)                 ``8578952``             ``6f3ed59``
 ===========================================  ======================  ==============
 near credit held by a spent slice            16 of 40 far, 44 cyc.   0 far, 11 cyc.
 burst, 64 credits, just after the visit      45 cycles               14 cycles

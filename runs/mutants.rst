@@ -1,12 +1,12 @@
 Mutant survivors
 ================
 
-The sign-off command's mutants check passes at both levels. Its draws on
-the frozen RTL left the survivors below. For each we added a bench case
-where the mutant changes what the ports show, and checked that the case
-fails with the mutant applied by hand to a copy of the RTL and passes
-without it. The rest change nothing that the interface makes visible, for
-the reasons given.
+The sign-off command's mutants check passes at both levels on the present
+RTL. For each survivor of its draws we added a bench case where the mutant
+changes what the ports show, and checked that the case fails with the
+mutant applied by hand to a copy of the RTL and passes without it. The rest
+change nothing that the interface makes visible, for the reasons given, or
+are still open.
 
 Killed by new cases
 -------------------
@@ -20,6 +20,11 @@ map write taken for a choice in the picker          map writes spend no credit, 
 device 63's quota seen above one                    last credit spent by the choice ahead
 busy flag cleared by the reclaim of any device      busy at every visit, two devices in slice 0
 bit 3 of device 11's current quota stuck at 0       grant of more than eight credits
+device 63's quota above one, bit 7 stuck at 1       one credit for both choices (run ``contention``)
+no stall notice from a pick that passed over        idle credits move to a passed-over replica (``contention``)
+a pick that passed over asks for no credit          pooled credit taken after a passed-over replica (``contention``)
+busy flag never held, devices 44 and 56             busy slice keeps its credits for a waiting one (``contention``)
+busy slice 0 also counted as idle in the split      lone tokens in slice 0 after it spent its credit (``workload``)
 ==================================================  ====================================================
 
 Each failed with its mutant, for example::
@@ -29,47 +34,42 @@ Each failed with its mutant, for example::
     BENCH FAIL token 0383 taken at edge 17834: choice B of expert 297: device 63, the case requires 62
     BENCH FAIL POOL[11] reads 4 with every slice idle, expected 12 (20 credits in the block)
 
-With them the slice's draw went from 24 to 29 of 30 caught (bar 26), and
-19 of 20 in control logic (bar 14).
+The register case holds every access to the bound that the *Helvetios-TDU
+interface* note gives under Registers, 5 edges of ``reg_clk`` from
+``reg_req`` to ``reg_ack``, in the bench's register host, so every run that
+makes register accesses is held to it, except accesses that meet a reset.
 
-The register case needed a bound first. The *Helvetios-TDU interface* note
-now gives one under Registers: 5 edges of ``reg_clk`` from ``reg_req`` to
-``reg_ack`` for any access but a POOL read, and 13 for a POOL read, which
-waits for the sweep. The bench checks it in its register host, so every run
-that makes register accesses is held to it, except accesses that meet a
-reset. A probe in a copy of the bench saw every timed access take exactly 5
-edges over the twelve runs, POOL reads aside, which took 5 to 13. The message
-above is from the ``regs`` run on a copy of the RTL with the mutation made by
-hand, and the same run passes on the RTL. In the sign-off check the mutant
-(number 107) was caught by ``random`` with seed 2::
+On the present RTL the draws give these figures (bars 26 of 30 and 14 of
+20):
 
-    BENCH FAIL reg_ack for the read of 000c came 9 reg_clk edges after reg_req, bound 5 (edge 593, 741370)
-
-With it the top's draw has 29 of 30 caught (bar 26) and 19 of 20 in control
-logic (bar 14), up from 18. The slice's draw is unchanged at 29 of 30 and
-19 of 20.
+==========  ==================  ==================  =====================================
+level       all                 control             run
+==========  ==================  ==================  =====================================
+``tdu``        28 of 30            19 of 20            ``signoff run`` of CI, at ``6f3ed59``
+``tdu_slice``  28 of 30            19 of 20            ``slice_final_4`` sign-off, ``6f3ed59``
+==========  ==================  ==================  =====================================
 
 Survivors
 ---------
 
-The runs on the present RTL left two survivors at each level. The reasons
-and probes below come from the earlier draws. The new check adds no
-stimulus, so they were not repeated.
-
-- ``tdu.sv``, the row of slice 0's lane 1 loaded on every cycle: the slice
-  uses a lane's row only while the lane is valid, and on those edges the
-  strip flop loads the same value. Port traces of all twelve runs are the
-  same with and without it.
-- ``tdu.sv``, slice 3's refresh valid held high: the refresh is low only
-  during a core reset and about 11 edges after it, when every grant is 0,
-  so the mutant adds a grant of 0. A probe saw 5,984 such slice-edges over
-  the twelve runs, every one with a grant of 0.
-- ``tdu_clock_gate.sv``, cost group 2's gate clocked on the falling edge: a
-  link-cost row lands one cycle earlier, which the interface's 32-cycle
-  window for a cost beat allows either way.
-- ``tdu_rank.sv``, the occupancy read enable held high: the extra reads come
-  only when no choice waits, and no one uses their data.
-
-An earlier draw of the slice also had the side bit of slice lane 0 held at
-0, which the request crossbar never changes because it only sends side 0 on
-lane 0. The present draw no longer holds that mutant.
+- ``tdu.sv``, the row of slice 0's lane 1 loaded on every cycle (top): the
+  slice uses a lane's row only while the lane is valid, and on those edges
+  the strip flop loads the same value. Port traces of all twelve runs were
+  the same with and without it in an earlier draw.
+- ``tdu.sv``, slice 3's refresh valid held high (top, control): the
+  refresh is low only during a core reset and about 11 edges after it, when
+  every grant is 0, so the mutant adds a grant of 0.
+- ``tdu_quota_table.sv``, the low test of a credit request with the upper
+  half of the quota taken as zero, for device 37 in slice 4 (top) and
+  device 58 (slice): the slice asks for 16 more after most picks on that
+  device although it holds plenty. No credit is lost, since a quota cannot
+  pass the link's own total, and the next visit returns what the busy slice
+  holds above 16. It shows only as a pool drained by one slice while a
+  second slice bursts on the same device within one window. No case of
+  that kind is in the bench yet, so this survivor is open.
+- ``tdu_clock_gate.sv``, cost group 2's gate clocked on the falling edge
+  (slice): a link-cost row lands half a cycle earlier with the same data,
+  which the interface's 32-cycle window for a cost beat allows either way.
+- ``tdu_rank.sv``, the occupancy read enable held high (slice, control):
+  the extra reads come only when no choice waits, and no one uses their
+  data.

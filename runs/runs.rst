@@ -599,16 +599,16 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 0
      - 54.79% (own check)
      - 20,012 synthesized
-     - PASS, 28 checks, at ``aa05f5a``
+     - PASS, 28 checks, at ``aa05f5a`` and again at ``6f3ed59``
    * - ``top_route_29``
      - ``tdu``
-     - ``aa05f5a``, ``make finish-tdu`` on ``slice_final_4``
+     - ``7c57a61``, ``make finish-tdu`` on ``slice_final_4``
+     - +0.5 after its tree stage, -483.9 on its first global route
+     - +1.9 after its tree stage, -223.0 on its first global route
      - not reached
-     - not reached
-     - not reached
-     - not read
-     - not read
-     - not run; the top was being built when the session ended
+     - 74.4% at placement
+     - 41,982 placed
+     - not run, route stage in progress
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
@@ -689,10 +689,18 @@ of ``aa05f5a``, since the slices did not change after ``029f93e``. ``make
 signoff-tdu_slice`` with ``--record`` at ``aa05f5a`` gave SIGNOFF PASS with
 28 checks, mutants 28 of 30 and 19 of 20 in control logic, and IR drop
 0.337% (lines in ``reports/signoff_slice_final_4.txt``, picture
-``slice_final_4.png``). The first such run, at ``69f9699``, failed
+``slice_final_4.png``), and so did the same run at ``6f3ed59`` after the
+last bench cases. The first such run, at ``69f9699``, failed
 ``gatesim`` on all 24 runs, since the allocator's new check fired on flops
 that start at one before the reset, which ``aa05f5a`` mends. The top of
 that build folder at ``8578952`` was stopped in its detailed route, since
 the allocator changed. ``top_route_29`` is the top of the present design.
+Its first build at ``aa05f5a`` read -109 ps at placement, from the sweep
+position through the recall choice into the reclaim register, two 64-bit
+carry chains in series. ``7c57a61`` takes the sweep's upper devices from a
+register and the first ready device from an OR chain, and placement read
++1.4 ps. Its first global route then read -483.9 ps with 694,759 um of
+wire, against 554,006 um and -125.2 ps for the top of ``8578952`` at the
+same step, and its repair was running when the records were written.
 The bench cases of the allocator change are recorded in
 ``link_credit_recall.rst``.

@@ -47,7 +47,7 @@ tdu_slice,excepted_endpoints,0
 tdu_slice,exceptions,2
 tdu_slice,hold_slack_ns,0.00698
 tdu_slice,period_ns,1.25
-tdu_slice,power_mw,15.1004
+tdu_slice,power_mw,15.0457
 tdu_slice,setup_slack_ns,0.018056
 tdu_slice,synth_cells,20012
 tdu_slice,timed_endpoints,8666

@@ -27,7 +27,7 @@ freeze*):
   out of turn (`73dec31` to `7aa519c`, area in `029f93e`). Stall notices
   call recall visits out of turn, a busy slice gets at most 16 at a regular
   visit, and the pool keeps a reserve of 16 (`cbe6de7`, `55dc8ba`,
-  `aa05f5a`). The slices are unchanged since `029f93e`.
+  `aa05f5a`, `7c57a61`). The slices are unchanged since `029f93e`.
 - Resets. `token_in_ready`, `load_ready` and `dispatch_valid` are gated by
   the synchronized core reset (`73dec31`).
 - Registers. A POOL read no longer waits for the sweep (`cbe6de7`).
@@ -37,8 +37,8 @@ named, at the commits named):
 
 | level | state | run | commit |
 |---|---|---|---|
-| `tdu_slice` | SIGNOFF PASS, 28 checks: setup +18.1 ps, hold +7.0 ps | `slice_final_4`, `make signoff-tdu_slice` | `aa05f5a` |
-| `tdu` | being rebuilt from synthesis (`top_route_29`), not signed off | `make finish-tdu` | `aa05f5a` |
+| `tdu_slice` | SIGNOFF PASS, 28 checks: setup +18.1 ps, hold +7.0 ps | `slice_final_4`, `make signoff-tdu_slice` | `6f3ed59` |
+| `tdu` | being rebuilt (`top_route_29`): setup +0.5 ps and hold +1.9 ps after its tree stage, setup -483.9 ps and hold -223.0 ps on its first global route, not signed off | `make finish-tdu` | `7c57a61` |
 | `tdu_slice_eco`, `tdu_eco` | not rebuilt | | |
 
 The kit ECO scripts (`flow/kit_update.py`, `flow/kit_eco.tcl`) and the ECO
@@ -73,16 +73,16 @@ present top has not been built to the end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1000 tokens a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `workload` in `make bench` and `make bench-candidates` | `aa05f5a` |
-| hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `hot`, the same | `aa05f5a` |
-| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4 | bench `workload`, the same | `aa05f5a` |
-| bench | every run passes | 12 of 12, coverage 100% of lines and branches, top mutants 27 of 30 (control 19 of 20) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `cbe6de7` |
-| clock, slice | 800 MHz (1.25 ns) | setup +18.1 ps, hold +7.0 ps, worst over both modes and every corner | `slice_final_4`, sign-off of `tdu_slice` | `aa05f5a` |
-| slew and capacitance, slice | the cell library's limits | met, 13 of 13 items | `slice_final_4`, sign-off `electrical` | `aa05f5a` |
-| static IR drop, slice | 1.0% of the 2.5% per rail | 0.337% on VDD, 0.321% on VSS | `slice_final_4`, sign-off `ir` | `aa05f5a` |
-| cells and macros, slice | planned about 185,000 in the block, 16 macros | 20,012 synthesized in the slice, two macros | `slice_final_4`, sign-off `size` and `macros` | `aa05f5a` |
-| slice mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `slice_final_4`, sign-off `mutants` | `aa05f5a` |
-| slice utilization | 53% | 54.79% (band 51 to 55%) | own check `utilization` on `slice_final_4` | `aa05f5a` |
+| throughput | 1000 tokens a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `workload` in `make bench` and `make bench-candidates` | `6f3ed59` |
+| hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `hot`, the same | `6f3ed59` |
+| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4 | bench `workload`, the same | `6f3ed59` |
+| bench | every run passes | 12 of 12, coverage 100% of lines and branches, top mutants 28 of 30 (control 19 of 20) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `6f3ed59` |
+| clock, slice | 800 MHz (1.25 ns) | setup +18.1 ps, hold +7.0 ps, worst over both modes and every corner | `slice_final_4`, sign-off of `tdu_slice` | `6f3ed59` |
+| slew and capacitance, slice | the cell library's limits | met, 13 of 13 items | `slice_final_4`, sign-off `electrical` | `6f3ed59` |
+| static IR drop, slice | 1.0% of the 2.5% per rail | 0.337% on VDD, 0.321% on VSS | `slice_final_4`, sign-off `ir` | `6f3ed59` |
+| cells and macros, slice | planned about 185,000 in the block, 16 macros | 20,012 synthesized in the slice, two macros | `slice_final_4`, sign-off `size` and `macros` | `6f3ed59` |
+| slice mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `slice_final_4`, sign-off `mutants` | `6f3ed59` |
+| slice utilization | 53% | 54.79% (band 51 to 55%) | own check `utilization` on `slice_final_4` | `6f3ed59` |
 | clock, top | 800 MHz (1.25 ns) | release 1.0 only: setup +27.2 ps, hold +3.3 ps, port-register skew 32.8 ps against 62.5 ps | `clean_2`, sign-off of `tdu` | `19b7ca2` |
 | flat timing | setup and hold over both levels | release 1.0 only: setup +15.5 ps at SS, hold +3.6 ps at FF | `clean_2`, `make flat-timing` | `19b7ca2` |
 | outline | 2:1, long side south | release 1.0 only: 380.7 x 190.35 um, exactly 2:1 | `clean_2`, own check `outline` | `19b7ca2` |
@@ -90,7 +90,7 @@ present top has not been built to the end.
 | SLVT share | at most 25% | release 1.0 only: block 0.53% | `clean_2`, own check `slvt` | `19b7ca2` |
 | static IR drop | 2.5% per rail | release 1.0 only: 1.461% summed on the worst rail | `clean_2`, own check `ir` | `19b7ca2` |
 | kit update by ECO | every target under the new kit | release 1.0 only: SIGNOFF PASS at both ECO levels, 150 instances touched in the block | `clean_2` | `19b7ca2` |
-| register access | 5 `reg_clk` edges from `reg_req` to `reg_ack` (interface note) | held in every bench run | `make bench` | `aa05f5a` |
+| register access | 5 `reg_clk` edges from `reg_req` to `reg_ack` (interface note) | held in every bench run | `make bench` | `6f3ed59` |
 
 ## Open items
 
