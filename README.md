@@ -75,7 +75,7 @@ present top has not been built to the end.
 |---|---|---|---|---|
 | throughput | 1000 tokens a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `workload` in `make bench` and `make bench-candidates` | `6f3ed59` |
 | hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `hot`, the same | `6f3ed59` |
-| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4 | bench `workload`, the same | `6f3ed59` |
+| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4, in the measured workload. Missed by a burst on a link of 64 credits just after its visit at 3 of 10 other seeds of run `credits` at each size (worst 15 to 18 cycles), see *Open items* | bench `workload`, the same; run `credits` at seeds 0 to 9 | `6f3ed59` |
 | bench | every run passes | 12 of 12, coverage 100% of lines and branches, top mutants 28 of 30 (control 19 of 20) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `6f3ed59` |
 | clock, slice | 800 MHz (1.25 ns) | setup +18.1 ps, hold +7.0 ps, worst over both modes and every corner | `slice_final_4`, sign-off of `tdu_slice` | `6f3ed59` |
 | slew and capacitance, slice | the cell library's limits | met, 13 of 13 items | `slice_final_4`, sign-off `electrical` | `6f3ed59` |
@@ -118,7 +118,12 @@ Open:
 - The present top has not been built to the end or signed off, nor have
   the ECO levels, scan shifts, flat timing, hand-off views and release
   runs of the present design. `doc/integration.rst` gives release 1.0's
-  views.
+  views. Its route stage (`top_route_29`) was running when these records
+  were written, and its first global route read setup -483.9 ps with a
+  quarter more wire than the top of `8578952` at the same step, which is
+  not yet explained.
+- The mutant that makes a slice ask for credit after most picks on one
+  device survives at both levels (`runs/mutants.rst`).
 - A burst of 40 tokens on a link of 64 credits just after the visit of its
   device meets the latency limit at the bench's seed, but not at 3 of 10
   other seeds at each `CANDIDATES` (worst 15 to 18 cycles, 13 tokens over).
