@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/top_clock.tcl
 source flow/top_groute.tcl
+source flow/top_route_margins.tcl
 
 read_db $build_dir/5_cts.odb
 set_thread_count $threads
@@ -12,16 +13,10 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 
 # GLOBAL ROUTE
-# The route holds back the slice's 25% of capacity on M2 to M6 for pin
-# access. On the 30 um strip no margin worked: 25% overflowed under the
-# reorder buffer, 10% on M4 to M6 sent the strip's nets and the clock trunk
-# round through the channel between the rows of slices, and none there left
-# the detailed route with 29,358 violations after its first pass. The strip
-# of 36 um routes with the full margin. A route that still overflows after
-# 30 rounds is taken as it is, and the detailed route then shows what is
-# left. Every global route of the top crosses the slices on M7
-# (flow/top_groute.tcl).
-set_global_routing_layer_adjustment M2-M6 0.25
+# A route that still overflows after 30 rounds is taken as it is, and the
+# detailed route then shows what is left. Every global route of the top
+# crosses the slices on M7 (flow/top_groute.tcl).
+set_top_route_margins
 top_global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing

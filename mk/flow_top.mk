@@ -47,7 +47,7 @@ build/tdu/stamps/cts.sha1: build/tdu/4_place.odb constraints/tdu.sdc flow/top_ct
 build/tdu/5_cts.odb: build/tdu/stamps/cts.sha1
 	$(call TOP_OPENROAD,cts,5_cts) flow/top_cts.tcl
 
-build/tdu/stamps/route.sha1: build/tdu/5_cts.odb constraints/tdu.sdc flow/top_route.tcl flow/top_clock.tcl flow/top_groute.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+build/tdu/stamps/route.sha1: build/tdu/5_cts.odb constraints/tdu.sdc flow/top_route.tcl flow/top_clock.tcl flow/top_groute.tcl flow/top_route_margins.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/tdu/5_route.odb: build/tdu/stamps/route.sha1
