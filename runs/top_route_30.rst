@@ -50,11 +50,10 @@ The fix
 -------
 
 The 25% margin serves pin access, and the strip's cells take their pins
-on M1 and M2, while the slices' pins are on M5 at the strip's north edge.
-``flow/top_route_margins.tcl`` now keeps 25% on M2, M3 and M5 and 10% on
-M4 and M6 in the strip, and 25% again from 2 um below the slices
-northwards. Both were tried from ``top_route_29``'s tree database on its
-first global route alone (7 threads, scratch folders):
+on M1 and M2, while the slices' pins are on M5. Two margins on M4 and M6
+in the strip, with 25% kept from 2 um below the slices northwards by a
+region adjustment, were tried from ``top_route_29``'s tree database on
+its first global route alone (7 threads, scratch folders):
 
 ==========================  ============  ===========  ============
 first global route          M4, M6 10%    M4, M6 15%   25% (before)
@@ -67,13 +66,32 @@ clock skew, SS              76.7 ps       73.4 ps      353.9 ps
 runtime                     1 min 39 s    4 min 18 s   13 min 46 s
 ==========================  ============  ===========  ============
 
-The 10% margin was taken. ``top_route_30`` is the route stage of
-``top_route_29``'s tree database with it, at 8 threads.
+The region adjustment printed 546 warnings of the form::
+
+  [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65526
+
+The router sets such an edge, one of no capacity at the region's border
+over a slice, to the wrapped value, so a guide could then run over a
+slice on M4 or M6. ``flow/top_route_margins.tcl`` therefore sets 10% on
+M4 and M6 by layer, over the channels too, and 25% on M2, M3 and M5.
+``top_route_30`` is the route stage of ``top_route_29``'s tree database
+with it, at 8 threads. Its first global route:
+
+==========================  ============
+first global route          top_route_30
+==========================  ============
+rounds to clear overflow    5
+wire                        582,330 um
+M7 guides across a slice    557
+setup WNS, SS               -65.4 ps
+hold WNS, FF                -24.5 ps
+clock skew, SS              93.6 ps
+==========================  ============
 
 What is not yet known
 ---------------------
 
-Whether the detailed route clears the strip with 10% held back on M4 and
-M6. The ECO stage's fallback route in ``flow/eco.tcl`` still sets 25% on
+Whether the detailed route clears the strip and the channels with 10%
+held back on M4 and M6. The ECO stage's fallback route in ``flow/eco.tcl`` still sets 25% on
 M2 to M6, because that script is shared with the slice, and only runs when
 the ECO route stops on DRT-1231.
