@@ -608,7 +608,25 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - not reached
      - 74.4% at placement
      - 41,982 placed
-     - not run, route stage in progress
+     - not run, route stage stopped for ``top_route_30``
+   * - ``slice_eco_3``
+     - ``tdu_slice_eco``
+     - ``9d81fd9``, ``make eco-tdu_slice_eco`` on ``slice_final_4``
+     - +5.5 (sign-off)
+     - +6.5 (sign-off)
+     - 0
+     - 54.8%
+     - 16 instances touched
+     - PASS, 29 checks
+   * - ``top_route_30``
+     - ``tdu``
+     - ``9d81fd9``, route stage of ``top_route_29``'s tree database
+     - -65.4 on its first global route, -20.6 after repair
+     - -24.5 on its first global route, +0.4 after repair
+     - detailed route in progress
+     - 75.2% after repair
+     - 44,721 after repair
+     - not run
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
@@ -702,5 +720,8 @@ register and the first ready device from an OR chain, and placement read
 +1.4 ps. Its first global route then read -483.9 ps with 694,759 um of
 wire, against 554,006 um and -125.2 ps for the top of ``8578952`` at the
 same step, and its repair was running when the records were written.
+``top_route_30`` takes its route stage again with 10% held back on M4
+and M6 (``top_route_30.rst``). ``slice_eco_3`` is the kit ECO of
+``slice_final_4``, with its lines in ``reports/signoff_slice_eco_3.txt``.
 The bench cases of the allocator change are recorded in
 ``link_credit_recall.rst``.

@@ -54,18 +54,18 @@ tdu_slice,timed_endpoints,8666
 tdu_slice,wire_length_um,122884
 tdu_slice_eco,bench_hot_choices_per_kcycle,1000
 tdu_slice_eco,bench_latency_max_cycles,11
-tdu_slice_eco,bench_sustained_from_ns,1269
-tdu_slice_eco,bench_sustained_to_ns,3285
+tdu_slice_eco,bench_sustained_from_ns,991
+tdu_slice_eco,bench_sustained_to_ns,6008
 tdu_slice_eco,bench_tokens_per_kcycle,1000
-tdu_slice_eco,cell_area_um2,2493.52
+tdu_slice_eco,cell_area_um2,2543.17
 tdu_slice_eco,core_area_um2,5621.11
 tdu_slice_eco,die_area_um2,5951.32
 tdu_slice_eco,excepted_endpoints,0
 tdu_slice_eco,exceptions,2
-tdu_slice_eco,hold_slack_ns,0.01
+tdu_slice_eco,hold_slack_ns,0.006537
 tdu_slice_eco,period_ns,1.25
-tdu_slice_eco,power_mw,15.1047
-tdu_slice_eco,setup_slack_ns,0.00799
-tdu_slice_eco,synth_cells,19773
-tdu_slice_eco,timed_endpoints,8646
-tdu_slice_eco,wire_length_um,117760
+tdu_slice_eco,power_mw,15.0924
+tdu_slice_eco,setup_slack_ns,0.005509
+tdu_slice_eco,synth_cells,20012
+tdu_slice_eco,timed_endpoints,8666
+tdu_slice_eco,wire_length_um,122881
