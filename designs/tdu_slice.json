@@ -34,6 +34,7 @@
       "rtl/tdu_reset_sync.sv",
       "rtl/tdu_intake.sv",
       "rtl/tdu_xbar_req.sv",
+      "rtl/tdu_link_users.sv",
       "rtl/tdu_link_alloc.sv",
       "rtl/tdu_xbar_rsp.sv",
       "rtl/tdu_reorder.sv",

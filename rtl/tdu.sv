@@ -203,7 +203,7 @@ module tdu
   // LINK CREDIT ALLOCATOR
   logic reclaim_valid;
   logic [DEVICE_W-1:0] reclaim_device;
-  logic reclaim_hold;
+  logic [SLICES-1:0] reclaim_hold;
   logic [SLICES-1:0] refresh_valid;
   logic [SLICES-1:0][DEVICE_W-1:0] refresh_device;
   logic [SLICES-1:0][COUNT_W-1:0] refresh_grant;
@@ -219,6 +219,18 @@ module tdu
   logic [DEVICE_W-1:0] pool_read_device;
   logic [COUNT_W-1:0] pool_read_value;
   logic pool_saturated;
+  logic [DEVICE_W-1:0] users_device;
+  logic [SLICES-1:0] users;
+
+  tdu_link_users u_link_users (
+    .clk           (clk),
+    .clear         (!core_reset_n && !reg_reset_core_n),
+    .map_write     (issue_row_push && issue_op == OP_MAP),
+    .map_slice     (issue_slice_0),
+    .map_row       (issue_data),
+    .lookup_device (users_device),
+    .lookup_users  (users)
+  );
 
   tdu_link_alloc u_link_alloc (
     .clk              (clk),
@@ -239,6 +251,8 @@ module tdu
     .stall_valid      (strip_stall_valid),
     .request_valid    (strip_request_valid),
     .request_device   (strip_request_device),
+    .users_device     (users_device),
+    .users            (users),
     .pool_read_device (pool_read_device),
     .pool_read_value  (pool_read_value),
     .pool_saturated   (pool_saturated)
@@ -281,7 +295,7 @@ module tdu
       strip_cost_write <= bus_cost_write;
       strip_reclaim_valid <= reclaim_valid;
       strip_reclaim_device <= reclaim_device;
-      strip_reclaim_hold <= reclaim_hold;
+      strip_reclaim_hold <= reclaim_hold[s];
       strip_refresh_valid <= refresh_valid[s];
       strip_refresh_device <= refresh_device[s];
       strip_refresh_grant <= refresh_grant[s];

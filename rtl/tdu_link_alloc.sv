@@ -17,7 +17,7 @@ module tdu_link_alloc
   // RECLAIM AND REFRESH
   output logic reclaim_valid,
   output logic [DEVICE_W-1:0] reclaim_device,
-  output logic reclaim_hold,
+  output logic [SLICES-1:0] reclaim_hold,
   output logic [SLICES-1:0] refresh_valid,
   output logic [SLICES-1:0][DEVICE_W-1:0] refresh_device,
   output logic [SLICES-1:0][COUNT_W-1:0] refresh_grant,
@@ -32,6 +32,10 @@ module tdu_link_alloc
   input  logic [SLICES-1:0] stall_valid,
   input  logic [SLICES-1:0] request_valid,
   input  logic [SLICES-1:0][DEVICE_W-1:0] request_device,  // of the stall notice or the request
+
+  // USERS OF THE DEVICE AT THE SWEEP POSITION
+  output logic [DEVICE_W-1:0] users_device,
+  input  logic [SLICES-1:0] users,
 
   // REGISTERS
   input  logic [DEVICE_W-1:0] pool_read_device,
@@ -72,12 +76,14 @@ module tdu_link_alloc
   logic [GRANT_STAGE:1] stage_valid;
   logic [GRANT_STAGE:1][SWEEP_W-1:0] stage_visit;
   logic [ADD_STAGE:1] stage_recall;
+  logic [ADD_STAGE:1][SLICES-1:0] stage_users;
   logic launch_recall;                          // this cycle's launch is an inserted recall
   logic [DEVICES-1:0] launch_select;            // one-hot, the device that the reclaim register loads
   logic [SWEEP_W-1:0] launch_visit;
   logic reclaim_inserted;
   logic reclaim_recall;
   logic [SWEEP_W-1:0] reclaim_visit;
+  logic [SLICES-1:0] reclaim_users;
 
   function automatic logic [DEVICES-1:0] decode(logic [SWEEP_W-1:0] visit);
     return DEVICES'(1) << visit[DEVICE_W-1:0];
@@ -104,6 +110,7 @@ module tdu_link_alloc
   always_ff @(posedge clk) begin
     stage_visit <= {stage_visit[GRANT_STAGE-1:1], reclaim_visit};
     stage_recall <= {stage_recall[ADD_STAGE-1:1], reclaim_recall};
+    stage_users <= {stage_users[ADD_STAGE-1:1], reclaim_users};
   end
 
   // CREDIT RETURN WINDOW
@@ -204,18 +211,28 @@ module tdu_link_alloc
   end
 
   // RECLAIM
+  // A regular visit lets the slices that use the device keep up to KEEP and
+  // takes back all that the others hold. The users are those of the sweep
+  // position, which a regular visit launches.
+  logic regular_hold;
+
+  assign users_device = sweep[DEVICE_W-1:0];
+  assign regular_hold = !launch_recall && (recall_flag & sweep_select) == '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reclaim_valid <= 1'b0;
       reclaim_device <= '0;
-      reclaim_hold <= 1'b1;
+      reclaim_hold <= '1;
+      reclaim_users <= '1;
       reclaim_inserted <= 1'b0;
       reclaim_recall <= 1'b0;
       reclaim_visit <= '0;
     end else begin
       reclaim_valid <= 1'b1;
       reclaim_device <= launch_visit[DEVICE_W-1:0];
-      reclaim_hold <= !launch_recall && (recall_flag & sweep_select) == '0;
+      reclaim_hold <= regular_hold ? users : '0;
+      reclaim_users <= users;
       reclaim_inserted <= launch_recall;
       reclaim_recall <= launch_recall || (recall_flag & sweep_select) != '0;
       reclaim_visit <= launch_visit;
@@ -353,8 +370,12 @@ module tdu_link_alloc
   // slices ahead of it with the pool. The start slice moves by one at each
   // visit of a device, and neighbouring devices start at different slices.
   // A recall gives idle slices nothing, since it is made to free their
-  // credits for a slice that needs them.
+  // credits for a slice that needs them. Only the slices that use the
+  // device are refilled, and a device with one user keeps no reserve in
+  // its pool, so that user keeps up to KEEP of a link of few credits.
   logic [SWEEP_W-1:0] rank_visit;
+  logic [SLICES-1:0] split_users;
+  logic [SLICE_W:0] users_count;
   logic [SLICE_W-1:0] start;
   logic [SLICES-1:0] idle;
   logic [SLICES-1:0] idle_rotated;
@@ -372,6 +393,7 @@ module tdu_link_alloc
   logic [SLICE_W:0] short_count;
 
   assign rank_visit = stage_visit[ADD_STAGE];
+  assign split_users = stage_users[ADD_STAGE];
   assign start = SLICE_W'((rank_visit >> DEVICE_W) + rank_visit);
   assign pool_limit = split_pool > COUNT_W'(SLICES) ? (SLICE_W+1)'(SLICES) : (SLICE_W+1)'(split_pool);
 
@@ -386,8 +408,8 @@ module tdu_link_alloc
       short_idle = '0;
     end else begin
       demand = split_busy;
-      idle = split_empty & ~split_busy;
-      short_idle = split_short & ~split_busy;
+      idle = split_empty & ~split_busy & split_users;
+      short_idle = split_short & ~split_busy & split_users;
     end
 
     for (int j = 0; j < SLICES; j++) begin
@@ -413,7 +435,9 @@ module tdu_link_alloc
     idle_count = '0;
     demand_count = '0;
     short_count = '0;
+    users_count = '0;
     for (int j = 0; j < SLICES; j++) begin
+      users_count = users_count + (SLICE_W+1)'(split_users[j]);
       idle_count = idle_count + (SLICE_W+1)'(idle[j]);
       demand_count = demand_count + (SLICE_W+1)'(demand[j]);
       short_count = short_count + (SLICE_W+1)'(short_idle[j]);
@@ -436,6 +460,7 @@ module tdu_link_alloc
   logic [SLICE_W:0] rank_demand_count;
   logic rank_waiting;
   logic rank_recall;
+  logic rank_shared;                            // more than one slice uses the device
   logic [COUNT_W-1:0] rank_rest;
   logic [2:0] rank_returned;
 
@@ -448,6 +473,7 @@ module tdu_link_alloc
     rank_demand_count <= demand_count;
     rank_waiting <= split_waiting != '0;
     rank_recall <= stage_recall[ADD_STAGE];
+    rank_shared <= users_count > (SLICE_W+1)'(1);
     // Ones go out while the pool lasts, so the rest follows from the counts alone.
     rank_rest <= split_pool > COUNT_W'(idle_count) ? split_pool - COUNT_W'(idle_count) : '0;
     rank_returned <= 3'(returned[stage_visit[ADD_STAGE][DEVICE_W-1:0]]);
@@ -496,6 +522,7 @@ module tdu_link_alloc
   logic [COUNT_W-1:0] share_first_amount;
   logic [COUNT_W-1:0] share_rest;               // after the demanding slices
   logic share_waiting;
+  logic share_shared;
   logic [2:0] share_returned;
 
   always_ff @(posedge clk) begin
@@ -507,6 +534,7 @@ module tdu_link_alloc
     share_each <= share_capped;
     share_first_amount <= first_capped;
     share_waiting <= rank_waiting;
+    share_shared <= rank_shared;
     if (rank_demand_count != '0) begin
       share_rest <= first_amount - first_capped;
     end else begin
@@ -527,7 +555,10 @@ module tdu_link_alloc
   logic [COUNT_W-1:0] fill;
   logic [SLICES-1:0][COUNT_W-1:0] sweep_grant;
 
-  assign fill_base = share_rest > COUNT_W'(RESERVE) ? share_rest - COUNT_W'(RESERVE) : '0;
+  logic [COUNT_W-1:0] reserve;
+
+  assign reserve = share_shared ? COUNT_W'(RESERVE) : '0;
+  assign fill_base = share_rest > reserve ? share_rest - reserve : '0;
 
   always_comb begin
     if (share_short_count > (SLICE_W+1)'(4)) begin

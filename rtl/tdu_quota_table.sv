@@ -129,7 +129,7 @@ module tdu_quota_table
   logic reclaim_spent;
   logic [COUNT_W-1:0] reclaim_quota;
   logic [COUNT_W-1:0] reclaim_quota_spent;
-  logic [COUNT_W-1:0] keep_amount;
+  logic reclaim_busy;
   logic [COUNT_W-1:0] kept_unspent;
   logic [COUNT_W-1:0] kept_spent;
 
@@ -141,9 +141,28 @@ module tdu_quota_table
   assign reclaim_quota = current[reclaim_device];
   assign reclaim_quota_spent = reclaim_quota - COUNT_W'(1);
 
-  assign keep_amount = busy_current[reclaim_device] || reclaim_hold ? COUNT_W'(KEEP) : '0;
-  assign kept_unspent = (reclaim_quota > keep_amount) ? keep_amount : reclaim_quota;
-  assign kept_spent = (reclaim_quota_spent > keep_amount) ? keep_amount : reclaim_quota_spent;
+  // A slice keeps up to KEEP at a visit with hold, and gives the rest back.
+  // Without hold the visit is a recall for a slice that lacks the device,
+  // so an idle slice gives back all and a busy one keeps up to KEEP but
+  // always gives back at least one credit. A slice that spends the device
+  // between every two recalls then still frees credit for the one waiting.
+  assign reclaim_busy = busy_current[reclaim_device];
+
+  always_comb begin
+    if (reclaim_hold) begin
+      kept_unspent = reclaim_quota > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : reclaim_quota;
+      kept_spent = reclaim_quota_spent > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : reclaim_quota_spent;
+    end else begin
+      kept_unspent = '0;
+      if (reclaim_busy && reclaim_quota != '0) begin
+        kept_unspent = reclaim_quota > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : reclaim_quota - COUNT_W'(1);
+      end
+      kept_spent = '0;
+      if (reclaim_quota_spent != '0) begin
+        kept_spent = reclaim_quota_spent > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : reclaim_quota_spent - COUNT_W'(1);
+      end
+    end
+  end
 
   // QUOTA UPDATE
   always_ff @(posedge clk) begin
