@@ -237,11 +237,13 @@ passed 6 of 6 at the frozen and at the ECO levels.
        at every recall and keeps up to 16 while slice 0 is dropped for
        *no link credit*.
      - serious
-     - None yet. The plan states the sum of the delays. Serving flags in
-       the order of their notices, and a keep at a recall of only what a
-       busy slice spent, were proposed and are not built.
-     - open, listed in the README. The bench's stall-limit cases in every
-       slice pass, and no bench case stalls seven slices at once.
+     - A busy slice now gives back at least one credit at every recall, so
+       the slice that spends once a window no longer keeps credit from a
+       waiting one. The wait of up to about 125 cycles with seven slices
+       stalled at once is not changed, and the plan states it.
+     - bench run ``links`` case K (a slice spending every 10, 12 and 16
+       cycles beside a waiting one). The long wait stays open, listed in
+       the README, and no bench case stalls seven slices at once.
    * - K2
      - After a recall, short idle slices on a link of 144 to about 150
        credits get shares that round to zero, so they stay at 15 and
@@ -257,20 +259,25 @@ passed 6 of 6 at the frozen and at the ECO levels.
        the first pick, so the move costs 2 stall cycles, and 7 after a
        recall left the slice none.
      - serious
-     - None. The plan and the interface note promise the rate through
-       replica moves from 80 credits a link. The bench's hot runs use links
-       of 255.
-     - bench run ``hot`` (links of 255 credits), open below 80, listed in
-       the README
+     - Idle credit goes only to the slices that use a device, and a device
+       with one user keeps no pool reserve, so that slice keeps 16 of a
+       link of 64. A device that ``n`` slices use still leaves each fewer
+       than 8 below ``16 + 8n`` credits, and the plan states the stall.
+     - bench run ``links`` case H (links of 64 credits, one user). Shared
+       links below ``16 + 8n`` stay open, listed in the README
    * - K4
      - On a link of 24 credits every slice keeps 1. A second choice of the
        same expert one cycle after the first finds quota 0 and takes the
        dearer replica while the pool holds 16, against "its outcome follows
        from the tables alone".
      - serious
-     - The interface note says when a choice takes the next candidate with
-       credit: on links below about 80 credits and after a recall.
-     - text only
+     - The same placement by users. A device that one slice uses rests in
+       that slice, so both choices take the near replica on any link. The
+       interface note says when a choice still takes the next candidate
+       with credit: on a link below ``16 + 8n`` credits of a device that
+       ``n`` slices use.
+     - bench run ``links`` case J (links of 16 to 128 credits, one user).
+       Shared links below ``16 + 8n`` stay open, listed in the README
    * - K5
      - The top ignores a served slice's requests up to edge ``A + 4``, but
        the pick at ``A + 3`` still reads the old quota and can ask again, so

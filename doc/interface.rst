@@ -107,26 +107,33 @@ device is spent. Choices of one slice are handled one at a time in the order
 in which their tokens were taken, choice A before choice B, so each sees the
 room that the one before it left.
 
-An idle slice keeps up to 16 credits of every device, and every slice asks
-the top for more as soon as it runs low, so while the pool of a device holds
-credit, a choice goes to the first candidate with room in that order, with no
-delay, and its outcome follows from the tables. A slice that holds no credit
-of the first candidate's device when its choice is picked takes the next
-candidate with room and credit, until a grant reaches it 8 cycles after its
-request. That happens on links of fewer than about 80 credits, where an idle
-slice keeps fewer than 8, and after a recall left the slice none. When a
-slice lacks credit of a device, it waits and tries again every cycle, and the
-top recalls what other slices keep of that device without spending it. When
-the credit of a device is short in the whole block, the slice waits for up to
-128 cycles and then gives status *no link credit*. How credits are shared out
-is in the *Link credits* section of the implementation plan. It guarantees
-that credits are conserved, that a slice with a hot expert takes one choice
-per cycle, also as it moves from one replica to the next on links of 80
-credits or more, and that a lone token or a burst on one device after an
-idle window meets the latency limit. When the
-network holds at least 248 credits of a device and every slice has been idle
-for three windows, every slice keeps 16 of them and ``POOL`` of that device
-reads 128 less than the network holds.
+Each slice holds credit of the devices that its replica map uses and asks
+the top for more as soon as it runs low. A slice uses a device when a map
+row written into it, in either layer, names the device in a valid candidate.
+The top keeps this record through a core reset, as the map is kept, and
+clears it only while both resets are asserted. An idle slice keeps up to 16
+credits of each device that it uses. A device that one slice uses rests in
+that slice up to 16 credits and in the pool beyond, and a device that no
+slice has been recorded to use is shared by every slice. A choice goes to
+the first candidate with room in that order, with no delay, while its slice
+keeps 8 or more credits of that device or the pool holds enough for its
+requests, and its outcome then follows from the tables. Every slice keeps 8
+or more while a device that ``n`` slices use has at least ``16 + 8n``
+credits. On a smaller link a slice that has spent what it kept takes the
+next candidate with room and credit until a grant reaches it, 8 cycles after
+its first pick. When a slice lacks credit of a device, it waits and tries
+again every cycle, and the top recalls what other slices hold of that device
+without spending it. When the credit of a device is short in the whole
+block, the slice waits for up to 128 cycles and then gives status *no link
+credit*. How credits are shared out is in the *Link credits* section of the
+implementation plan. It guarantees that credits are conserved, that a slice
+with a hot expert takes one choice per cycle, and that a lone token or a
+burst on one device after an idle window meets the latency limit, on every
+link of a device that one slice uses and on links of at least ``16 + 8n``
+credits otherwise. When the network holds at least 248 credits of a device
+and every slice has been idle for three windows, every slice that uses the
+device keeps 16 of them and ``POOL`` of that device reads 16 less for each
+such slice than the network holds.
 
 Link credits
 ------------

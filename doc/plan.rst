@@ -140,6 +140,15 @@ Credits move between the pool and the slices in two ways. Visits reclaim what
 slices do not need and share the pool out, and requests out of turn take
 credit from the pool for a slice that runs low.
 
+Idle credit is placed only where it can be spent. A slice *uses* device ``d``
+when a replica map row written into it holds a valid candidate on ``d``
+(index below ``CANDIDATES``). The top records this from every map beat that
+it passes to a slice, in both layers. The record is cleared only while both
+resets are asserted, because the map is kept through a core reset. A row
+that is written again leaves its old devices recorded, which only lets that
+slice keep credit that it may not spend. A device that no slice is recorded
+to use counts as used by every slice.
+
 Visits
 ~~~~~~
 
@@ -147,13 +156,21 @@ The allocator sweeps the devices, one a cycle, so a window is 64 cycles when
 no recall is inserted (below). A visit of device ``d`` sends two messages to
 every slice, exactly 11 cycles apart at the top.
 
-1. **Reclaim.** The top sends ``reclaim(d, hold)``. ``hold`` is 1 at a
-   regular visit and 0 at a recall. The slice takes its quota ``q`` after any
-   spend at that edge and keeps ``keep`` of it:
+1. **Reclaim.** The top sends ``reclaim(d, hold)``, with ``hold`` set for
+   each slice on its own. ``hold`` is 1 at a regular visit for a slice that
+   uses ``d``, and 0 for the other slices and at a recall. The slice takes
+   its quota ``q`` after any spend at that edge and keeps ``keep`` of it:
 
-   - ``keep`` = 16 if the slice spent a credit of ``d`` since its previous
-     reclaim of ``d`` (the slice is *busy* on ``d``), or if ``hold`` is 1,
+   - ``keep`` = min(``q``, 16) if ``hold`` is 1,
+   - ``keep`` = min(``q - 1``, 16) if ``hold`` is 0, ``q`` is 2 or more,
+     and the slice spent a credit of ``d`` since its previous reclaim of
+     ``d`` or spends one at this edge (the slice is *busy* on ``d``), and
+     ``keep`` = ``q`` if such a busy slice holds one,
    - else ``keep`` = 0.
+
+   So a slice that does not use ``d`` gives back all that it holds at every
+   visit unless it is spending it, and a busy slice gives back at least one
+   credit at every recall but never its last.
 
    It returns ``q - keep`` when ``q`` is above ``keep``, and answers with the
    returned amount and four flags: *busy*, *waiting* (its pick stage is
@@ -169,10 +186,10 @@ The split rule at the grant of ``d``:
   other slice gets anything.
 - Otherwise, at a recall, the demanding slices are those that answered
   *busy*, and idle slices get nothing.
-- Otherwise, at a regular visit, every idle slice (not *busy*) that answered
-  *empty* gets one credit, in index order from a start that rotates by one
-  at every visit, while the pool lasts. The demanding slices are then those
-  that answered *busy*.
+- Otherwise, at a regular visit, every idle slice (not *busy*) that uses
+  ``d`` and answered *empty* gets one credit, in index order from a start
+  that rotates by one at every visit, while the pool lasts. The demanding
+  slices are then those that answered *busy*.
 - The rest ``r`` of the pool is split over the ``n`` demanding slices: each
   gets ``r >> ceil(log2 n)``, and the first of them from the rotating start
   also gets what is left over. A grant to a waiting slice, or to a busy one
@@ -180,9 +197,11 @@ The split rule at the grant of ``d``:
   grant out of turn never passes 255. A grant to a busy slice at a regular
   visit is at most 16, so that the pool keeps what a busy slice does not
   spend, and a busy slice takes more through requests.
-- At a regular visit, what the demanding slices leave above a reserve of 16,
-  ``r'``, goes to the ``m`` idle slices that answered *short*: each gets
-  ``r' >> ceil(log2 m)``, at most 16, on top of its one.
+- At a regular visit, what the demanding slices leave above a reserve,
+  ``r'``, goes to the ``m`` idle slices that use ``d`` and answered *short*:
+  each gets ``r' >> ceil(log2 m)``, at most 16, on top of its one. The
+  reserve is 16 when more than one slice uses ``d``, for the requests of
+  the others, and 0 when one slice does.
 - What is still left stays in the pool, where requests take it.
 
 A recall is a visit inserted out of turn, which takes the credits that idle
@@ -247,39 +266,45 @@ visits of the sweep waits for its regular visit, which then takes up to 28
 cycles. With seven other slices stalled on devices whose recalls find
 nothing, the wait reaches about 107 cycles, and about 125 with a second
 round for a busy slice's credits, which is close to the stall limit of 128.
-A slice that spends a device at least once a window is busy at every visit,
-keeps up to 16 at every recall, and can hold credit while another slice is
-dropped for *no link credit*.
+Every slice that holds two or more credits of the device gives back at
+least one at a recall, and a recall that finds a slice waiting and gives it
+nothing calls the next one, so a waiting choice is served while a slice
+holds two or more credits of its device. The last credit of a busy slice
+stays with it, because a recall that the slice called itself would
+otherwise take the credit that its own request had just brought.
 
 What follows
 ~~~~~~~~~~~~
 
-- A lone token or a burst on one device after an idle window finds the
-  credits that its slice keeps, and a grant out of turn 8 cycles after its
-  first pick. When the network holds at least 248 credits of a device and
-  every slice is idle, every slice keeps 16 credits of it and ``POOL`` reads
-  128 less than the network holds. From a core reset this holds from 144
-  credits, but after a recall the shares of short idle slices can round to
-  zero while the pool holds up to 21, so a slice can stay at 15. With fewer
-  credits, every idle slice keeps at least one while the link holds eight,
-  and the pool keeps 16 while the link holds 24 or more. A link of 64
-  credits leaves each idle slice 6 after a core reset, so a burst stalls for
-  2 cycles before its first grant out of turn, and its stall notice recalls
-  what the other slices keep. After a recall that left one slice busy, the
-  others keep 4 of such a link until the next refills.
+- A slice spends what it keeps of a device while its first grant out of
+  turn comes, 8 cycles after its first pick, and later grants keep it
+  going while the pool has credit. Eight kept credits therefore cover a
+  burst, a hot expert's move to the next replica and the nearest replica
+  for every choice.
+- A device that one slice uses is kept by that slice, up to 16 credits,
+  and the pool holds the rest, so a link of fewer than 16 credits rests
+  whole in the slice. A lone token, a burst, a hot expert through its
+  replica moves and the nearest replica then hold on every link.
+- A device that ``n`` slices use leaves each of them about
+  ``(L - 16) / n`` of a link of ``L`` credits when idle, at most 16. With
+  ``L`` at least ``16 + 8n`` every user keeps 8 or more. On a smaller link
+  a user keeps ``k`` below 8, so a burst stalls for ``8 - k`` cycles before
+  its first grant, a hot expert's move costs up to ``8 - k`` stall cycles,
+  and a choice takes the next replica with credit for up to ``8 - k``
+  cycles. Its stall notice recalls what the other users keep. This is the
+  limit of placing a short link's credit over several slices before their
+  demand is known. With every slice a user, as with spread tables, it
+  applies below 80 credits a link.
+- When the network holds at least 248 credits of a device and every slice
+  is idle, every slice that uses the device keeps 16 and ``POOL`` reads 16
+  less for each user than the network holds, 128 less when every slice is
+  a user.
 - A busy slice keeps what it needs through requests, and the pool keeps the
   rest, so a slice that starts spending a device later finds credit in the
   pool although another slice spent the device before it.
 - A slice with a hot expert takes one choice per cycle on a device whose
   pool has credit, since it holds 14 credits when it asks and a grant comes
-  8 cycles later. It keeps that rate through its moves between replicas
-  when the next replica's link holds at least 80 credits, so that the slice
-  keeps 8 or more of it. On a smaller link a move costs up to 2 stall
-  cycles, and up to 7 after a recall left the slice none.
-- A choice goes to the nearest replica with room whenever its slice holds
-  credit of that device or the pool holds enough for its requests. A slice
-  that keeps nothing of a device after a recall takes a dearer replica with
-  credit for up to 8 cycles, until its request is granted.
+  8 cycles later.
 
 After a core reset, ``credit_return`` is ignored until the pools leave reset.
 Every set bit at the 16th rising edge of ``clk`` after ``rst_n`` rises, or
@@ -669,3 +694,14 @@ Changes after the freeze, each with its reason:
   40.5 um, at the same outline. Reason: the detailed route of the top with
   the grown link allocator left 554 violations in the strip after seven
   passes (``top_route_30``).
+- ``tdu_link_users`` (new), ``tdu_link_alloc``, ``tdu_quota_table`` and
+  ``tdu``: idle credit of a device is placed only in the slices whose
+  replica map uses it, a regular visit sets ``hold`` for each slice on its
+  own, a device with one user keeps no pool reserve, and a busy slice gives
+  back at least one credit at a recall (*Link credits*). Reason: failing
+  bench cases. On links of 24 to 79 credits every idle slice kept fewer
+  than 8, so a choice took the dearer replica while the pool held 16, a
+  hot expert stalled 2 cycles at each move, and a burst after a core reset
+  missed the latency limit at 25 of 64 starts. A slice that spent a device
+  between every two recalls kept its credits while a choice in another
+  slice was dropped for *no link credit*.

@@ -142,10 +142,11 @@ module tdu_quota_table
   assign reclaim_quota_spent = reclaim_quota - COUNT_W'(1);
 
   // A slice keeps up to KEEP at a visit with hold, and gives the rest back.
-  // Without hold the visit is a recall for a slice that lacks the device,
-  // so an idle slice gives back all and a busy one keeps up to KEEP but
-  // always gives back at least one credit. A slice that spends the device
-  // between every two recalls then still frees credit for the one waiting.
+  // Without hold the visit is a recall, so an idle slice gives back all and
+  // a busy one keeps up to KEEP but gives back at least one credit when it
+  // holds two or more. A slice that spends the device between every two
+  // recalls then still frees credit for the one waiting, and a recall never
+  // takes the last credit of a slice that is spending.
   assign reclaim_busy = busy_current[reclaim_device];
 
   always_comb begin
@@ -154,13 +155,12 @@ module tdu_quota_table
       kept_spent = reclaim_quota_spent > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : reclaim_quota_spent;
     end else begin
       kept_unspent = '0;
-      if (reclaim_busy && reclaim_quota != '0) begin
-        kept_unspent = reclaim_quota > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : reclaim_quota - COUNT_W'(1);
+      if (reclaim_busy) begin
+        kept_unspent = reclaim_quota > COUNT_W'(KEEP) ? COUNT_W'(KEEP)
+                     : reclaim_quota > COUNT_W'(1) ? reclaim_quota - COUNT_W'(1) : reclaim_quota;
       end
-      kept_spent = '0;
-      if (reclaim_quota_spent != '0) begin
-        kept_spent = reclaim_quota_spent > COUNT_W'(KEEP) ? COUNT_W'(KEEP) : reclaim_quota_spent - COUNT_W'(1);
-      end
+      kept_spent = reclaim_quota_spent > COUNT_W'(KEEP) ? COUNT_W'(KEEP)
+                 : reclaim_quota_spent > COUNT_W'(1) ? reclaim_quota_spent - COUNT_W'(1) : reclaim_quota_spent;
     end
   end
 
