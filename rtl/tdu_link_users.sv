@@ -33,8 +33,8 @@ module tdu_link_users
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
+  for (genvar s = 0; s < SLICES; s++) begin : g_users
+    always_ff @(posedge clk) begin
       if (clear) begin
         users[s] <= '0;
       end else if (map_write && map_slice == SLICE_W'(s)) begin
@@ -46,11 +46,13 @@ module tdu_link_users
   // LOOKUP
   logic [SLICES-1:0] known;
 
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      known[s] = users[s][lookup_device];
-    end
-    lookup_users = known != '0 ? known : '1;
+  for (genvar s = 0; s < SLICES; s++) begin : g_lookup
+    logic [DEVICES-1:0] slice_users;
+
+    assign slice_users = users[s];
+    assign known[s] = slice_users[lookup_device];
   end
+
+  assign lookup_users = known != '0 ? known : '1;
 
 endmodule
