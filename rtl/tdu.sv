@@ -221,6 +221,9 @@ module tdu
   logic pool_saturated;
   logic [DEVICE_W-1:0] users_device;
   logic [SLICES-1:0] users;
+  logic [DEVICE_W-1:0] visit_users_device;
+  logic [SLICES-1:0] visit_users;
+  logic [DEVICES-1:0] users_recorded;
 
   tdu_link_users u_link_users (
     .clk           (clk),
@@ -228,34 +231,40 @@ module tdu
     .map_write     (issue_row_push && issue_op == OP_MAP),
     .map_slice     (issue_slice_0),
     .map_row       (issue_data),
+    .recorded      (users_recorded),
     .lookup_device (users_device),
-    .lookup_users  (users)
+    .lookup_users  (users),
+    .visit_device  (visit_users_device),
+    .visit_users   (visit_users)
   );
 
   tdu_link_alloc u_link_alloc (
-    .clk              (clk),
-    .rst_n            (core_reset_n),
-    .credit_return    (credit_return),
-    .reclaim_valid    (reclaim_valid),
-    .reclaim_device   (reclaim_device),
-    .reclaim_hold     (reclaim_hold),
-    .refresh_valid    (refresh_valid),
-    .refresh_device   (refresh_device),
-    .refresh_grant    (refresh_grant),
-    .reply_valid      (strip_reply_valid),
-    .reply_amount     (strip_reply_amount),
-    .reply_busy       (strip_reply_busy),
-    .reply_waiting    (strip_reply_waiting),
-    .reply_empty      (strip_reply_empty),
-    .reply_short      (strip_reply_short),
-    .stall_valid      (strip_stall_valid),
-    .request_valid    (strip_request_valid),
-    .request_device   (strip_request_device),
-    .users_device     (users_device),
-    .users            (users),
-    .pool_read_device (pool_read_device),
-    .pool_read_value  (pool_read_value),
-    .pool_saturated   (pool_saturated)
+    .clk                (clk),
+    .rst_n              (core_reset_n),
+    .credit_return      (credit_return),
+    .reclaim_valid      (reclaim_valid),
+    .reclaim_device     (reclaim_device),
+    .reclaim_hold       (reclaim_hold),
+    .refresh_valid      (refresh_valid),
+    .refresh_device     (refresh_device),
+    .refresh_grant      (refresh_grant),
+    .reply_valid        (strip_reply_valid),
+    .reply_amount       (strip_reply_amount),
+    .reply_busy         (strip_reply_busy),
+    .reply_waiting      (strip_reply_waiting),
+    .reply_empty        (strip_reply_empty),
+    .reply_short        (strip_reply_short),
+    .stall_valid        (strip_stall_valid),
+    .request_valid      (strip_request_valid),
+    .request_device     (strip_request_device),
+    .users_device       (users_device),
+    .users              (users),
+    .visit_users_device (visit_users_device),
+    .visit_users        (visit_users),
+    .users_recorded     (users_recorded),
+    .pool_read_device   (pool_read_device),
+    .pool_read_value    (pool_read_value),
+    .pool_saturated     (pool_saturated)
   );
 
   // SLICES AND STRIP

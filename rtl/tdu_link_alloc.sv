@@ -33,9 +33,12 @@ module tdu_link_alloc
   input  logic [SLICES-1:0] request_valid,
   input  logic [SLICES-1:0][DEVICE_W-1:0] request_device,  // of the stall notice or the request
 
-  // USERS OF THE DEVICE AT THE SWEEP POSITION
+  // USERS OF THE DEVICE AT THE SWEEP POSITION AND OF THE VISIT BEING SUMMED
   output logic [DEVICE_W-1:0] users_device,
   input  logic [SLICES-1:0] users,
+  output logic [DEVICE_W-1:0] visit_users_device,
+  input  logic [SLICES-1:0] visit_users,
+  input  logic [DEVICES-1:0] users_recorded,    // pulse, devices that gained a user
 
   // REGISTERS
   input  logic [DEVICE_W-1:0] pool_read_device,
@@ -76,14 +79,14 @@ module tdu_link_alloc
   logic [GRANT_STAGE:1] stage_valid;
   logic [GRANT_STAGE:1][SWEEP_W-1:0] stage_visit;
   logic [ADD_STAGE:1] stage_recall;
-  logic [ADD_STAGE:1][SLICES-1:0] stage_users;
+  logic [ADD_STAGE:1][SLICES-1:0] stage_caller;
   logic launch_recall;                          // this cycle's launch is an inserted recall
   logic [DEVICES-1:0] launch_select;            // one-hot, the device that the reclaim register loads
   logic [SWEEP_W-1:0] launch_visit;
   logic reclaim_inserted;
   logic reclaim_recall;
   logic [SWEEP_W-1:0] reclaim_visit;
-  logic [SLICES-1:0] reclaim_users;
+  logic [SLICES-1:0] reclaim_caller;
 
   function automatic logic [DEVICES-1:0] decode(logic [SWEEP_W-1:0] visit);
     return DEVICES'(1) << visit[DEVICE_W-1:0];
@@ -110,7 +113,7 @@ module tdu_link_alloc
   always_ff @(posedge clk) begin
     stage_visit <= {stage_visit[GRANT_STAGE-1:1], reclaim_visit};
     stage_recall <= {stage_recall[ADD_STAGE-1:1], reclaim_recall};
-    stage_users <= {stage_users[ADD_STAGE-1:1], reclaim_users};
+    stage_caller <= {stage_caller[ADD_STAGE-1:1], reclaim_caller};
   end
 
   // CREDIT RETURN WINDOW
@@ -140,6 +143,8 @@ module tdu_link_alloc
   // edge, so a notice that lands between a reclaim and its grant still calls
   // a visit. A visit that finds slices waiting and nothing to give them
   // calls the next one, since a busy slice kept its credits at this one.
+  // A device that gains a user is recalled too, so that its credit is
+  // placed over the new set of users without waiting for the sweep.
   logic [DEVICES-1:0] recall_flag;
   logic [DEVICES-1:0] recall_set;
   logic [SLICES-1:0] reply_waiting_q;
@@ -155,6 +160,7 @@ module tdu_link_alloc
     if (stage_valid[SHARE_STAGE] && share_starved) begin
       recall_set = recall_set | decode(stage_visit[SHARE_STAGE]);
     end
+    recall_set = recall_set | users_recorded;
   end
 
   always_ff @(posedge clk) begin
@@ -210,6 +216,35 @@ module tdu_link_alloc
     end
   end
 
+  // CALLERS
+  // A slice whose notice called the visit of its device keeps what it holds
+  // at that visit and is served as a demanding slice. Its notice may follow
+  // a pick that passed over the device, and the credit that its own request
+  // brings must not go back at the recall that the notice calls.
+  logic [SLICES-1:0] notice_live;
+  logic [SLICES-1:0][DEVICE_W-1:0] notice_device;
+  logic [SLICES-1:0] caller;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_caller
+    assign caller[s] = notice_live[s] && notice_device[s] == launch_visit[DEVICE_W-1:0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        notice_live[s] <= 1'b0;
+      end else if (stall_valid[s]) begin
+        notice_live[s] <= 1'b1;
+      end else if (caller[s]) begin
+        notice_live[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stall_valid[s]) begin
+        notice_device[s] <= request_device[s];
+      end
+    end
+  end
+
   // RECLAIM
   // A regular visit lets the slices that use the device keep up to KEEP and
   // takes back all that the others hold. The users are those of the sweep
@@ -224,15 +259,15 @@ module tdu_link_alloc
       reclaim_valid <= 1'b0;
       reclaim_device <= '0;
       reclaim_hold <= '1;
-      reclaim_users <= '1;
+      reclaim_caller <= '0;
       reclaim_inserted <= 1'b0;
       reclaim_recall <= 1'b0;
       reclaim_visit <= '0;
     end else begin
       reclaim_valid <= 1'b1;
       reclaim_device <= launch_visit[DEVICE_W-1:0];
-      reclaim_hold <= regular_hold ? users : '0;
-      reclaim_users <= users;
+      reclaim_hold <= (regular_hold ? users : '0) | caller;
+      reclaim_caller <= caller;
       reclaim_inserted <= launch_recall;
       reclaim_recall <= launch_recall || (recall_flag & sweep_select) != '0;
       reclaim_visit <= launch_visit;
@@ -355,6 +390,7 @@ module tdu_link_alloc
   logic [SLICES-1:0] split_waiting;
   logic [SLICES-1:0] split_empty;
   logic [SLICES-1:0] split_short;
+  logic [SLICES-1:0] split_users;
 
   always_ff @(posedge clk) begin
     split_pool <= add_value;
@@ -362,19 +398,22 @@ module tdu_link_alloc
     split_waiting <= waiting_sum;
     split_empty <= empty_sum;
     split_short <= short_sum;
+    split_users <= visit_users;
   end
+
+  assign visit_users_device = stage_visit[SUM_STAGE][DEVICE_W-1:0];
 
   // SPLIT RANK
   // Idle slices that keep nothing get one credit each, in order from the
   // start while the pool lasts, so each one compares the number of such
   // slices ahead of it with the pool. The start slice moves by one at each
   // visit of a device, and neighbouring devices start at different slices.
-  // A recall gives idle slices nothing, since it is made to free their
-  // credits for a slice that needs them. Only the slices that use the
-  // device are refilled, and a device with one user keeps no reserve in
-  // its pool, so that user keeps up to KEEP of a link of few credits.
+  // Waiting slices take all, and idle slices then get nothing. Otherwise
+  // the busy slices are served first and the idle slices that use the
+  // device are refilled, at a recall too, since a recall has taken back
+  // what they kept. A device with one user keeps no reserve in its pool,
+  // so that user keeps up to KEEP of a link of few credits.
   logic [SWEEP_W-1:0] rank_visit;
-  logic [SLICES-1:0] split_users;
   logic [SLICE_W:0] users_count;
   logic [SLICE_W-1:0] start;
   logic [SLICES-1:0] idle;
@@ -393,7 +432,6 @@ module tdu_link_alloc
   logic [SLICE_W:0] short_count;
 
   assign rank_visit = stage_visit[ADD_STAGE];
-  assign split_users = stage_users[ADD_STAGE];
   assign start = SLICE_W'((rank_visit >> DEVICE_W) + rank_visit);
   assign pool_limit = split_pool > COUNT_W'(SLICES) ? (SLICE_W+1)'(SLICES) : (SLICE_W+1)'(split_pool);
 
@@ -402,14 +440,10 @@ module tdu_link_alloc
       demand = split_waiting;
       idle = '0;
       short_idle = '0;
-    end else if (stage_recall[ADD_STAGE]) begin
-      demand = split_busy;
-      idle = '0;
-      short_idle = '0;
     end else begin
-      demand = split_busy;
-      idle = split_empty & ~split_busy & split_users;
-      short_idle = split_short & ~split_busy & split_users;
+      demand = split_busy | stage_caller[ADD_STAGE];
+      idle = split_empty & ~demand & split_users;
+      short_idle = split_short & ~demand & split_users;
     end
 
     for (int j = 0; j < SLICES; j++) begin

@@ -12,9 +12,13 @@ module tdu_link_users
   input  logic [SLICE_W-1:0] map_slice,
   input  logic [63:0] map_row,
 
-  // LOOKUP
+  output logic [DEVICES-1:0] recorded,          // pulse, devices that gained a user
+
+  // LOOKUPS
   input  logic [DEVICE_W-1:0] lookup_device,
-  output logic [SLICES-1:0] lookup_users        // every slice when none is known
+  output logic [SLICES-1:0] lookup_users,       // every slice when none is known
+  input  logic [DEVICE_W-1:0] visit_device,
+  output logic [SLICES-1:0] visit_users
 );
 
   // The map is kept through a core reset, so the users are kept as well and
@@ -43,16 +47,39 @@ module tdu_link_users
     end
   end
 
-  // LOOKUP
+  // NEW USERS
+  logic [DEVICES-1:0] written_users;
+
+  always_comb begin
+    written_users = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (map_slice == SLICE_W'(s)) begin
+        written_users = users[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      recorded <= '0;
+    end else begin
+      recorded <= map_write ? row_devices & ~written_users : '0;
+    end
+  end
+
+  // LOOKUPS
   logic [SLICES-1:0] known;
+  logic [SLICES-1:0] visit_known;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_lookup
     logic [DEVICES-1:0] slice_users;
 
     assign slice_users = users[s];
     assign known[s] = slice_users[lookup_device];
+    assign visit_known[s] = slice_users[visit_device];
   end
 
   assign lookup_users = known != '0 ? known : '1;
+  assign visit_users = visit_known != '0 ? visit_known : '1;
 
 endmodule
