@@ -3400,6 +3400,424 @@ module tdu_tb;
     reg_read(address);
   endtask
 
+  // LINK CREDITS AFTER A CORE RESET
+  // Four cases of the plan's promise that each choice goes to a replica of
+  // its expert, nearest device first, within per-replica and per-link
+  // capacity, at one token a cycle and one choice a cycle in a slice with a
+  // hot expert, each token dispatched within 14 cycles without contention.
+  // The interface note (Choosing a replica) lets a slice give status no
+  // link credit only when the credit of a device is short in the whole
+  // block. Each case loads its tables once and then runs from core resets,
+  // after each of which the host follows the interface note (Resets): it
+  // reloads the occupancy and sets ENABLE. It writes the link costs again
+  // too, since a core reset clears them to 0, but never the replica map,
+  // which the reset keeps. The receiver holds dispatch_ready high, and
+  // choice B of every token names the no-replica row of a slice that the
+  // case does not name. A case notes its misses and the run goes on, so
+  // that every figure is printed.
+  localparam int LINKS_ROW = 40;            // row of every expert of these cases
+  localparam int LINKS_IDLE = 600;          // edges from the release of rst_n to the first token
+  localparam int LINKS_NEAR_IDLE = 400;     // the same in case J
+  localparam int LINKS_SMALL = 64;          // credits of the links of cases F and H
+  localparam int LINKS_BURST = 40;          // tokens of the burst of case F
+  localparam int LINKS_HOT_ROOM = 60;       // room of each replica in case H, in each round
+  localparam int LINKS_HOT_ROUNDS = 3;
+  localparam int LINKS_NEAR_TOKENS = 12;
+  localparam int LINKS_LATE_RETURN = 1000;  // edges from dispatch to return in case K
+  localparam int LINKS_GRANTED = 16;        // credits that the network returns in case K
+  localparam int LINKS_SPENDS = 12;         // tokens of the spending slice in case K
+
+  task automatic run_links();
+    power_up();
+    links_first_burst();
+    links_hot_moves();
+    links_near_replica();
+    links_beside_spender();
+    return_delay_min = 1;
+    return_delay_max = 12;
+  endtask
+
+  // Every slice's case row and no-replica row are planned again, so that
+  // no row of an earlier case keeps a valid replica on this case's devices.
+  // Every link has 255 credits unless the case says otherwise.
+  function automatic void links_plan_clear();
+    for (int device = 0; device < device_count; device++) begin
+      cost_plan[device] = 8'(random_below(256));
+      network_total[device] = 255;
+    end
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int row = 0; row < row_count; row++) row_used[slice][row] = 1'b0;
+      plan_no_replica(slice, ROW_NO_REPLICA);
+      plan_no_replica(slice, LINKS_ROW);
+    end
+    return_delay_min = 2;
+    return_delay_max = 12;
+  endfunction
+
+  // Both layers take the rows, so that layer 0, active after a core reset,
+  // holds them. A token then puts a choice in every slice, and its dispatch
+  // shows that the slice made every map write taken before it, so the model
+  // keeps the rows through the core resets that follow.
+  task automatic links_load();
+    write_control(1);
+    load_tables(1'b1);
+    for (int slice = 0; slice < 4; slice++)
+      push_plain(expert_at(slice, ROW_NO_REPLICA), expert_at(slice + 4, ROW_NO_REPLICA), 0, 0);
+    wait_drain();
+  endtask
+
+  // A core reset and the host's procedure after it.
+  task automatic links_reset();
+    core_reset_pulse(RESET_EDGES);
+    push_costs();
+    reload_occupancy();
+    write_control(1);
+  endtask
+
+  task automatic links_wait_release(int edges);
+    if (edge_count > release_edge + edges)
+      fail($sformatf("links: the host procedure after a core reset ran past edge %0d after it", edges));
+    while (edge_count < release_edge + edges) @(negedge clk);
+  endtask
+
+  // The no-replica expert of a slice that the case does not name, another
+  // one for each turn.
+  function automatic logic [8:0] links_elsewhere(int named_a, int named_b, int turn);
+    int slice;
+    slice = turn % SLICES;
+    while (slice == named_a || slice == named_b) slice = (slice + 1) % SLICES;
+    return expert_at(slice, ROW_NO_REPLICA);
+  endfunction
+
+  // F: THE FIRST BURST AFTER A CORE RESET ON A LINK OF 64 CREDITS
+  // Expert x has one replica, with room 255, on a device of which the
+  // network holds 64 credits. After each core reset the block idles until
+  // LINKS_IDLE + k edges after rst_n rose, then takes LINKS_BURST tokens,
+  // one a cycle, with choice A on x. k runs over the 64 positions of the
+  // allocator's window, with a core reset before each start, and every
+  // token must reach dispatch within the latency limit.
+  task automatic links_first_burst();
+    int device;
+    int slice;
+    logic [8:0] expert;
+    int worst;
+    int late_starts;
+    string late_list;
+    device = 21;
+    slice = 2;
+    links_plan_clear();
+    network_total[device] = LINKS_SMALL;
+    plan_single(slice, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    expert = expert_at(slice, LINKS_ROW);
+    links_load();
+    worst = 0;
+    late_starts = 0;
+    late_list = "";
+    section_start();
+    for (int k = 0; k < WINDOW; k++) begin
+      int start;
+      int start_worst;
+      int start_late;
+      links_reset();
+      start = LINKS_IDLE + k;
+      links_wait_release(start - 4);
+      keep_start(device);
+      offer_phase = start % WINDOW;
+      push_token(make_token(expert, links_elsewhere(slice, slice, k)), 0, FLAG_LATENCY, 0, device, 2, -1);
+      wait_offered();
+      offer_phase = -1;
+      if (last_accept_edge != release_edge + start)
+        fail($sformatf("links F: first token of start %0d taken %0d edges after rst_n rose, not %0d",
+                       k, last_accept_edge - release_edge, start));
+      for (int i = 1; i < LINKS_BURST; i++)
+        push_token(make_token(expert, links_elsewhere(slice, slice, k + i)), 0, FLAG_LATENCY, 0, device, 2, -1);
+      drain_kept();
+      if (kept_word.size() != LINKS_BURST) fail("links F: tokens lost");
+      start_worst = kept_worst(0, LINKS_BURST);
+      start_late = kept_late(0, LINKS_BURST);
+      if (start_worst > worst) worst = start_worst;
+      if (start_late != 0) begin
+        late_list = late_starts == 0 ? $sformatf("%0d (%0d cycles)", k, start_worst)
+                                     : $sformatf("%s, %0d (%0d cycles)", late_list, k, start_worst);
+        late_starts++;
+      end
+    end
+    $display("- links F: bursts of %0d tokens on a link of %0d credits at %0d starts after a core reset: worst token %0d cycles, %0d starts over the limit%s",
+             LINKS_BURST, LINKS_SMALL, WINDOW, worst, late_starts, late_starts == 0 ? "" : {", at k = ", late_list});
+    $display("FIGURE links_first_burst_worst_cycles %0d", worst);
+    $display("FIGURE links_first_burst_late_starts %0d", late_starts);
+    if (late_starts != 0)
+      note_miss($sformatf("links F: first burst on a link of %0d credits over the latency limit of %0d at %0d of %0d starts, worst %0d cycles",
+                          LINKS_SMALL, LATENCY_LIMIT, late_starts, WINDOW, worst));
+    section_report("links F");
+  endtask
+
+  // H: A HOT EXPERT WHOSE REPLICAS SIT ON LINKS OF 64 CREDITS
+  // Expert e has CANDIDATES replicas on distinct devices at distinct costs,
+  // room LINKS_HOT_ROOM each, and the network holds 64 credits of each of
+  // them. Each of three rounds starts after its own core reset, whose host
+  // procedure loads the occupancy row of e again, and LINKS_IDLE idle edges,
+  // so that every round meets the links as a core reset leaves them rather
+  // than with what the round before left the slice. A round sends
+  // LINKS_HOT_ROOM * CANDIDATES tokens, one a cycle, with choice A on e, so
+  // the picks move to the next replica CANDIDATES - 1 times in each round.
+  // From the 50th token of each round on, the slice must take one choice a
+  // cycle, and every choice must take the nearest replica that still has
+  // room.
+  task automatic links_hot_moves();
+    int slice;
+    logic [8:0] expert;
+    int devices [16];
+    int order [8];                          // candidates by cost, then index
+    int rooms [8];
+    int choices;
+    int cycles;
+    int far;
+    int worst;
+    slice = 3;
+    links_plan_clear();
+    for (int i = 0; i < 16; i++) devices[i] = 24 + i;
+    for (int i = 15; i > 0; i--) begin
+      int j;
+      int keep;
+      j = random_below(i + 1);
+      keep = devices[i];
+      devices[i] = devices[j];
+      devices[j] = keep;
+    end
+    for (int layer = 0; layer < layer_count; layer++)
+      for (int i = 0; i < byte_count; i++)
+        plan_map[layer][slice][LINKS_ROW][8 * i +: 8] =
+          i < CANDIDATES ? spare(entry(1'b1, devices[i])) : 8'(random_below(256));
+    plan_room[slice][LINKS_ROW] = {8{8'(LINKS_HOT_ROOM)}};
+    for (int i = 0; i < CANDIDATES; i++) begin
+      cost_plan[devices[i]] = 8'(20 + 25 * ((5 * i + 3) % CANDIDATES) + random_below(20));
+      network_total[devices[i]] = LINKS_SMALL;
+      order[i] = i;
+    end
+    for (int i = 1; i < CANDIDATES; i++)
+      for (int j = i; j > 0 && cost_plan[devices[order[j]]] < cost_plan[devices[order[j - 1]]]; j--) begin
+        int keep;
+        keep = order[j];
+        order[j] = order[j - 1];
+        order[j - 1] = keep;
+      end
+    expert = expert_at(slice, LINKS_ROW);
+    links_load();
+    choices = 0;
+    cycles = 0;
+    far = 0;
+    worst = 0;
+    section_start();
+    for (int round = 0; round < LINKS_HOT_ROUNDS; round++) begin
+      int tokens;
+      int round_far;
+      tokens = LINKS_HOT_ROOM * CANDIDATES;
+      links_reset();
+      links_wait_release(LINKS_IDLE);
+      clear_hot();
+      keep_start(devices[order[0]]);
+      for (int i = 0; i < tokens; i++)
+        push_token(make_token(expert, links_elsewhere(slice, slice, i)), 0,
+                   i + 1 < HOT_COUNT_FROM ? 0 : FLAG_HOT, -1, -1, 2, -1);
+      drain_kept();
+      if (kept_word.size() != tokens) fail("links H: tokens lost");
+      // The rooms follow the block's own picks, so a pick that goes astray
+      // is counted once.
+      for (int i = 0; i < CANDIDATES; i++) rooms[i] = LINKS_HOT_ROOM;
+      round_far = 0;
+      for (int i = 0; i < tokens; i++) begin
+        int nearest;
+        int chosen;
+        nearest = -1;
+        for (int j = 0; j < CANDIDATES && nearest < 0; j++) if (rooms[order[j]] > 0) nearest = order[j];
+        chosen = -1;
+        if (kept_word[i][119:118] == STATUS_DISPATCHED)
+          for (int j = 0; j < CANDIDATES; j++) if (int'(kept_word[i][117:112]) == devices[j]) chosen = j;
+        if (chosen != nearest) round_far++;
+        if (chosen >= 0) rooms[chosen]--;
+      end
+      if (kept_worst(0, tokens) > worst) worst = kept_worst(0, tokens);
+      $display("- links H, round %0d: %0d choices from edge %0d to edge %0d, %0d not on the nearest replica with room, worst token %0d cycles",
+               round, hot_count, hot_first, hot_last, round_far, kept_worst(0, tokens));
+      choices += hot_count;
+      cycles += hot_last - hot_first + 1;
+      far += round_far;
+    end
+    $display("- links H: hot expert with %0d replicas on links of %0d credits, %0d moves: %0d choices in %0d cycles",
+             CANDIDATES, LINKS_SMALL, LINKS_HOT_ROUNDS * (CANDIDATES - 1), choices, cycles);
+    $display("FIGURE links_hot_choices %0d", choices);
+    $display("FIGURE links_hot_cycles %0d", cycles);
+    $display("FIGURE links_hot_far_choices %0d", far);
+    if (cycles != choices)
+      note_miss($sformatf("links H: hot expert with %0d replicas on links of %0d credits took %0d choices in %0d cycles",
+                          CANDIDATES, LINKS_SMALL, choices, cycles));
+    if (far != 0)
+      note_miss($sformatf("links H: %0d choices of the hot expert not on the nearest replica with room", far));
+    section_report("links H");
+  endtask
+
+  // J: A DEARER REPLICA WHILE THE NEARER LINK HAS CREDIT
+  // Expert e has replicas with room 255 on a near device at cost 1 and a
+  // far one at cost 200. The network holds L credits of the near device and
+  // 255 of every other. After a core reset and LINKS_NEAR_IDLE idle edges,
+  // LINKS_NEAR_TOKENS tokens, one a cycle, put choice A on e. The near link
+  // has capacity for all of them, so each must go to the near device, each
+  // token within the latency limit. Each L has its own core reset.
+  task automatic links_near_replica();
+    int near_device;
+    int far_device;
+    int slice;
+    int totals [7];
+    logic [8:0] expert;
+    int far_total;
+    int late_total;
+    int worst;
+    near_device = 40;
+    far_device = 41;
+    slice = 6;
+    totals = '{16, 24, 32, 48, 64, 79, 128};
+    links_plan_clear();
+    cost_plan[near_device] = 8'd1;
+    cost_plan[far_device] = 8'd200;
+    plan_near_far(slice, LINKS_ROW, near_device, far_device);
+    expert = expert_at(slice, LINKS_ROW);
+    links_load();
+    far_total = 0;
+    late_total = 0;
+    worst = 0;
+    section_start();
+    for (int t = 0; t < 7; t++) begin
+      int far_count;
+      int late;
+      network_total[near_device] = totals[t];
+      links_reset();
+      links_wait_release(LINKS_NEAR_IDLE);
+      keep_start(near_device);
+      for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
+        push_token(make_token(expert, links_elsewhere(slice, slice, t + i)), 0, FLAG_LATENCY, -1, -1, 2, -1);
+      drain_kept();
+      if (kept_word.size() != LINKS_NEAR_TOKENS) fail("links J: tokens lost");
+      far_count = 0;
+      for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
+        if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(near_device)}) far_count++;
+      late = kept_late(0, LINKS_NEAR_TOKENS);
+      if (kept_worst(0, LINKS_NEAR_TOKENS) > worst) worst = kept_worst(0, LINKS_NEAR_TOKENS);
+      $display("- links J, near link of %0d credits: %0d of %0d choices not on the near device, worst token %0d cycles, %0d over the limit",
+               totals[t], far_count, LINKS_NEAR_TOKENS, kept_worst(0, LINKS_NEAR_TOKENS), late);
+      $display("FIGURE links_far_choices_L%0d %0d", totals[t], far_count);
+      if (far_count != 0)
+        note_miss($sformatf("links J: %0d of %0d choices took the far replica while the near link of %0d credits had capacity",
+                            far_count, LINKS_NEAR_TOKENS, totals[t]));
+      if (late != 0)
+        note_miss($sformatf("links J: %0d of %0d tokens over the latency limit of %0d on a near link of %0d credits",
+                            late, LINKS_NEAR_TOKENS, LATENCY_LIMIT, totals[t]));
+      far_total += far_count;
+      late_total += late;
+    end
+    $display("FIGURE links_near_worst_cycles %0d", worst);
+    section_report("links J");
+  endtask
+
+  // K: STATUS NO LINK CREDIT BESIDE A SLICE THAT KEEPS SPENDING
+  // Experts a and b, in two slices, each have one replica, room 255, on a
+  // device of which the network holds no credit at first. Its credits come
+  // back LINKS_LATE_RETURN edges after their dispatch, so none returns
+  // within a trial; only this device is spent. A token on b waits in its
+  // slice, and the network returns LINKS_GRANTED credits, one a cycle, 20 to
+  // 35 edges after that token was taken. Once it is dispatched, from edge c
+  // on, LINKS_SPENDS tokens on b come one every P cycles, and a token on a
+  // one edge before the one at c + P. The block then holds credit of the
+  // device the whole time, so no choice may end as no link credit, and the
+  // choice on a must be dispatched to the device. The tokens are relaxed,
+  // so that the model follows a refusal, and the case judges them itself.
+  // Each P has its own core reset.
+  task automatic links_beside_spender();
+    int device;
+    int slice_a;
+    int slice_b;
+    int periods [3];
+    logic [8:0] expert_a;
+    logic [8:0] expert_b;
+    device = 18;
+    slice_a = 5;
+    slice_b = 1;
+    periods = '{10, 12, 16};
+    links_plan_clear();
+    network_total[device] = 0;
+    plan_single(slice_a, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    plan_single(slice_b, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    expert_a = expert_at(slice_a, LINKS_ROW);
+    expert_b = expert_at(slice_b, LINKS_ROW);
+    links_load();
+    return_delay_min = LINKS_LATE_RETURN;
+    return_delay_max = LINKS_LATE_RETURN;
+    section_start();
+    for (int t = 0; t < 3; t++) begin
+      int period;
+      int accept_first;
+      int accept_c;
+      int taken_before;
+      int refused;
+      logic [127:0] word;
+      period = periods[t];
+      network_total[device] = 0;
+      links_reset();
+      links_wait_release(LINKS_IDLE);
+      keep_start(device);
+      push_token(make_token(expert_b, links_elsewhere(slice_a, slice_b, t)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+      wait_offered();
+      accept_first = last_accept_edge;
+      network_total[device] = LINKS_GRANTED;
+      for (int i = 0; i < LINKS_GRANTED; i++) begin
+        force_device[force_count] = device;
+        force_edge[force_count] = accept_first + 20 + i;
+        force_count++;
+      end
+      drain_kept();
+      if (kept_word.size() != 1) fail("links K: first token lost");
+      if (kept_word[0][119:112] != {STATUS_DISPATCHED, 6'(device)})
+        note_miss($sformatf("links K, P = %0d: the first token on b ended as %s after %0d cycles, with %0d credits returned",
+                            period, status_name(int'(kept_word[0][119:118])), kept_latency[0], LINKS_GRANTED));
+
+      // All offers are queued at once, so that their gaps alone set the edges.
+      taken_before = accepted_tokens;
+      for (int i = 0; i < LINKS_SPENDS; i++) begin
+        if (i == 1)
+          push_token(make_token(expert_a, links_elsewhere(slice_a, slice_b, t + i)), period - 2, FLAG_RELAXED,
+                     -1, -1, 2, -1);
+        push_token(make_token(expert_b, links_elsewhere(slice_a, slice_b, t + i)), i < 2 ? 0 : period - 1,
+                   FLAG_RELAXED, -1, -1, 2, -1);
+      end
+      while (accepted_tokens == taken_before) begin
+        @(negedge clk);
+        keep_new();
+      end
+      accept_c = last_accept_edge;
+      drain_kept();
+      if (last_accept_edge != accept_c + (LINKS_SPENDS - 1) * period)
+        fail($sformatf("links K: last token taken %0d edges after c, not %0d", last_accept_edge - accept_c,
+                       (LINKS_SPENDS - 1) * period));
+      if (kept_word.size() != LINKS_SPENDS + 2) fail("links K: tokens lost");
+      refused = 0;
+      for (int i = 0; i < kept_word.size(); i++)
+        if (kept_word[i][119:118] == STATUS_NO_CREDIT) refused++;
+      word = kept_word[2];
+      $display("- links K, P = %0d: the choice on a ended as %s after %0d cycles, %0d of %0d choices on the device ended as no link credit",
+               period, status_name(int'(word[119:118])), kept_latency[2], refused, LINKS_SPENDS + 2);
+      $display("FIGURE links_beside_P%0d_status %0d", period, int'(word[119:118]));
+      $display("FIGURE links_beside_P%0d_cycles %0d", period, kept_latency[2]);
+      if (word[119:112] != {STATUS_DISPATCHED, 6'(device)})
+        note_miss($sformatf("links K, P = %0d: the choice on a ended as %s after %0d cycles, with %0d credits of its device returned and at most %0d spent",
+                            period, status_name(int'(word[119:118])), kept_latency[2], LINKS_GRANTED, LINKS_SPENDS + 1));
+      else if (refused != 0)
+        note_miss($sformatf("links K, P = %0d: %0d choices ended as no link credit while the block held credit of the device",
+                            period, refused));
+    end
+    network_total[device] = 0;
+    section_report("links K");
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3428,6 +3846,10 @@ module tdu_tb;
     else if (test_name == "reset_reg") run_reset_reg();
     else if (test_name == "reset_both") run_reset_both();
     else if (test_name == "random") run_random();
+    else if (test_name == "links") begin
+      edge_limit = 90000;
+      run_links();
+    end
     else fail($sformatf("unknown run %s", test_name));
     close_misses();
     if (!failed) begin
