@@ -5,8 +5,9 @@ The plan was reviewed by reading against the requirements, for faults in
 ordinary operation, at limits, errors and mode changes, and against the
 budgets. A second reading added S1 to S3, the review of the credit requests
 out of turn (*Link credits* in the plan) added L1 to L10, and the review of
-the recalls out of turn added K1 to K6, and the review of the narrower
-channel between the slice rows added F1 to F3. Each row gives the failing case,
+the recalls out of turn added K1 to K6, the review of the narrower
+channel between the slice rows added F1 to F3, and the review of the
+placement of idle credit by users added U1 to U7. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
 or model that covers it. Every bench run named below passes on the RTL of
 the present design, in ``make bench`` and in the sign-off command's bench,
@@ -241,7 +242,7 @@ passed 6 of 6 at the frozen and at the ECO levels.
        the slice that spends once a window no longer keeps credit from a
        waiting one. The wait of up to about 125 cycles with seven slices
        stalled at once is not changed, and the plan states it.
-     - bench run ``links`` case K (a slice spending every 10, 12 and 16
+     - bench run ``credits``, case K (a slice spending every 10, 12 and 16
        cycles beside a waiting one). The long wait stays open, listed in
        the README, and no bench case stalls seven slices at once.
    * - K2
@@ -261,10 +262,11 @@ passed 6 of 6 at the frozen and at the ECO levels.
      - serious
      - Idle credit goes only to the slices that use a device, and a device
        with one user keeps no pool reserve, so that slice keeps 16 of a
-       link of 64. A device that ``n`` slices use still leaves each fewer
-       than 8 below ``16 + 8n`` credits, and the plan states the stall.
-     - bench run ``links`` case H (links of 64 credits, one user). Shared
-       links below ``16 + 8n`` stay open, listed in the README
+       link of 64. A device that several slices use still leaves each
+       fewer than 16 below the links that the plan gives (144 credits for
+       eight users), and the plan states the stall.
+     - bench run ``credits``, case H (links of 64 credits, one user).
+       Shared short links stay open, listed in the README
    * - K4
      - On a link of 24 credits every slice keeps 1. A second choice of the
        same expert one cycle after the first finds quota 0 and takes the
@@ -274,10 +276,9 @@ passed 6 of 6 at the frozen and at the ECO levels.
      - The same placement by users. A device that one slice uses rests in
        that slice, so both choices take the near replica on any link. The
        interface note says when a choice still takes the next candidate
-       with credit: on a link below ``16 + 8n`` credits of a device that
-       ``n`` slices use.
-     - bench run ``links`` case J (links of 16 to 128 credits, one user).
-       Shared links below ``16 + 8n`` stay open, listed in the README
+       with credit: on a shared link on which a user keeps fewer than 16.
+     - bench run ``credits``, case J (links of 16 to 128 credits, one
+       user). Shared short links stay open, listed in the README
    * - K5
      - The top ignores a served slice's requests up to edge ``A + 4``, but
        the pick at ``A + 3`` still reads the old quota and can ask again, so
@@ -297,6 +298,69 @@ passed 6 of 6 at the frozen and at the ECO levels.
        credits live through its recall, and the third slice's own notice
        calls the next recall.
      - bench run ``credits`` (bursts on links of 64 and 128 credits)
+   * - U1
+     - Device 7 has 255 credits, and slices 0 and 1 use it and keep 16
+       each. Slice 2 becomes a user, passes over the device and calls a
+       recall. Every slice is idle there, gives back all and gets nothing,
+       so the users hold nothing of the device until the next visit.
+     - serious
+     - A recall refills the idle users after the demanding slices, and the
+       slice whose notice called the visit keeps its credit there and is
+       served as demanding.
+     - bench run ``contention`` (pooled credit after a passed-over
+       replica), run ``credits``
+   * - U2
+     - A map row makes slice 2 a user of a device. Its credit is placed
+       only at the device's next regular visit, up to 64 cycles later, and
+       a swap can end before that.
+     - serious
+     - A map row that makes a slice a new user recalls the device.
+     - bench run ``credits`` (case J after both resets with the map
+       written again)
+   * - U3
+     - After a core reset the first visit of a device finds at most one
+       returned credit, so its one user keeps 1 until the next visit, and
+       a burst then stalls.
+     - serious
+     - None. The plan and the interface note state that the placement is
+       complete about two windows after the network has returned its
+       credits.
+     - text only, the bench's cases start 400 to 600 cycles after a reset
+   * - U4
+     - Two slices use a link of 17 credits. Slice 0 keeps 15 and spends
+       one every 12 cycles, so it is busy at every recall and gives back
+       one each time. A burst of ten choices in slice 1 takes about 139
+       cycles while slice 0 holds ten or more.
+     - serious
+     - None. The plan states the rate. A keep at a recall that follows what
+       the busy slice spent needs a counter per device in the slice.
+     - open, listed in the README
+   * - U5
+     - Eight users keep 8 of a link of 80 credits. Two slices make their
+       first picks in one cycle, and the top grants one request a cycle, so
+       the second grant is spendable a cycle late and that slice takes a
+       dearer replica. With seven requests ahead the wait is 15 cycles.
+     - serious
+     - The plan and the interface note promise the limits only where a
+       user keeps 16, and give the links on which it does.
+     - open for shared short links, listed in the README
+   * - U6
+     - The plan's figures ``16 + 8n`` and ``(L - 16) / n`` are wrong for
+       three, five, six and seven users, since shares round down, and a
+       lone empty user keeps 17 until its next visit.
+     - minor
+     - The plan gives the links on which every user keeps 16, as computed
+       by running the split rule until it settles.
+     - text only
+   * - U7
+     - Both resets clear the users record while the map keeps its rows. A
+       host that then writes one row naming a device makes that slice its
+       only user, and a slice whose kept rows name it gets no placement.
+     - minor
+     - The interface note requires the host to write every map row that it
+       uses again after both resets, as after power-up.
+     - bench run ``credits`` (case J after both resets, with and without
+       the map written again)
    * - F1
      - The strip grows by 11% (135 to 150 rows) for a top that grew by 17%
        in synthesized cells since the last strip whose detailed route

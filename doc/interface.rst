@@ -111,17 +111,20 @@ Each slice holds credit of the devices that its replica map uses and asks
 the top for more as soon as it runs low. A slice uses a device when a map
 row written into it, in either layer, names the device in a valid candidate.
 The top keeps this record through a core reset, as the map is kept, and
-clears it only while both resets are asserted. An idle slice keeps up to 16
+clears it only while both resets are asserted. After both resets the host
+must write every map row that it uses again, as after power-up, because the
+record then holds only the rows written since. An idle slice keeps up to 16
 credits of each device that it uses. A device that one slice uses rests in
 that slice up to 16 credits and in the pool beyond, and a device that no
 slice has been recorded to use is shared by every slice. A choice goes to
 the first candidate with room in that order, with no delay, while its slice
 keeps 8 or more credits of that device or the pool holds enough for its
-requests, and its outcome then follows from the tables. Every slice keeps 8
-or more while a device that ``n`` slices use has at least ``16 + 8n``
-credits. On a smaller link a slice that has spent what it kept takes the
-next candidate with room and credit until a grant reaches it, 8 cycles after
-its first pick. When a slice lacks credit of a device, it waits and tries
+requests, and its outcome then follows from the tables. Every slice that uses
+a device keeps 16 of it once the network holds 144 credits of it, and fewer
+suffice for fewer users (48 for two, 80 for four). On a smaller link shared
+by several slices, a slice that has spent what it kept takes the next
+candidate with room and credit until a grant reaches it, 8 cycles after its
+first pick, or up to 15 when other slices ask at the same time. When a slice lacks credit of a device, it waits and tries
 again every cycle, and the top recalls what other slices hold of that device
 without spending it. When the credit of a device is short in the whole
 block, the slice waits for up to 128 cycles and then gives status *no link
@@ -129,8 +132,9 @@ credit*. How credits are shared out is in the *Link credits* section of the
 implementation plan. It guarantees that credits are conserved, that a slice
 with a hot expert takes one choice per cycle, and that a lone token or a
 burst on one device after an idle window meets the latency limit, on every
-link of a device that one slice uses and on links of at least ``16 + 8n``
-credits otherwise. When the network holds at least 248 credits of a device
+link of a device that one slice uses, and on a shared link once every user
+keeps 16. These hold once the placement is complete, about two windows after
+the network has returned its credits. When the network holds at least 248 credits of a device
 and every slice has been idle for three windows, every slice that uses the
 device keeps 16 of them and ``POOL`` of that device reads 16 less for each
 such slice than the network holds.

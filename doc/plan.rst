@@ -144,7 +144,9 @@ Idle credit is placed only where it can be spent. A slice *uses* device ``d``
 when a replica map row written into it holds a valid candidate on ``d``
 (index below ``CANDIDATES``). The top records this from every map beat that
 it passes to a slice, in both layers. The record is cleared only while both
-resets are asserted, because the map is kept through a core reset. A row
+resets are asserted, because the map is kept through a core reset. After
+both resets, as after power-up, the host must write every map row that it
+uses again, because the record then holds only the rows written since. A row
 that is written again leaves its old devices recorded, which only lets that
 slice keep credit that it may not spend. A device that no slice is recorded
 to use counts as used by every slice.
@@ -158,7 +160,8 @@ every slice, exactly 11 cycles apart at the top.
 
 1. **Reclaim.** The top sends ``reclaim(d, hold)``, with ``hold`` set for
    each slice on its own. ``hold`` is 1 at a regular visit for a slice that
-   uses ``d``, and 0 for the other slices and at a recall. The slice takes
+   uses ``d``, and for a slice whose stall notice on ``d`` called this visit
+   (its *caller*, below). It is 0 for the other slices and at a recall. The slice takes
    its quota ``q`` after any spend at that edge and keeps ``keep`` of it:
 
    - ``keep`` = min(``q``, 16) if ``hold`` is 1,
@@ -184,12 +187,11 @@ The split rule at the grant of ``d``:
 
 - If some slice answered *waiting*, the demanding slices are those, and no
   other slice gets anything.
-- Otherwise, at a recall, the demanding slices are those that answered
-  *busy*, and idle slices get nothing.
-- Otherwise, at a regular visit, every idle slice (not *busy*) that uses
-  ``d`` and answered *empty* gets one credit, in index order from a start
-  that rotates by one at every visit, while the pool lasts. The demanding
-  slices are then those that answered *busy*.
+- Otherwise the demanding slices are those that answered *busy* and the
+  visit's callers. Every other slice that uses ``d`` and answered *empty*
+  gets one credit, in index order from a start that rotates by one at
+  every visit, while the pool lasts. This holds at a recall too, which has
+  taken back what idle slices kept.
 - The rest ``r`` of the pool is split over the ``n`` demanding slices: each
   gets ``r >> ceil(log2 n)``, and the first of them from the rotating start
   also gets what is left over. A grant to a waiting slice, or to a busy one
@@ -197,8 +199,8 @@ The split rule at the grant of ``d``:
   grant out of turn never passes 255. A grant to a busy slice at a regular
   visit is at most 16, so that the pool keeps what a busy slice does not
   spend, and a busy slice takes more through requests.
-- At a regular visit, what the demanding slices leave above a reserve,
-  ``r'``, goes to the ``m`` idle slices that use ``d`` and answered *short*:
+- What the demanding slices leave above a reserve, ``r'``, goes to the
+  ``m`` idle slices that use ``d`` and answered *short*:
   each gets ``r' >> ceil(log2 m)``, at most 16, on top of its one. The
   reserve is 16 when more than one slice uses ``d``, for the requests of
   the others, and 0 when one slice does.
@@ -206,8 +208,12 @@ The split rule at the grant of ``d``:
 
 A recall is a visit inserted out of turn, which takes the credits that idle
 slices keep, and what a slice kept as busy at the visit before, to a slice
-that waits. A stall notice from a slice sets the recall flag of its device
-(see below). In a cycle whose last launch was a regular visit, the top
+that waits or passed over the device, and places the rest over the users
+again. A stall notice from a slice sets the recall flag of its device (see
+below), and so does a map row that makes a slice a user of the device. The
+slice whose notice is the latest it sent, and names the visited device, is
+the visit's caller, whether the visit is a recall or the regular visit that
+serves as one. In a cycle whose last launch was a regular visit, the top
 launches a recall of a flagged device instead of the next regular visit, and
 the regular sweep waits for one cycle. The flagged device nearest at or
 above the sweep position goes first. A recall skips a device with a visit in
@@ -277,34 +283,48 @@ What follows
 ~~~~~~~~~~~~
 
 - A slice spends what it keeps of a device while its first grant out of
-  turn comes, 8 cycles after its first pick, and later grants keep it
-  going while the pool has credit. Eight kept credits therefore cover a
-  burst, a hot expert's move to the next replica and the nearest replica
-  for every choice.
-- A device that one slice uses is kept by that slice, up to 16 credits,
-  and the pool holds the rest, so a link of fewer than 16 credits rests
-  whole in the slice. A lone token, a burst, a hot expert through its
-  replica moves and the nearest replica then hold on every link.
-- A device that ``n`` slices use leaves each of them about
-  ``(L - 16) / n`` of a link of ``L`` credits when idle, at most 16. With
-  ``L`` at least ``16 + 8n`` every user keeps 8 or more. On a smaller link
-  a user keeps ``k`` below 8, so a burst stalls for ``8 - k`` cycles before
-  its first grant, a hot expert's move costs up to ``8 - k`` stall cycles,
-  and a choice takes the next replica with credit for up to ``8 - k``
-  cycles. Its stall notice recalls what the other users keep. This is the
-  limit of placing a short link's credit over several slices before their
-  demand is known. With every slice a user, as with spread tables, it
-  applies below 80 credits a link.
+  turn comes, 8 cycles after its first pick when no other request goes
+  first, and up to 15 cycles when the other seven slices ask in the same
+  cycle, since the top grants one request a cycle. Later grants keep it
+  going while the pool has credit. A slice that keeps 16 credits of a
+  device therefore covers a burst, a hot expert's move to that replica and
+  the nearest replica for every choice.
+- A device that one slice uses is kept by that slice, up to 16 credits
+  after the first visit (17 until the next), and the pool holds the rest,
+  so a link of 16 credits or fewer rests whole in the slice. A lone token,
+  a burst, a hot expert through its replica moves and the nearest replica
+  then hold on every link.
+- A device that ``n`` slices use leaves each of them 16 once the link
+  holds 48 credits for two users, 65 for three, 80 for four, 99 for five,
+  114 for six, 129 for seven and 144 for eight. Shares round down, so on
+  smaller links a user keeps ``k`` below 16 and the pool keeps 16 or a few
+  more, or less than 16 on links of fewer than about ``16 + n`` credits,
+  where every empty user still gets one. A burst then stalls, a hot
+  expert's move costs stall cycles and a choice takes the next replica with
+  credit once the slice has spent its ``k`` and its grant has not arrived,
+  which happens when ``k`` is below 8, or below 15 when other slices ask in
+  the same cycles. Its notice recalls what the other users keep. This is
+  the limit of placing a short link's credit over several slices before
+  their demand is known.
+- The placement is made by the visits. After a core reset, it is complete
+  once the network has returned its credits and the sweep has visited each
+  device twice since, about two windows. A map row that makes a slice a new
+  user of a device recalls the device, which places its credit over the new
+  users within about 30 cycles.
 - When the network holds at least 248 credits of a device and every slice
-  is idle, every slice that uses the device keeps 16 and ``POOL`` reads 16
-  less for each user than the network holds, 128 less when every slice is
-  a user.
+  has been idle for three windows, every slice that uses the device keeps
+  16 and ``POOL`` reads 16 less for each user than the network holds, 128
+  less when every slice is a user.
 - A busy slice keeps what it needs through requests, and the pool keeps the
   rest, so a slice that starts spending a device later finds credit in the
   pool although another slice spent the device before it.
 - A slice with a hot expert takes one choice per cycle on a device whose
   pool has credit, since it holds 14 credits when it asks and a grant comes
   8 cycles later.
+- A busy slice gives back one credit at a recall. When two slices share a
+  short link and one spends it between every two recalls, the other gets
+  about one credit for each recall that it calls, roughly every 13 to 15
+  cycles, so a burst in it is slow although none of its choices is dropped.
 
 After a core reset, ``credit_return`` is ignored until the pools leave reset.
 Every set bit at the 16th rising edge of ``clk`` after ``rst_n`` rises, or
