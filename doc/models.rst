@@ -25,8 +25,9 @@ row buffer credit is back at the top. The models follow the plan as it now
 stands, including the keep of 16, the refill of short idle slices from what
 the demanding slices leave and the credit requests out of turn, which an
 empty pool now serves with nothing. Both pass. The recall model, written
-later against the present RTL, fails on review row K5 and on a new
-counterexample.
+later against the RTL and since brought to the rules by which the allocator
+knows the users of each device, still fails on review row K5, and with that
+check off on the second waiting slice of a split of one credit.
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +59,25 @@ counterexample.
      - 216 s
      - passes
    * - ``recall.m``
-     - the present RTL, 1 device, 2 credits
-     - 137,061
-     - 3 s
+     - the RTL with the users of each device, 1 device, 2 credits
+     - 24,007
+     - under 1 s
      - fails, review row K5
    * - ``recall.m``
      - the same with the K5 check off, 1 credit
-     - 6,206,477
-     - 541 s
+     - 4,315,732
+     - 155 s
      - fails, a second waiting slice is left to a regular visit
+   * - ``recall.m``
+     - the same with the K5 check off, 2 credits, one user
+     - 167,970
+     - 5 s
+     - no check fails, the inserted recall is not reached
 
-The last ``make model`` took 349 s for all three models (credit and pick
-pass, recall fails on K5 after 3 s), with the machine shared
-with a layout run on six cores, so the times of other runs may differ.
+The last ``make model`` took 343 s for all three models (credit passes
+after 153 s, pick after 169 s, and recall fails on K5 within a second),
+with the machine shared with other runs, so the times of other runs may
+differ.
 
 Each check of ``credit.m`` and ``pick.m`` was also seen to fail once on a
 deliberately broken copy. In ``pick.m`` a picker without the forward broke the room check, a quota read
@@ -339,12 +346,12 @@ buffer agree with the in-order model.
 Recall model
 ------------
 
-``model/recall.m`` holds the link credits of one device as the present RTL
-moves them, with the recalls out of turn. The allocator side follows
-``tdu_link_alloc`` and the slice side follows ``tdu_quota_table`` and the
-picker's stall, notice and request flags. Unlike the credit model, every
-distance is the RTL's own, counted in edges from the edge that loads the
-reclaim register:
+``model/recall.m`` holds the link credits of one device as the RTL moves
+them, with the recalls out of turn and the users of the device. The
+allocator side follows ``tdu_link_alloc`` and the slice side follows
+``tdu_quota_table`` and the picker's stall, notice and request flags.
+Unlike the credit model, every distance is the RTL's own, counted in edges
+from the edge that loads the reclaim register:
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +361,8 @@ reclaim register:
      - step of a visit
    * - 0
      - top
-     - reclaim register loaded, the flag of the device cleared
+     - reclaim register loaded with the hold of each slice, the flag of the
+       device cleared
    * - 2
      - slice
      - reclaim in the slice pin flops
@@ -384,10 +392,48 @@ recall choice, ``visiting``, ``ahead`` over 14 launches, the rule that a
 recall follows only a regular launch, the split with ``stage_recall``, the
 re-flag of a starved visit, ``BUSY_GRANT_MAX``, ``RESERVE``, the round robin
 with its blind edges and the two devices that the next regular reclaim can
-carry are taken over as written. So are the slice's keep from the busy flag
-before the edge, the reply flags, a spend at the reclaim edge that sends no
-request, and a refresh of zero from an empty pool that is sent only when the
-sweep uses the port at that edge.
+carry are taken over as written. So are the reply flags, a spend at the
+reclaim edge that sends no request, and a refresh of zero from an empty pool
+that is sent only when the sweep uses the port at that edge.
+
+Users and keep
+~~~~~~~~~~~~~~
+
+The allocator knows which slices use each device. A slice uses a device
+when a replica map row written into it names the device, and when no slice
+is recorded for a device, every slice counts as a user. The model follows
+the rules that came with this record:
+
+- A regular visit sends hold to the users of the device and to no other
+  slice. A recall, inserted or served by the regular launch, sends hold to
+  no slice.
+- With hold, a slice keeps up to ``KEEP``. Without hold, a slice that is busy
+  on the device keeps at most one credit less than it holds, and at most
+  ``KEEP``, so it always gives back at least one. Busy means a spend since
+  its previous reclaim of the device or a spend at the reclaim edge. Any
+  other slice without hold keeps nothing.
+- At a regular visit the ones and the refills go only to idle users, and
+  the pool holds ``RESERVE`` back from the refills only when more than one
+  slice uses the device.
+
+The set of users is chosen at reset and kept for the whole run. Each of the
+three sets that are not empty is a start state, so one run covers every
+slice as a user, which also stands for no recorded user, and each slice as
+the only user. A slice outside the set has no replica on the device and
+takes no choice on it. At an inserted recall the RTL carries the users of
+the sweep position rather than those of the recalled device. A recall
+refills no slice, so they are never used there, and the model does not hold
+them.
+
+The RTL has moved on since. It now lets a busy slice keep its last credit at
+a recall, refills idle users at recalls too, recalls a device that gains a
+user, and lets the slice whose notice called a visit keep its credit there.
+None of these is in the model. With ``KEEP`` at 1, keeping the last credit
+makes the keep at a recall the same as before the users came in, so the
+model could not tell those two rules apart.
+
+Scaling and abstractions
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +447,9 @@ sweep uses the port at that edge.
    * - devices with traffic
      - 64
      - 1
+   * - users of the device
+     - from the map rows written, all slices while none is recorded
+     - chosen at reset, slice 0, slice 1 or both
    * - positions on the sweep
      - 64
      - 16, the device at position 0
@@ -435,10 +484,15 @@ is covered.
 
 We had to abstract three things to finish a run:
 
-- The sweep has 16 positions, so recalls can be inserted only at the two
-  positions after the device's regular launch, where it is more than 14
-  launches away. Elsewhere the regular launch serves as the recall, as it
-  does in the RTL within 14 launches. Both paths are reached.
+- The sweep has 16 positions. A recall could be inserted only at the two
+  positions after the device's regular launch, where the device is more
+  than 14 launches away, but that regular visit is still in flight there,
+  so no recall is ever inserted. Every recall is a regular launch that
+  serves as one, as in the RTL within 14 launches. An earlier issue of this
+  section said that both paths were reached. The covers of the finished
+  runs show that they are not. With 32 positions the regular visit ends
+  while the device is still more than 14 launches away, so a recall can be
+  inserted, and we ran such copies with one user (see Results).
 - A stall may end with *no link credit* at any try after its first, which
   covers the limit of 128 without a counter in each slice, and also allows
   longer stalls. None of the checks below depends on a stall ending. Slice 0
@@ -449,6 +503,9 @@ We had to abstract three things to finish a run:
   the regular launch, and its path is longer than 32 edges.
 - The request flags that tell whether a request predates the last grant out
   of turn are kept only when ``STALE_CHECK`` is true.
+
+Checks and covers
+~~~~~~~~~~~~~~~~~
 
 The model checks these properties:
 
@@ -480,56 +537,146 @@ The model checks these properties:
 - With ``STALE_CHECK`` true, no grant out of turn with credit serves a
   request that a pick made before the slice's previous grant out of turn
   with credit reached its quota.
+- At a reclaim without hold, a slice that holds credit of the device gives
+  back at least one.
+- A slice that does not use the device never holds credit of it, in its
+  quota or in a grant on its way there.
 
-The model has covers for a busy slice keeping a credit at a recall, a
-refill of a short idle slice, a recall at a busy slice with no slice
-waiting, a grant out of turn landing between a reclaim and its grant, a
-request held back while a visit holds the pool, a request ignored after a
-grant out of turn, a request served from an empty pool, an inserted recall,
-a regular launch serving as the recall, a recall waiting for the regular
-launch, a starved visit and a drop for no link credit. Since no run
-finished, none of them has been confirmed. The traces of the 1-credit run
-and of the broken keep pass through a regular launch that serves as the
-recall, and that of the broken overlap through an inserted recall.
+The model has covers for a busy slice keeping a credit at a recall, a busy
+slice giving back its last credit at a recall, a refill of a short idle
+slice, a refill of a lone user without a reserve, a recall at a busy slice
+with no slice waiting, a grant out of turn landing between a reclaim and its
+grant, a request held back while a visit holds the pool, a request ignored
+after a grant out of turn, a request served from an empty pool, an inserted
+recall, a regular launch serving as the recall, a recall waiting for the
+regular launch, a starved visit and a drop for no link credit. Rumur counts
+a cover that is never reached as an error, so a finished run passes only if
+it reaches every cover. The refill covers used to fire at any visit with a
+fill above zero, even when no slice was short. They now need a short idle
+slice.
 
 Results
 ~~~~~~~
 
-No run of the model passes. The model as committed fails on the known
-review row K5 within a minute, and with that check off it fails on a new
-counterexample with 1 credit, after 6.2 million states. With 2 credits and
-that check off, the run had not finished after 19 minutes.
+The model as committed still fails on review row K5, within a second. With
+that check off and 1 credit, it still fails on the second waiting slice of
+a split of one credit (see Counterexamples), so the new rules do not remove
+that case. With that check off and 2 credits, the run with every slice as a
+user does not finish in five minutes, which counts as a failure. Every run
+with one user finishes with no check failing. With 16 positions none of
+them reaches the inserted recall. With 32 positions and 2 credits every
+cover is reached and the run passes.
+
+We ran every copy with rumur on four threads, with the machine shared with
+other runs. The state count at an error varies with the timing of the
+threads. The 1-credit run stopped once at 5,368,512 states after 174 s and
+once at 4,315,732 states after 155 s.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - users
      - states
      - run time
      - result
    * - as committed, 2 credits, ``STALE_CHECK`` true
-     - 137,061
+     - all three sets
+     - 24,007
+     - under 1 s
+     - fails on K5, with slice 0 the only user, at depth 14
+   * - the same
+     - every slice
+     - 136,215
      - 3 s
-     - fails, a grant out of turn answers a request made before the previous
-       one landed (K5)
-   * - 1 credit, ``STALE_CHECK`` false, refill cover removed
-     - 6,206,477
-     - 541 s, two threads
-     - fails, an idle slice keeps a credit that a waiting choice asked for
+     - fails on K5 at depth 14
    * - 2 credits, ``STALE_CHECK`` false
-     - more than 13.5 million
-     - stopped at 19 min, two threads
-     - time-out, so it counts as failed. This copy still had a fault in the
-       notice bookkeeping, so the check of the notice could not fire.
+     - all three sets
+     - more than 7.2 million
+     - stopped at 300 s
+     - time-out, no error found by then
+   * - 1 credit, ``STALE_CHECK`` false
+     - all three sets
+     - 4,315,732
+     - 155 s
+     - fails, an idle slice keeps a credit that a waiting choice asked for,
+       with every slice a user, at depth 36
+   * - the same without the check of the notice
+     - all three sets
+     - more than 8.9 million
+     - stopped at 300 s
+     - time-out, no error found by then
+   * - 2 credits, ``STALE_CHECK`` false
+     - slice 0
+     - 167,970
+     - 5 s
+     - no check fails, the inserted recall is not reached
+   * - the same
+     - slice 1
+     - 138,658
+     - 4 s
+     - no check fails, the inserted recall is not reached
+   * - 1 credit, ``STALE_CHECK`` false
+     - slice 0
+     - 70,600
+     - 2 s
+     - no check fails, the inserted recall, both refills and a busy slice
+       keeping credit at a recall are not reached
+   * - the same
+     - slice 1
+     - 61,110
+     - 2 s
+     - the same
+   * - 32 positions, 2 credits, ``STALE_CHECK`` false
+     - slice 0
+     - 638,166
+     - 17 s
+     - passes, every cover reached
+   * - the same
+     - slice 1
+     - 559,640
+     - 14 s
+     - passes, every cover reached
+   * - 32 positions, 1 credit, ``STALE_CHECK`` false
+     - slice 0
+     - 267,164
+     - 6 s
+     - no check fails, both refills and a busy slice keeping credit at a
+       recall are not reached
+   * - the same
+     - slice 1
+     - 242,078
+     - 6 s
+     - the same
+   * - 32 positions, 1 credit, ``STALE_CHECK`` false
+     - every slice
+     - more than 8.1 million
+     - stopped at 300 s
+     - time-out, no error found by then
 
-Both traces are under Counterexamples below. Since a run stops at its first
-error, the other checks hold only over the states explored before it. No
-state of any run broke conservation, the order of visits, a message check,
-a width or the service of slice 0. With 1 credit no refill is possible, so
-its cover was removed from that copy.
+With 1 credit no refill is possible and no busy slice can keep a credit at a
+recall, since both need two credits. Since a run stops at its first error,
+the other checks hold only over the states explored before it. No state of
+any run broke conservation, the order of visits, a message check, a width,
+the keep without hold, the users or the service of slice 0. We did not run
+32 positions with 2 credits and every slice a user, and we have no bench
+run of these rules.
 
-We broke two rules on purpose, each in a copy with 1 credit and
-``STALE_CHECK`` false, run on one thread:
+We broke each new rule on purpose, in a copy with 2 credits and
+``STALE_CHECK`` false:
+
+- A reclaim without hold that let a busy slice keep up to ``KEEP``, as
+  before the users came in, failed the check of the keep after 57,474
+  states (1 s), at depth 20. Slice 0, the only user, stalls and flags the
+  device, gets and spends a credit out of turn, gets a second, and the
+  regular launch that serves as the recall leaves it that credit.
+- A split that gave ones to idle slices outside the users failed the check
+  of the users after 11,553 states (under 1 s), at depth 12, with slice 0
+  the only user.
+
+We broke two other rules on the previous version of the model, before the
+users, each in a copy with 1 credit and ``STALE_CHECK`` false, run on one
+thread:
 
 - A recall that let idle slices keep their credit, as a regular visit does,
   failed the check of the notice after 981,272 states (143 s). Both slices
@@ -550,7 +697,11 @@ way to the sweep's grant of another device on the port, and the recall
 choice never picks between flagged devices. Each choice has one candidate,
 so the pass-over notice and the skipped request are left out. An earlier
 version with two devices, 32 positions and 3 credits had not finished after
-20 million states in ten minutes. The reset window for returns, pool
+20 million states in ten minutes. The users never change during a run, so
+the model leaves out the first map row that turns *every slice* into the
+recorded ones, a map row written while a visit that carries the old users
+is in flight, and a slice that picks from map rows kept through a reset of
+both domains, which clears the users. The reset window for returns, pool
 saturation and the reply sum tree are also left out.
 
 Counterexamples
@@ -629,7 +780,8 @@ Request at the edge of a grant out of turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This is review row K5, which the recall model meets at the RTL's distances.
-The model as committed stops here, at depth 14.
+The model as committed stops here at depth 14, with slice 0 the only user,
+and a copy with every slice a user stops here at the same depth.
 
 #. A choice of slice 0 stalls on ``d`` with no quota. The network returns
    one credit, and the pool holds it.
@@ -652,11 +804,13 @@ fix, because the quota stays within its width. We left the check on, so
 Second waiting slice after a split of one credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is new. The run with 1 credit and ``STALE_CHECK`` false stops here, at
-depth 36. In the terms of the design:
+The run with 1 credit and ``STALE_CHECK`` false stops here at depth 36,
+before and after the users came in. With the users it stops with every
+slice a user, and both runs we made reached the same edges from edge 17 on.
+In the terms of the design:
 
-#. The link's only credit is in the network. Both slices take a choice on
-   ``d`` at edge 12 and stall from edge 13, and their notices flag ``d``.
+#. The link's only credit is in the network. Both slices stall on ``d``,
+   and their notices flag ``d``.
 #. The regular launch at edge 17 serves as the recall and clears the flag.
    Both slices answer *waiting* with nothing.
 #. The network returns the credit at edge 24, and the read at edge 25 finds
@@ -665,9 +819,10 @@ depth 36. In the terms of the design:
    something, the visit is not starved and does not flag ``d`` again.
 #. Slice 1's stall ends with *no link credit* at edge 31, at the try before
    the grant reaches its quota, so the credit lands in an idle slice.
-#. The next regular launch, at edge 33, has ``hold`` 1, because the flag is
-   clear and slice 0 sent its only notice at edge 13. At edge 36 idle slice
-   1 keeps its credit while slice 0 still waits.
+#. The next regular launch, at edge 33, sends hold to both slices, because
+   the flag is clear, slice 0 sent its only notice before edge 17 and both
+   slices use ``d``. At edge 36 idle slice 1 keeps its credit while slice 0
+   still waits.
 
 In the RTL, slice 0 then answers *waiting* at that visit, the visit finds
 the pool empty and calls a recall, and only that recall moves slice 1's
@@ -675,7 +830,12 @@ credit. The wait grows by up to a window and a recall, so slice 0 can reach
 the stall limit while an idle slice holds the credit it needs. The rule at
 fault is the test of ``share_starved``, which looks only at the grant of the
 first demanding slice. Flagging the device again when any waiting slice gets
-nothing would close it. The RTL has not been changed.
+nothing would close it.
+
+The users do not close it. Slice 1 uses ``d``, so the regular visit lets it
+keep up to ``KEEP``, and the new keep at a reclaim without hold never
+applies. With one user the case cannot arise, since the other slice takes
+no choice on ``d``. The test of ``share_starved`` in the RTL is unchanged.
 
 In the model a stall may end at any try. In the RTL, slice 1's stall ends
 there only if its 128th failed try falls in the 11 edges between its

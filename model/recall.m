@@ -59,7 +59,7 @@ type
   visit_t: record
     valid: boolean;
     device: device_t;
-    recall: boolean;          -- hold 0 and the recall's split
+    recall: boolean;          -- hold 0 at every slice and the recall's split
     start: slice_t;
     reported: array [slice_t] of boolean;   -- the slice's stall notice had set the flag when the reclaim left
     answer: array [slice_t] of answer_t;
@@ -112,6 +112,7 @@ var
   lap: slice_t;
   inserted: boolean;        -- the last launch was a recall
   recall_flag: array [device_t] of boolean;
+  users: array [slice_t] of boolean;      -- slices whose replica map names the device, fixed from reset
   stage: array [stage_t] of visit_t;
   pool: array [device_t] of pool_t;
   pending: array [slice_t] of request_t;
@@ -300,8 +301,13 @@ begin
 end;
 
 -- RESET
+-- The users are chosen at reset and kept. With no user recorded the RTL counts every slice, which is the full set here.
+ruleset user_set: 1..SLICE_SETS-1 do
 startstate "reset"
 begin
+  for s: slice_t do
+    users[s] := slice_bit(user_set, s);
+  end;
   sweep := 0;
   lap := 0;
   inserted := false;
@@ -341,13 +347,15 @@ begin
     clear_request(request_pin[s]);
   end;
 end;
+end;
 
 -- ONE CLOCK EDGE
 -- The inputs are a new choice for each slice whose pick stage frees up (0 for none, else its device plus one), the stalls that end at this try and the devices whose credit the network returns.
 -- A stall may end at any try after its first, which covers the stall limit without a counter in every slice.
+-- A slice that does not use the device has no replica on it, so it takes no choice on it.
 ruleset arrivals: 0..ARRIVAL_SETS-1; ends: 0..SLICE_SETS-1; returns: 0..DEVICE_SETS-1 do
 rule "edge"
-  (forall s: slice_t do arrival(arrivals, s) > 0 -> free(s, ends) end)
+  (forall s: slice_t do arrival(arrivals, s) > 0 -> free(s, ends) & users[s] end)
   & (forall s: slice_t do slice_bit(ends, s) -> can_end(s) end)
   & (forall d: device_t do bit(returns, d) -> network[d] > 0 end)
 ==>
@@ -385,8 +393,10 @@ var
   launched_device: device_t;
   d: device_t;
   s: slice_t;
-  keep: quota_t;
+  hold: boolean;
   kept: quota_t;
+  user_count: 0..SLICES;
+  reserve: wide_t;
   amount: wide_t;
   available: wide_t;
   any_waiting: boolean;
@@ -453,14 +463,19 @@ begin
         error "a reclaim and a refresh of one device reach a slice at one edge";
       endif;
 
-      -- The keep follows the busy flag before this edge, and the answer also counts a spend at this edge.
-      if busy[i][d] | !stage[PIN_STAGE].recall then
-        keep := KEEP;
-      else
-        keep := 0;
-      endif;
-      kept := smaller(next_quota[i][d], keep);
+      -- Without hold a busy slice gives back at least one credit. Busy is the flag before this edge or a spend at it.
+      hold := !stage[PIN_STAGE].recall & users[i];
       reclaim_spent[i] := spends[i] & device_at[i] = d;
+      if hold then
+        kept := smaller(next_quota[i][d], KEEP);
+      elsif (busy[i][d] | reclaim_spent[i]) & next_quota[i][d] > 0 then
+        kept := smaller(next_quota[i][d] - 1, KEEP);
+      else
+        kept := 0;
+      endif;
+      if !hold & next_quota[i][d] > 0 & kept = next_quota[i][d] then
+        error "a slice keeps all its credit at a reclaim without hold";
+      endif;
       stage[PIN_STAGE].answer[i].amount := next_quota[i][d] - kept;
       stage[PIN_STAGE].answer[i].busy := busy[i][d] | reclaim_spent[i];
       stage[PIN_STAGE].answer[i].waiting := waiting[i].valid & waiting[i].device = d;
@@ -478,6 +493,9 @@ begin
       endif;
       if stage[PIN_STAGE].recall & stage[PIN_STAGE].answer[i].busy & kept > 0 then
         cover "a busy slice keeps credits at a recall" true;
+      endif;
+      if stage[PIN_STAGE].recall & stage[PIN_STAGE].answer[i].busy & kept = 0 & stage[PIN_STAGE].answer[i].amount > 0 then
+        cover "a busy slice gives back its last credit at a recall" true;
       endif;
     end;
     undefine stage[PIN_STAGE].reported;
@@ -547,8 +565,8 @@ begin
         short_idle[i] := false;
       else
         demand[i] := stage[SUM_STAGE].answer[i].busy;
-        idle[i] := stage[SUM_STAGE].answer[i].empty & !stage[SUM_STAGE].answer[i].busy;
-        short_idle[i] := stage[SUM_STAGE].answer[i].short & !stage[SUM_STAGE].answer[i].busy;
+        idle[i] := stage[SUM_STAGE].answer[i].empty & !stage[SUM_STAGE].answer[i].busy & users[i];
+        short_idle[i] := stage[SUM_STAGE].answer[i].short & !stage[SUM_STAGE].answer[i].busy & users[i];
       endif;
     end;
 
@@ -593,10 +611,17 @@ begin
       share_rest := rest;
     endif;
 
-    -- short idle slices above the reserve
+    -- short idle slices above the reserve, which one user goes without
+    user_count := 0;
+    for i: slice_t do
+      if users[i] then
+        user_count := user_count + 1;
+      endif;
+    end;
+    reserve := (user_count > 1) ? RESERVE : 0;
     fill_base := 0;
-    if share_rest > RESERVE then
-      fill_base := share_rest - RESERVE;
+    if share_rest > reserve then
+      fill_base := share_rest - reserve;
     endif;
     fill := smaller(fill_base >> ceil_log2(short_count), KEEP);
 
@@ -620,7 +645,12 @@ begin
       error "grant hands out more credits than the pool holds";
     endif;
     if fill > 0 then
-      cover "a short idle slice is refilled" true;
+      if short_count > 0 then
+        cover "a short idle slice is refilled" true;
+      endif;
+      if short_count > 0 & reserve = 0 then
+        cover "a lone user is refilled without a reserve" true;
+      endif;
       for i: slice_t do
         if demand[i] & stage[SUM_STAGE].grant[i] < limit then
           error "an idle slice is refilled with credit that a demanding slice could take";
@@ -989,3 +1019,10 @@ end;
 -- INVARIANTS
 invariant "credits are conserved"
   forall d: device_t do credits_of(d) = LINK_CREDITS end;
+
+invariant "a slice that does not use the device holds none of its credit"
+  forall s: slice_t do
+    !users[s] -> forall d: device_t do
+      quota[s][d] = 0 & refresh_amount(refresh_out[s], d) + refresh_amount(refresh_strip[s], d) + refresh_amount(refresh_pin[s], d) = 0
+    end
+  end;
