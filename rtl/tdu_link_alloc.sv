@@ -80,13 +80,13 @@ module tdu_link_alloc
   logic [GRANT_STAGE:1][SWEEP_W-1:0] stage_visit;
   logic [ADD_STAGE:1] stage_recall;
   logic [ADD_STAGE:1][SLICES-1:0] stage_caller;
+  logic [SLICES-1:0] caller;                    // the slice's notice called the visit in the reclaim register
   logic launch_recall;                          // this cycle's launch is an inserted recall
   logic [DEVICES-1:0] launch_select;            // one-hot, the device that the reclaim register loads
   logic [SWEEP_W-1:0] launch_visit;
   logic reclaim_inserted;
   logic reclaim_recall;
   logic [SWEEP_W-1:0] reclaim_visit;
-  logic [SLICES-1:0] reclaim_caller;
 
   function automatic logic [DEVICES-1:0] decode(logic [SWEEP_W-1:0] visit);
     return DEVICES'(1) << visit[DEVICE_W-1:0];
@@ -113,7 +113,7 @@ module tdu_link_alloc
   always_ff @(posedge clk) begin
     stage_visit <= {stage_visit[GRANT_STAGE-1:1], reclaim_visit};
     stage_recall <= {stage_recall[ADD_STAGE-1:1], reclaim_recall};
-    stage_caller <= {stage_caller[ADD_STAGE-1:1], reclaim_caller};
+    stage_caller <= {stage_caller[ADD_STAGE-1:1], caller};
   end
 
   // CREDIT RETURN WINDOW
@@ -141,14 +141,14 @@ module tdu_link_alloc
   // A stall notice sets the recall flag of its device, and the next launch
   // of the device clears it. The flag is set again by any notice after that
   // edge, so a notice that lands between a reclaim and its grant still calls
-  // a visit. A visit that finds slices waiting and nothing to give them
-  // calls the next one, since a busy slice kept its credits at this one.
+  // a visit. A visit that leaves a waiting slice with nothing calls the
+  // next one, since a busy slice kept its credits at this one.
   // A device that gains a user is recalled too, so that its credit is
   // placed over the new set of users without waiting for the sweep.
   logic [DEVICES-1:0] recall_flag;
   logic [DEVICES-1:0] recall_set;
   logic [SLICES-1:0] reply_waiting_q;
-  logic share_starved;                          // the visit at the share stage has waiting slices and no credit
+  logic share_starved;                          // a waiting slice at the share stage gets no credit
 
   always_comb begin
     recall_set = '0;
@@ -220,13 +220,17 @@ module tdu_link_alloc
   // A slice whose notice called the visit of its device keeps what it holds
   // at that visit and is served as a demanding slice. Its notice may follow
   // a pick that passed over the device, and the credit that its own request
-  // brings must not go back at the recall that the notice calls.
+  // brings must not go back at the recall that the notice calls. The caller
+  // is found from the reclaim register, which keeps the compare off the
+  // recall choice, and its hold joins the users' on the way to the strip.
   logic [SLICES-1:0] notice_live;
   logic [SLICES-1:0][DEVICE_W-1:0] notice_device;
-  logic [SLICES-1:0] caller;
+  logic [SLICES-1:0] users_hold;
+
+  assign reclaim_hold = users_hold | caller;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_caller
-    assign caller[s] = notice_live[s] && notice_device[s] == launch_visit[DEVICE_W-1:0];
+    assign caller[s] = reclaim_valid && notice_live[s] && notice_device[s] == reclaim_device;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -258,16 +262,14 @@ module tdu_link_alloc
     if (!rst_n) begin
       reclaim_valid <= 1'b0;
       reclaim_device <= '0;
-      reclaim_hold <= '1;
-      reclaim_caller <= '0;
+      users_hold <= '1;
       reclaim_inserted <= 1'b0;
       reclaim_recall <= 1'b0;
       reclaim_visit <= '0;
     end else begin
       reclaim_valid <= 1'b1;
       reclaim_device <= launch_visit[DEVICE_W-1:0];
-      reclaim_hold <= (regular_hold ? users : '0) | caller;
-      reclaim_caller <= caller;
+      users_hold <= regular_hold ? users : '0;
       reclaim_inserted <= launch_recall;
       reclaim_recall <= launch_recall || (recall_flag & sweep_select) != '0;
       reclaim_visit <= launch_visit;
@@ -582,7 +584,8 @@ module tdu_link_alloc
   // each up to KEEP on top of a one. What is not granted stays in the pool,
   // where requests take it, so a burst on a link of few credits finds a
   // grant out of turn there.
-  assign share_starved = share_waiting && share_first_amount == '0;
+  assign share_starved = share_waiting
+                       && (share_first_amount == '0 || ((share_demand & ~share_first) != '0 && share_each == '0));
 
   logic [COUNT_W-1:0] fill_base;
   logic [COUNT_W-1:0] fill_share;
