@@ -20,14 +20,19 @@ is `runs/slice_final_4.png`.
 
 The present design is not signed off. Release 1.0 (commit `19b7ca2`) was
 signed off at every level in run `clean_2`. Since then the RTL has changed
-in three ways, each with its reason in the plan (*Changes after the
+in four ways, each with its reason in the plan (*Changes after the
 freeze*):
 
-- Link credits. A slice keeps 16 credits of every device and asks for more
-  out of turn (`73dec31` to `7aa519c`, area in `029f93e`). Stall notices
-  call recall visits out of turn, a busy slice gets at most 16 at a regular
-  visit, and the pool keeps a reserve of 16 (`cbe6de7`, `55dc8ba`,
-  `aa05f5a`, `7c57a61`). The slices are unchanged since `029f93e`.
+- Link credits, requests and recalls. A slice keeps 16 credits of every
+  device and asks for more out of turn, stall notices call recall visits
+  out of turn, a busy slice gets at most 16 at a regular visit, and the
+  pool keeps a reserve of 16 (`73dec31` to `7c57a61`).
+- Link credits placed by users. The top records which slices' replica maps
+  use each device and places idle credit only there, a recall refills the
+  idle users and serves the slice that called it, and a busy slice gives
+  back at least one credit at a recall but never its last (`247d9f0` to
+  `bb5c4b6`, record `runs/link_credit_users.rst`). This changes the slice
+  (`tdu_quota_table`) as well as the top.
 - Resets. `token_in_ready`, `load_ready` and `dispatch_valid` are gated by
   the synchronized core reset (`73dec31`).
 - Registers. A POOL read no longer waits for the sweep (`cbe6de7`).
@@ -37,18 +42,22 @@ named, at the commits named):
 
 | level | state | run | commit |
 |---|---|---|---|
-| `tdu_slice` | SIGNOFF PASS, 28 checks: setup +18.1 ps, hold +7.0 ps | `slice_final_4`, `make signoff-tdu_slice` | `6f3ed59` |
-| `tdu` | being rebuilt (`top_route_31`, record `runs/top_route_31.rst`) on a strip widened to 40.5 um: setup -2.1 ps and hold +2.7 ps on the global route after the route stage's repairs, detailed route running (22,774 violations after its first pass, then 5,219, 4,393, 300, 27 and 25; `top_route_30` had 27,144, 8,489, 7,585, 1,919, 1,015 and 742), not signed off | `make build/tdu/5_route.odb` | `563e639` |
-| `tdu_slice_eco` | SIGNOFF PASS, 29 checks: setup +5.5 ps, hold +6.5 ps, 16 instances touched; scan shift PASS, 2,095 bits through 2,031 flops | `slice_eco_3`, `make signoff-tdu_slice_eco`, `make scan-shift-tdu_slice_eco` | `9d81fd9` |
+| `tdu_slice` | layout finished (`slice_final_5`): every layout and timing check of `make signoff-tdu_slice` passes, setup +10.3 ps, hold +8.5 ps, IR drop 0.337%, utilization 54.996%; the bench, coverage, mutants and gate-level checks failed on bench expectations written for the old credit rules, see *Open items* | `slice_final_5`, `make finish-tdu_slice`, `make signoff-tdu_slice` | `9436d7b` (slice sources unchanged since) |
+| `tdu` | being rebuilt (`top_route_32`) from synthesis, on `top_route_31`'s floorplan; not signed off | `make build/tdu/5_route.odb` | `bb5c4b6` |
+| `tdu_slice_eco` | being rebuilt on `slice_final_5` | `make eco-tdu_slice_eco` | `9436d7b` |
 | `tdu_eco` | not rebuilt | | |
 
-The slice's scan shift on `slice_final_4` passes as well (2,095 bits through
-2,031 flops, `make scan-shift-tdu_slice` at `9d81fd9`).
+The last signed-off layouts are release 1.0's (`19b7ca2`), which have the
+link credit and reset defects that the present design repairs. The present
+RTL has not been through a signed-off top, the kit ECO of the top, the
+scan shifts, flat timing, the hand-off views or the release runs. The last
+slice signed off is `slice_final_4` (`6f3ed59`), and its kit ECO
+`slice_eco_3` (`9d81fd9`), both of the RTL before the users.
 
 The kit ECO scripts (`flow/kit_update.py`, `flow/kit_eco.tcl`) and the ECO
 stages serve the new layout unchanged, so no script of release 1.0 is
-obsolete. The release runs, the scan shifts, flat timing and the hand-off
-views have not been run on the present design.
+obsolete. The patch `runs/link_credit_overlap.patch` applies to
+`tdu_link_alloc.sv` of `344258f` only; the present RTL does not need it.
 
 ## Release 1.0
 
@@ -101,8 +110,8 @@ present top has not been built to the end.
 Closed:
 
 - Specification, interface note, design review (R1 to R12, S1 to S3, L1 to
-  L10, K1 to K6, F1 to F3) and the two protocol models, which pass on the plan before
-  the recalls (`doc/models.rst`).
+  L10, K1 to K6, F1 to F3, U1 to U7) and the two protocol models, which
+  pass on the plan before the recalls (`doc/models.rst`).
 - The link credit repairs: a second token four cycles after the first
   takes 11 cycles and the nearer replica, a hot expert takes one choice a
   cycle through its replica moves, the random workload at `CANDIDATES` = 4
@@ -110,6 +119,15 @@ Closed:
   slice spent before takes the near replica, and a choice beside credit
   kept in another slice is dispatched. Each has a case in bench runs
   `workload`, `hot` and `credits`, which failed before the repair.
+- Link credits of a device that one slice uses, at `CANDIDATES` = 8 and 4
+  (bench run `credits`, cases F, H, J and K, which failed at `e82c03f`):
+  a burst of 40 tokens on a link of 64 credits after a core reset meets
+  the latency limit at all 64 starts (worst 11 cycles, 20 before), a hot
+  expert on links of 64 credits takes one choice a cycle through its
+  moves, a choice takes the near replica on links of 16 to 128 credits, and
+  a choice beside a slice that spends the device every 10 to 16 cycles is
+  dispatched (30 to 36 cycles) instead of dropped. Run `contention` passes
+  at seeds 0 to 8 (figures at `bb5c4b6` in `runs/link_credit_users.rst`).
 - No port takes a transfer at the first edge after `rst_n` falls (bench
   run `reset_core`).
 - The goals are measured on spread tables from the first token of the
@@ -119,51 +137,50 @@ Closed:
 
 Open:
 
-- The present top has not been built to the end or signed off, nor have
-  its kit ECO, the block's scan shift, flat timing, hand-off views and
-  release runs. `doc/integration.rst` gives release 1.0's views. On the
-  36.45 um strip the detailed route left 554 violations after seven passes
-  (`top_route_30`), so the channel between the slice rows was narrowed to
-  7.83 um and the strip widened to 40.5 um at the same outline. Whether
-  the detailed route converges there (`top_route_31`) is design review F1,
-  and the plan's clock figures still come from the old floorplan (F3).
+- The present design has no signed-off layout. The slice is laid out
+  (`slice_final_5`) and the top is being rebuilt from synthesis
+  (`top_route_32`) on the floorplan of `top_route_31`, whose detailed route
+  on the 40.5 um strip had reached 25 violations after six passes on the
+  RTL before the users (design review F1, F3). The top's sign-off, its kit
+  ECO, both scan shifts, flat timing, the hand-off views and the release
+  runs are not run on the present RTL. `doc/integration.rst` gives release
+  1.0's views.
+- Bench expectations written for the old credit rules (the settled pool
+  read of run `reset_core` and of run `hot` at `CANDIDATES` = 4) are being
+  restated from the new rules, so `make bench` and the slice's bench,
+  coverage, mutant and gate-level checks do not pass at this commit.
+- A device that several slices use leaves each fewer than 16 credits on a
+  short link (below 144 credits for eight users, 48 for two). A burst
+  there can stall, a hot expert's move can cost stall cycles, and a choice
+  can take a dearer replica until its grant out of turn arrives, 8 cycles
+  after its first pick or up to 15 when other slices ask in the same
+  cycles (plan, *What follows*, design review U5). No bench case fails on
+  it, and none measures it.
+- After a core reset, the placement by users is complete about two windows
+  after the network has returned its credits (U3). Both resets clear the
+  users record while the map keeps its rows, so the host must write the
+  map again after both resets (U7); without that, a scratch run of cases
+  F, H and J gave the figures of `e82c03f`.
+- Design review U4: a busy slice gives back one credit a recall, so a
+  burst in a slice beside one that spends a short shared link between
+  every two recalls gets about one credit every 13 to 15 cycles.
+- Design review K1: with seven other slices stalled at once, a stalled
+  slice waits about 107 to 125 cycles for its recall. No bench case stalls
+  seven slices at once.
 - The own floorplan check (`make check-top`) on `top_route_31`'s placement
   passes outline, slices, pins, layers and chains and fails `scan` on 49
   flops, whose scan enable reaches them through a cell that the check does
-  not take for a buffer. Not yet traced, and not run on `top_route_30`'s
-  placement.
+  not take for a buffer. Not yet traced.
 - The mutant that makes a slice ask for credit after most picks on one
   device survives at both levels (`runs/mutants.rst`).
-- A burst of 40 tokens on a link of 64 credits just after the visit of its
-  device meets the latency limit at the bench's seed, but not at 8 of 20
-  seeds with `CANDIDATES` = 8 and 9 of 20 with 4 (worst 19 and 20 cycles).
-  Swept over the 64 starts in the window at seed 0, 25 and 29 starts go over
-  the limit. The recall that the burst's stall calls waits for a regular
-  visit of the device in flight, or for the sweep when it is within 14
-  visits of the device, and the first grant out of turn waits while a
-  visit holds the pool. A patch that lets a recall follow a visit in flight
-  (`runs/link_credit_overlap.patch`) leaves 1 of 20 seeds at each size
-  (15 cycles) and 5 and 4 of 64 starts, adds 3,035 cells to the top, and
-  is not in the RTL (`runs/link_credit_overlap.rst`).
-- Run `contention` fails at seeds 1 and 4 with `CANDIDATES` = 8 and at
-  seeds 1, 2 and 3 with 4, in its case of a busy slice that keeps its
-  credits for a waiting one, which depends on where the sweep stands. The
-  sign-off bench runs seed 0, which passes.
-- Design review K1: with seven other slices stalled at once, a stalled
-  slice waits about 107 to 125 cycles for its recall, and a slice that
-  spends a device once a window keeps its credits while another is dropped
-  for *no link credit*. No bench case stalls seven slices at once.
-- Design review K3: a hot expert moving to a replica on a link below 80
-  credits stalls 2 cycles a move.
-- The recall model fails (`doc/models.rst`). As committed it meets design
-  review K5, a second grant out of turn served at `A + 7` from a request
-  made before the first grant landed. With that check off and one credit on
-  the link, it finds a case that no row covers: one credit split between two
-  waiting slices goes to the first, whose stall ends before the grant lands,
-  and since that visit does not count as starved, the next regular visit
-  lets the idle slice keep the credit while the other still waits. The
-  model holds one device, and its run with two credits did not finish in 19
-  minutes.
+- The recall model fails (`doc/models.rst`). It holds the rules of
+  `247d9f0`, not the later ones (the last credit kept at a recall, the
+  refill at a recall, the caller, and the starved flag for every waiting
+  slice). As committed it meets design review K5. With that check off and
+  one credit it finds one credit split between two waiting slices, with the
+  second left to a regular visit, which `bb5c4b6` answers in the RTL by
+  calling a recall whenever a waiting slice gets nothing. The model has not
+  been run on that rule.
 
 Weaknesses found and not yet answered:
 
