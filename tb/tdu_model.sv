@@ -126,6 +126,7 @@ package tdu_model;
   bit occupancy_known [SLICES][EXPERT_ROWS];
   bit device_scarce [DEVICES];
   int slice_retired_edge [SLICES];        // accept edge of the last dispatched choice of each slice
+  bit link_user [SLICES][DEVICES];        // map rows written since both resets name the device
 
   // LINK COSTS
   logic [7:0] cost_settled [DEVICES];
@@ -217,6 +218,26 @@ package tdu_model;
       end
     for (int device = 0; device < device_count; device++) device_scarce[device] = 0;
     for (int slice = 0; slice < slice_count; slice++) slice_retired_edge[slice] = 0;
+    clear_users();
+  endfunction
+
+  // LINK USERS
+  function automatic void clear_users();
+    for (int slice = 0; slice < slice_count; slice++)
+      for (int device = 0; device < device_count; device++) link_user[slice][device] = 0;
+  endfunction
+
+  function automatic void record_users(int slice, logic [63:0] data);
+    for (int i = 0; i < candidate_count; i++)
+      if (data[8 * i + 7]) link_user[slice][data[8 * i +: 6]] = 1;
+  endfunction
+
+  // A device that no slice is recorded to use counts as used by every slice.
+  function automatic int user_count(int device);
+    int count;
+    count = 0;
+    for (int slice = 0; slice < slice_count; slice++) if (link_user[slice][device]) count++;
+    return count == 0 ? SLICES : count;
   endfunction
 
   function automatic void clear_figures();
@@ -331,6 +352,7 @@ package tdu_model;
         if (int'(row[6]) == intake_layer) error_event(ERROR_MAP, edge_taken, 1);
         else begin
           map_taken_edge[row[6]][slice][row[5:0]] = edge_taken;
+          record_users(slice, data);
           reason = push_event(EVENT_MAP, {52'b0, address, data}, edge_taken, 0, -1, -1, -1, -1);
         end
       end

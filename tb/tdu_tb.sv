@@ -336,6 +336,9 @@ module tdu_tb;
 
   always @(negedge rst_n) core_reset_falls = core_reset_falls + 1;
 
+  // The block clears its record of link users only while both resets are asserted.
+  always @(posedge clk) if (!rst_n && !reg_rst_n) clear_users();
+
   // INTAKE IN RESET
   // The ready outputs are read at the edge itself, where a transfer would be made.
   bit watch_intake = 1'b0;
@@ -901,14 +904,28 @@ module tdu_tb;
     return 0;
   endfunction
 
-  // With every slice idle for several sweeps each slice keeps one credit of
-  // every device while the pool lasts, and the rest stays in the pool.
-  // With at least 248 credits of a device in the block, every idle slice
-  // keeps exactly 16 of them. Below that the split is not fixed, and -1
-  // leaves the read to the bound of the credits ever in the block.
+  // POOL WITH EVERY SLICE IDLE
+  // After three idle windows every user of a device keeps exactly 16 of it
+  // once the block holds 248, and a lone user keeps up to 16 of any link.
+  // Other splits depend on what the slices held before, and -1 leaves the
+  // read to the bound of the credits ever in the block.
   function automatic int settled_pool(int device);
-    if (in_block[device] < 248) return -1;
-    return in_block[device] - 16 * SLICES > 255 ? 255 : in_block[device] - 16 * SLICES;
+    int users;
+    users = user_count(device);
+    if (in_block[device] >= 248) return in_block[device] - 16 * users > 255 ? 255 : in_block[device] - 16 * users;
+    if (users == 1) return in_block[device] > 16 ? in_block[device] - 16 : 0;
+    return -1;
+  endfunction
+
+  // From a core reset with no choice since, every user takes one credit
+  // while the pool lasts, and a pool of 16 or less above that is a reserve
+  // that stays.
+  function automatic int pool_from_reset(int device);
+    int users;
+    users = user_count(device);
+    if (users == 1) return in_block[device] > 16 ? in_block[device] - 16 : 0;
+    if (in_block[device] > 16 + users) return -1;
+    return in_block[device] > users ? in_block[device] - users : 0;
   endfunction
 
   // One process makes every access, so that the handshake and its judgement
@@ -1606,7 +1623,7 @@ module tdu_tb;
     pool_settled = 1'b0;
 
     // STALLED SLICE AND A LINK OF ONE CREDIT
-    // Every other link keeps 16 in each slice, so the sweep leaves the
+    // Every other link keeps 16 in each of its users, so the sweep leaves the
     // refresh ports free for grants out of turn. The first choice finds the
     // credit wherever the idle slices left it.
     withhold[device_single] = 1'b1;
@@ -1663,13 +1680,18 @@ module tdu_tb;
   endfunction
 
   // CREDITS MOVING BETWEEN SLICES
-  // A core reset gives each link of these cases its own total and every
-  // other link none. Once settled, every idle slice keeps one credit of the
-  // eight-credit link, whose pool is then empty, six of the 64-credit link
-  // and fourteen of the 128-credit link, whose pools keep 16. The dear
-  // fallback link has 255, so an idle slice holds 16 of it and the first
-  // pick that falls back asks for no credit of its own device.
+  // The cost-order rows name every device in every slice, so every slice
+  // uses every link here. A core reset gives each link of these cases its
+  // own total and every other link none. Once settled, every idle slice
+  // keeps one credit of the eight-credit link, whose pool is then empty,
+  // six of the 64-credit link and two of each busy link, whose pools keep
+  // 16. The dear fallback link has 255, so an idle slice holds 16 of it and
+  // the first pick that falls back asks for no credit of its own device.
   localparam int ROW_MOVES = 20;            // one-credit link in every slice, then the row of each case
+  localparam int BUSY_LINK = 32;            // credits of the link of a busy and a waiting slice
+  localparam int WAITING_TOKENS = 8;        // both choices in the waiting slice
+  localparam int BUSY_TOKENS = 12;
+  localparam int BUSY_GAP = 10;             // cycles between the choices of the busy slice
 
   task automatic run_credit_moves();
     int device_one;
@@ -1693,8 +1715,8 @@ module tdu_tb;
     network_total[device_one] = 1;
     network_total[device_skip] = 64;
     network_total[device_return] = 8;
-    network_total[device_busy[0]] = 128;
-    network_total[device_busy[1]] = 128;
+    network_total[device_busy[0]] = BUSY_LINK;
+    network_total[device_busy[1]] = BUSY_LINK;
     network_total[device_fallback] = 255;
     cost_plan[device_one] = 8'd20;
     cost_plan[device_skip] = 8'd20;
@@ -1783,21 +1805,54 @@ module tdu_tb;
     return_delay_min = 1;
     return_delay_max = 12;
 
-    // BUSY SLICE KEEPS ITS CREDITS FOR A WAITING ONE
-    // Slice 6 or 7 spends its credits and the pool, which the network keeps
-    // back, and stalls. The reclaim after its notice takes all that idle
-    // slices keep, but slice 4 or 5, which spends a credit every 24 cycles,
-    // is busy and keeps its own, so each of its choices takes the cheap
-    // replica.
+    // WAITING SLICE BESIDE A BUSY ONE
+    // Slice 4 or 5 spends a credit of the busy link, and its request takes
+    // the pool. Slice 6 or 7 then takes WAITING_TOKENS pairs on that link
+    // while slice 4 or 5 spends on, a choice every BUSY_GAP cycles, faster
+    // than the recalls that the waiting slice calls. The network keeps every
+    // return back, so the waiting slice needs credit that the busy one
+    // holds. A recall takes a credit from a busy slice that holds two or
+    // more, so a waiting choice may end as no link credit only once fewer
+    // than two credits of the link are left unspent in the block. The busy
+    // slice's own choices may take either replica.
     for (int pair = 0; pair < 2; pair++) begin
+      int waiting_worst;
+      int waiting_served;
+      int waiting_refused;
+      int busy_spent;
+      int left;
       withhold[device_busy[pair]] = 1'b1;
-      push_plain(expert_at(4 + pair, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA), 0, 0);
-      for (int i = 0; i < 12; i++)
-        push_plain(expert_at(6 + pair, ROW_MOVES + 1), expert_at(6 + pair, ROW_MOVES + 1), 0, 0);
-      for (int i = 0; i < 7; i++)
-        push_token(make_token(expert_at(4 + pair, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA)), 23, 0,
-                   0, device_busy[pair], 2, -1);
+      push_token(make_token(expert_at(4 + pair, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA)), 0, 0,
+                 0, device_busy[pair], 2, -1);
       wait_drain();
+      keep_start(device_busy[pair]);
+      for (int i = 0; i < WAITING_TOKENS; i++)
+        push_token(make_token(expert_at(6 + pair, ROW_MOVES + 1), expert_at(6 + pair, ROW_MOVES + 1)), 0, 0,
+                   -1, -1, -1, -1);
+      for (int i = 0; i < BUSY_TOKENS; i++)
+        push_token(make_token(expert_at(4 + pair, ROW_MOVES + 1), expert_at(0, ROW_NO_REPLICA)),
+                   i == 0 ? 0 : BUSY_GAP - 1, 0, 0, -1, 2, -1);
+      drain_kept();
+      if (kept_word.size() != WAITING_TOKENS + BUSY_TOKENS) fail("waiting slice beside a busy one: tokens lost");
+      waiting_worst = kept_worst(0, WAITING_TOKENS);
+      waiting_served = 0;
+      waiting_refused = 0;
+      for (int i = 0; i < WAITING_TOKENS; i++)
+        for (int side = 0; side < 2; side++) begin
+          logic [7:0] outcome;
+          outcome = side == 0 ? kept_word[i][119:112] : kept_word[i][127:120];
+          if (outcome == {STATUS_DISPATCHED, 6'(device_busy[pair])}) waiting_served++;
+          else waiting_refused++;
+        end
+      busy_spent = 1;
+      for (int i = WAITING_TOKENS; i < WAITING_TOKENS + BUSY_TOKENS; i++)
+        if (int'(kept_word[i][117:112]) == device_busy[pair]) busy_spent++;
+      left = BUSY_LINK - busy_spent - waiting_served;
+      $display("- slice %0d waiting beside busy slice %0d on a link of %0d credits: %0d of %0d choices served, worst token %0d cycles, busy slice spent %0d, %0d left",
+               6 + pair, 4 + pair, BUSY_LINK, waiting_served, 2 * WAITING_TOKENS, waiting_worst, busy_spent, left);
+      if (waiting_refused != 0 && left >= 2)
+        note_miss($sformatf("slice %0d waiting beside busy slice %0d: %0d choices not served while %0d credits of the link stayed unspent",
+                            6 + pair, 4 + pair, waiting_refused, left));
       withhold[device_busy[pair]] = 1'b0;
     end
   endtask
@@ -2901,6 +2956,7 @@ module tdu_tb;
   task automatic run_reset_core();
     int device_early;
     int device_first;
+    int late_devices [2];
     int handshake_edges;
     int resets_open;
     logic [31:0] value;
@@ -2955,8 +3011,17 @@ module tdu_tb;
     reload_occupancy();
     wait_credits_spread();
     wait_edges(WINDOW);
-    reg_expect(ADDRESS_POOL + 16'(4 * device_early), 2);
-    reg_expect(ADDRESS_POOL + 16'(4 * device_first), 3);
+    late_devices = '{device_early, device_first};
+    for (int i = 0; i < 2; i++) begin
+      int expected;
+      expected = pool_from_reset(late_devices[i]);
+      if (expected < 0)
+        fail($sformatf("bench: no fixed pool for device %0d with %0d credits and %0d users",
+                       late_devices[i], in_block[late_devices[i]], user_count(late_devices[i])));
+      $display("- device %0d after the core reset: %0d credits, %0d users, pool %0d expected",
+               late_devices[i], in_block[late_devices[i]], user_count(late_devices[i]), expected);
+      reg_expect(ADDRESS_POOL + 16'(4 * late_devices[i]), expected);
+    end
     write_control(1);
     run_generator(GEN_BALANCED, 200, FLAG_RELAXED);
     wait_drain();
