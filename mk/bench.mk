@@ -9,7 +9,7 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 # RUNS
 # A run is a test name, with a seed after the slash where it takes one.
-BENCH_RUNS := workload hot contention credits loads regs reset_core reset_reg reset_both random/1 random/2 random/3 links
+BENCH_RUNS := workload hot contention credits loads regs reset_core reset_reg reset_both random/1 random/2 random/3
 
 .PHONY: bench bench-candidates
 
@@ -48,7 +48,7 @@ bench: $(BENCH_DIR)/obj/Vtdu_tb
 
 # CANDIDATES AT THE LOW END
 # The sign-off bench cannot override parameters, so the workload, hot and
-# links runs are built again from a copy of the sources whose package sets
+# credits runs are built again from a copy of the sources whose package sets
 # CANDIDATES to the low end of its range. The copied package keeps its
 # original's time, so that an unchanged tree is not built again.
 CANDIDATES_LOW := 4
@@ -64,5 +64,5 @@ bench-candidates:
 		|| { echo "bench-candidates: CANDIDATES not rewritten" >&2; exit 1; }
 	@touch -r rtl/tdu_pkg.sv $(CANDIDATES_DIR)/src/rtl/tdu_pkg.sv
 	@echo "bench-candidates: CANDIDATES = $(CANDIDATES_LOW)"
-	@$(MAKE) --no-print-directory bench BENCH_DIR=$(CANDIDATES_DIR) BENCH_RUNS="workload hot links" \
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(CANDIDATES_DIR) BENCH_RUNS="workload hot credits" \
 		BENCH_SOURCES="$(addprefix $(CANDIDATES_DIR)/src/,$(BENCH_SOURCES))"

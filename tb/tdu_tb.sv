@@ -1087,6 +1087,22 @@ module tdu_tb;
     armed = 1'b1;
   endtask
 
+  // Both resets at once in a running bench, as at power-up. The memories
+  // keep their contents.
+  task automatic reset_both_domains();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset();
+    assert_reg_reset();
+    wait (reset_edges >= RESET_EDGES && reg_reset_edges >= REG_RESET_EDGES);
+    @(negedge reg_clk);
+    #1;
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    #(period_ns * 0.1);
+    release_core_reset();
+  endtask
+
   // TABLE PLANS
   function automatic int role_device(int slice, int role);
     return 8 * slice + role;
@@ -3466,20 +3482,12 @@ module tdu_tb;
   endtask
 
   // LINK CREDITS AFTER A CORE RESET
-  // Four cases of the plan's promise that each choice goes to a replica of
-  // its expert, nearest device first, within per-replica and per-link
-  // capacity, at one token a cycle and one choice a cycle in a slice with a
-  // hot expert, each token dispatched within 14 cycles without contention.
-  // The interface note (Choosing a replica) lets a slice give status no
-  // link credit only when the credit of a device is short in the whole
-  // block. Each case loads its tables once and then runs from core resets,
-  // after each of which the host follows the interface note (Resets): it
-  // reloads the occupancy and sets ENABLE. It writes the link costs again
-  // too, since a core reset clears them to 0, but never the replica map,
-  // which the reset keeps. The receiver holds dispatch_ready high, and
-  // choice B of every token names the no-replica row of a slice that the
-  // case does not name. A case notes its misses and the run goes on, so
-  // that every figure is printed.
+  // Each case loads its tables once, in both layers, and then works from
+  // core resets. After each one the host loads the link costs and the
+  // occupancy again, since the reset clears them, and sets ENABLE, but
+  // leaves the replica map, which the reset keeps. Choice B of every token
+  // names the no-replica row of a slice that the case leaves alone. A case
+  // notes its misses and goes on, so that every figure is printed.
   localparam int LINKS_ROW = 40;            // row of every expert of these cases
   localparam int LINKS_IDLE = 600;          // edges from the release of rst_n to the first token
   localparam int LINKS_NEAR_IDLE = 400;     // the same in case J
@@ -3487,24 +3495,33 @@ module tdu_tb;
   localparam int LINKS_BURST = 40;          // tokens of the burst of case F
   localparam int LINKS_HOT_ROOM = 60;       // room of each replica in case H, in each round
   localparam int LINKS_HOT_ROUNDS = 3;
+  localparam int LINKS_NEAR_DEVICE = 40;    // cost 1 in case J
+  localparam int LINKS_FAR_DEVICE = 41;     // cost 200 in case J
+  localparam int LINKS_NEAR_SLICE = 6;
   localparam int LINKS_NEAR_TOKENS = 12;
+  localparam int LINKS_AGAIN_LINK = 24;     // near link of case J after both resets
   localparam int LINKS_LATE_RETURN = 1000;  // edges from dispatch to return in case K
   localparam int LINKS_GRANTED = 16;        // credits that the network returns in case K
   localparam int LINKS_SPENDS = 12;         // tokens of the spending slice in case K
 
+  // Both resets come first, so that the users record holds the rows of
+  // these cases alone.
   task automatic run_links();
-    power_up();
+    wait_drain();
+    reset_both_domains();
+    for (int device = 0; device < device_count; device++) device_scarce[device] = 1'b0;
     links_first_burst();
     links_hot_moves();
     links_near_replica();
     links_beside_spender();
+    links_near_after_both_resets();
     return_delay_min = 1;
     return_delay_max = 12;
   endtask
 
-  // Every slice's case row and no-replica row are planned again, so that
-  // no row of an earlier case keeps a valid replica on this case's devices.
-  // Every link has 255 credits unless the case says otherwise.
+  // The users record keeps the devices of earlier cases, so every case
+  // takes devices of its own. Links get 255 credits unless the case says
+  // otherwise.
   function automatic void links_plan_clear();
     for (int device = 0; device < device_count; device++) begin
       cost_plan[device] = 8'(random_below(256));
@@ -3519,10 +3536,9 @@ module tdu_tb;
     return_delay_max = 12;
   endfunction
 
-  // Both layers take the rows, so that layer 0, active after a core reset,
-  // holds them. A token then puts a choice in every slice, and its dispatch
-  // shows that the slice made every map write taken before it, so the model
-  // keeps the rows through the core resets that follow.
+  // Layer 0 is active after a core reset, so both layers take the rows.
+  // The tokens put a choice in every slice behind the map writes, which
+  // keeps the rows known to the model through later core resets.
   task automatic links_load();
     write_control(1);
     load_tables(1'b1);
@@ -3531,7 +3547,7 @@ module tdu_tb;
     wait_drain();
   endtask
 
-  // A core reset and the host's procedure after it.
+  // Core reset and host procedure
   task automatic links_reset();
     core_reset_pulse(RESET_EDGES);
     push_costs();
@@ -3545,8 +3561,7 @@ module tdu_tb;
     while (edge_count < release_edge + edges) @(negedge clk);
   endtask
 
-  // The no-replica expert of a slice that the case does not name, another
-  // one for each turn.
+  // No-replica expert outside the case, another slice at each turn
   function automatic logic [8:0] links_elsewhere(int named_a, int named_b, int turn);
     int slice;
     slice = turn % SLICES;
@@ -3554,13 +3569,11 @@ module tdu_tb;
     return expert_at(slice, ROW_NO_REPLICA);
   endfunction
 
-  // F: THE FIRST BURST AFTER A CORE RESET ON A LINK OF 64 CREDITS
-  // Expert x has one replica, with room 255, on a device of which the
-  // network holds 64 credits. After each core reset the block idles until
-  // LINKS_IDLE + k edges after rst_n rose, then takes LINKS_BURST tokens,
-  // one a cycle, with choice A on x. k runs over the 64 positions of the
-  // allocator's window, with a core reset before each start, and every
-  // token must reach dispatch within the latency limit.
+  // F: FIRST BURST AFTER A CORE RESET ON A LINK OF 64 CREDITS
+  // One replica with room 255. After each core reset a burst of
+  // LINKS_BURST tokens, one a cycle, starts LINKS_IDLE + k edges after rst_n
+  // rises, for each of the 64 sweep positions k. Every token must meet the
+  // latency limit.
   task automatic links_first_burst();
     int device;
     int slice;
@@ -3617,18 +3630,13 @@ module tdu_tb;
     section_report("links F");
   endtask
 
-  // H: A HOT EXPERT WHOSE REPLICAS SIT ON LINKS OF 64 CREDITS
-  // Expert e has CANDIDATES replicas on distinct devices at distinct costs,
-  // room LINKS_HOT_ROOM each, and the network holds 64 credits of each of
-  // them. Each of three rounds starts after its own core reset, whose host
-  // procedure loads the occupancy row of e again, and LINKS_IDLE idle edges,
-  // so that every round meets the links as a core reset leaves them rather
-  // than with what the round before left the slice. A round sends
-  // LINKS_HOT_ROOM * CANDIDATES tokens, one a cycle, with choice A on e, so
-  // the picks move to the next replica CANDIDATES - 1 times in each round.
-  // From the 50th token of each round on, the slice must take one choice a
-  // cycle, and every choice must take the nearest replica that still has
-  // room.
+  // H: HOT EXPERT WITH REPLICAS ON LINKS OF 64 CREDITS
+  // CANDIDATES replicas at distinct costs, with room for LINKS_HOT_ROOM
+  // choices each, so the picks of a round move on CANDIDATES - 1 times.
+  // Every round starts from its own core reset, so that it meets the links
+  // as a reset leaves them and not as the round before left the slice. From
+  // the 50th token on the slice must take a choice every cycle, each on the
+  // nearest replica with room.
   task automatic links_hot_moves();
     int slice;
     logic [8:0] expert;
@@ -3722,54 +3730,27 @@ module tdu_tb;
     section_report("links H");
   endtask
 
-  // J: A DEARER REPLICA WHILE THE NEARER LINK HAS CREDIT
-  // Expert e has replicas with room 255 on a near device at cost 1 and a
-  // far one at cost 200. The network holds L credits of the near device and
-  // 255 of every other. After a core reset and LINKS_NEAR_IDLE idle edges,
-  // LINKS_NEAR_TOKENS tokens, one a cycle, put choice A on e. The near link
-  // has capacity for all of them, so each must go to the near device, each
-  // token within the latency limit. Each L has its own core reset.
+  // J: NEAR REPLICA ON A LINK OF L CREDITS
+  // A near replica at cost 1 on a link of L credits and a far one at cost
+  // 200, both with room 255. After each core reset LINKS_NEAR_TOKENS
+  // tokens, one a cycle, must all take the near replica and meet the
+  // latency limit.
   task automatic links_near_replica();
-    int near_device;
-    int far_device;
-    int slice;
     int totals [7];
-    logic [8:0] expert;
-    int far_total;
-    int late_total;
     int worst;
-    near_device = 40;
-    far_device = 41;
-    slice = 6;
     totals = '{16, 24, 32, 48, 64, 79, 128};
-    links_plan_clear();
-    cost_plan[near_device] = 8'd1;
-    cost_plan[far_device] = 8'd200;
-    plan_near_far(slice, LINKS_ROW, near_device, far_device);
-    expert = expert_at(slice, LINKS_ROW);
+    links_plan_near();
     links_load();
-    far_total = 0;
-    late_total = 0;
     worst = 0;
     section_start();
     for (int t = 0; t < 7; t++) begin
       int far_count;
       int late;
-      network_total[near_device] = totals[t];
-      links_reset();
-      links_wait_release(LINKS_NEAR_IDLE);
-      keep_start(near_device);
-      for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
-        push_token(make_token(expert, links_elsewhere(slice, slice, t + i)), 0, FLAG_LATENCY, -1, -1, 2, -1);
-      drain_kept();
-      if (kept_word.size() != LINKS_NEAR_TOKENS) fail("links J: tokens lost");
-      far_count = 0;
-      for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
-        if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(near_device)}) far_count++;
-      late = kept_late(0, LINKS_NEAR_TOKENS);
-      if (kept_worst(0, LINKS_NEAR_TOKENS) > worst) worst = kept_worst(0, LINKS_NEAR_TOKENS);
+      int trial_worst;
+      links_near_trial(totals[t], t, FLAG_LATENCY, far_count, late, trial_worst);
+      if (trial_worst > worst) worst = trial_worst;
       $display("- links J, near link of %0d credits: %0d of %0d choices not on the near device, worst token %0d cycles, %0d over the limit",
-               totals[t], far_count, LINKS_NEAR_TOKENS, kept_worst(0, LINKS_NEAR_TOKENS), late);
+               totals[t], far_count, LINKS_NEAR_TOKENS, trial_worst, late);
       $display("FIGURE links_far_choices_L%0d %0d", totals[t], far_count);
       if (far_count != 0)
         note_miss($sformatf("links J: %0d of %0d choices took the far replica while the near link of %0d credits had capacity",
@@ -3777,26 +3758,86 @@ module tdu_tb;
       if (late != 0)
         note_miss($sformatf("links J: %0d of %0d tokens over the latency limit of %0d on a near link of %0d credits",
                             late, LINKS_NEAR_TOKENS, LATENCY_LIMIT, totals[t]));
-      far_total += far_count;
-      late_total += late;
     end
     $display("FIGURE links_near_worst_cycles %0d", worst);
     section_report("links J");
   endtask
 
-  // K: STATUS NO LINK CREDIT BESIDE A SLICE THAT KEEPS SPENDING
-  // Experts a and b, in two slices, each have one replica, room 255, on a
-  // device of which the network holds no credit at first. Its credits come
-  // back LINKS_LATE_RETURN edges after their dispatch, so none returns
-  // within a trial; only this device is spent. A token on b waits in its
-  // slice, and the network returns LINKS_GRANTED credits, one a cycle, 20 to
-  // 35 edges after that token was taken. Once it is dispatched, from edge c
-  // on, LINKS_SPENDS tokens on b come one every P cycles, and a token on a
-  // one edge before the one at c + P. The block then holds credit of the
-  // device the whole time, so no choice may end as no link credit, and the
-  // choice on a must be dispatched to the device. The tokens are relaxed,
-  // so that the model follows a refusal, and the case judges them itself.
-  // Each P has its own core reset.
+  function automatic void links_plan_near();
+    links_plan_clear();
+    cost_plan[LINKS_NEAR_DEVICE] = 8'd1;
+    cost_plan[LINKS_FAR_DEVICE] = 8'd200;
+    plan_near_far(LINKS_NEAR_SLICE, LINKS_ROW, LINKS_NEAR_DEVICE, LINKS_FAR_DEVICE);
+  endfunction
+
+  task automatic links_near_trial(input int total, input int turn, input int flags,
+                                  output int far_count, output int late, output int worst);
+    logic [8:0] expert;
+    expert = expert_at(LINKS_NEAR_SLICE, LINKS_ROW);
+    network_total[LINKS_NEAR_DEVICE] = total;
+    links_reset();
+    links_wait_release(LINKS_NEAR_IDLE);
+    keep_start(LINKS_NEAR_DEVICE);
+    for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
+      push_token(make_token(expert, links_elsewhere(LINKS_NEAR_SLICE, LINKS_NEAR_SLICE, turn + i)), 0, flags,
+                 -1, -1, 2, -1);
+    drain_kept();
+    if (kept_word.size() != LINKS_NEAR_TOKENS) fail("links J: tokens lost");
+    far_count = 0;
+    for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
+      if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(LINKS_NEAR_DEVICE)}) far_count++;
+    late = kept_late(0, LINKS_NEAR_TOKENS);
+    worst = kept_worst(0, LINKS_NEAR_TOKENS);
+  endtask
+
+  // J AFTER BOTH RESETS
+  // Both resets clear the users record and keep the map. Once the host has
+  // written the map again, as after power-up, the near link of
+  // LINKS_AGAIN_LINK credits must serve every choice as in J. Without the
+  // map written again every slice counts as a user of the near device and
+  // keeps one credit of it, so those figures are printed and not judged.
+  task automatic links_near_after_both_resets();
+    int far_count;
+    int late;
+    int worst;
+    links_plan_near();
+    links_load();
+    section_start();
+
+    // MAP NOT WRITTEN AGAIN
+    reset_both_domains();
+    links_near_trial(LINKS_AGAIN_LINK, 0, FLAG_RELAXED, far_count, late, worst);
+    $display("- links J after both resets, map not written again, near link of %0d credits: %0d of %0d choices not on the near device, worst token %0d cycles",
+             LINKS_AGAIN_LINK, far_count, LINKS_NEAR_TOKENS, worst);
+    $display("FIGURE links_unwritten_far_choices_L%0d %0d", LINKS_AGAIN_LINK, far_count);
+    $display("FIGURE links_unwritten_worst_cycles %0d", worst);
+
+    // MAP WRITTEN AGAIN
+    reset_both_domains();
+    links_load();
+    links_near_trial(LINKS_AGAIN_LINK, 1, FLAG_LATENCY, far_count, late, worst);
+    $display("- links J after both resets, map written again, near link of %0d credits: %0d of %0d choices not on the near device, worst token %0d cycles, %0d over the limit",
+             LINKS_AGAIN_LINK, far_count, LINKS_NEAR_TOKENS, worst, late);
+    $display("FIGURE links_rewritten_far_choices_L%0d %0d", LINKS_AGAIN_LINK, far_count);
+    if (far_count != 0)
+      note_miss($sformatf("links J after both resets and the map written again: %0d of %0d choices took the far replica on a near link of %0d credits",
+                          far_count, LINKS_NEAR_TOKENS, LINKS_AGAIN_LINK));
+    if (late != 0)
+      note_miss($sformatf("links J after both resets and the map written again: %0d of %0d tokens over the latency limit of %0d",
+                          late, LINKS_NEAR_TOKENS, LATENCY_LIMIT));
+    section_report("links J after both resets");
+  endtask
+
+  // K: NO LINK CREDIT BESIDE A SPENDING SLICE
+  // Experts a and b, in two slices, have one replica each on a device of
+  // which the network holds no credit at first and returns every credit
+  // LINKS_LATE_RETURN edges after its dispatch, so none comes back within a
+  // trial. A token on b waits until the network has returned LINKS_GRANTED
+  // credits, one a cycle. From its dispatch at edge c, LINKS_SPENDS tokens
+  // on b follow every P cycles, and one on a just before the one at c + P.
+  // The block holds credit of the device throughout, so no choice may end
+  // as no link credit. The tokens are relaxed so that the model follows a
+  // refusal, and the case judges them itself.
   task automatic links_beside_spender();
     int device;
     int slice_a;
@@ -3899,8 +3940,9 @@ module tdu_tb;
     end
     else if (test_name == "contention") run_contention();
     else if (test_name == "credits") begin
-      edge_limit = 60000;
+      edge_limit = 150000;
       run_credits();
+      run_links();
     end
     else if (test_name == "loads") run_loads();
     else if (test_name == "regs") begin
@@ -3911,10 +3953,6 @@ module tdu_tb;
     else if (test_name == "reset_reg") run_reset_reg();
     else if (test_name == "reset_both") run_reset_both();
     else if (test_name == "random") run_random();
-    else if (test_name == "links") begin
-      edge_limit = 90000;
-      run_links();
-    end
     else fail($sformatf("unknown run %s", test_name));
     close_misses();
     if (!failed) begin
