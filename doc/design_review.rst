@@ -334,7 +334,9 @@ passed 6 of 6 at the frozen and at the ECO levels.
      - serious
      - None. The plan states the rate. A keep at a recall that follows what
        the busy slice spent needs a counter per device in the slice.
-     - open, listed in the README
+     - bench run ``contention`` (a waiting slice beside a busy one on a
+       link of 32 credits is served, about one credit every 22 to 25
+       cycles). The rate stays open, listed in the README
    * - U5
      - Eight users keep 8 of a link of 80 credits. Two slices make their
        first picks in one cycle, and the top grants one request a cycle, so

@@ -323,8 +323,9 @@ What follows
   8 cycles later.
 - A busy slice gives back one credit at a recall. When two slices share a
   short link and one spends it between every two recalls, the other gets
-  about one credit for each recall that it calls, roughly every 13 to 15
-  cycles, so a burst in it is slow although none of its choices is dropped.
+  about one credit for each recall that it calls, one every 22 to 25
+  cycles in the bench, so a burst in it is slow although none of its
+  choices is dropped.
 
 After a core reset, ``credit_return`` is ignored until the pools leave reset.
 Every set bit at the 16th rising edge of ``clk`` after ``rst_n`` rises, or

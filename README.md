@@ -126,8 +126,10 @@ Closed:
   expert on links of 64 credits takes one choice a cycle through its
   moves, a choice takes the near replica on links of 16 to 128 credits, and
   a choice beside a slice that spends the device every 10 to 16 cycles is
-  dispatched (30 to 36 cycles) instead of dropped. Run `contention` passes
-  at seeds 0 to 8 (figures at `bb5c4b6` in `runs/link_credit_users.rst`).
+  dispatched (30 to 36 cycles) instead of dropped. The bench's own reads
+  of idle pools follow the users, and run `contention` judges a waiting
+  slice beside a busy one by the new keep rule and passes at seeds 0 to 8
+  (figures at `185d580` in `runs/link_credit_users.rst`).
 - No port takes a transfer at the first edge after `rst_n` falls (bench
   run `reset_core`).
 - The goals are measured on spread tables from the first token of the
@@ -145,10 +147,6 @@ Open:
   ECO, both scan shifts, flat timing, the hand-off views and the release
   runs are not run on the present RTL. `doc/integration.rst` gives release
   1.0's views.
-- Bench expectations written for the old credit rules (the settled pool
-  read of run `reset_core` and of run `hot` at `CANDIDATES` = 4) are being
-  restated from the new rules, so `make bench` and the slice's bench,
-  coverage, mutant and gate-level checks do not pass at this commit.
 - A device that several slices use leaves each fewer than 16 credits on a
   short link (below 144 credits for eight users, 48 for two). A burst
   there can stall, a hot expert's move can cost stall cycles, and a choice
@@ -163,7 +161,8 @@ Open:
   F, H and J gave the figures of `e82c03f`.
 - Design review U4: a busy slice gives back one credit a recall, so a
   burst in a slice beside one that spends a short shared link between
-  every two recalls gets about one credit every 13 to 15 cycles.
+  every two recalls gets about one credit every 22 to 25 cycles (bench
+  run `contention`).
 - Design review K1: with seven other slices stalled at once, a stalled
   slice waits about 107 to 125 cycles for its recall. No bench case stalls
   seven slices at once.
