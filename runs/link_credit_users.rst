@@ -35,25 +35,37 @@ places idle credit only there (plan, *Link credits*):
   row that makes a slice a new user recalls the device,
 - at a recall a busy slice gives back at least one credit but never its
   last, and the slice whose notice called the visit keeps its credit there
-  and is served as demanding.
+  and is served as demanding,
+- a visit that leaves any waiting slice with nothing calls the next one.
 
-The last rule came from run ``contention``. With only the first two, the
+The caller rule came from run ``contention``. With only the first two, the
 recall that a passed-over pick called took back the one credit that the
 slice's own request had just brought, and the case of pooled credit after a
-passed-over replica failed at seed 0 (``2051a5b`` mends it).
+passed-over replica failed at seed 0 (``2051a5b`` mends it). Its first form
+compared the notice with the recall choice, and the top's placement read
+-201 ps into ``reclaim_hold``; ``bb5c4b6`` compares it with the reclaim
+register, and placement read +0.2 ps. The last rule answers the recall
+model's case of one credit split between two waiting slices.
+
+The bench's own reads of idle pools and its case of a waiting slice beside
+a busy one were written for the old rules, and were restated from the new
+ones (``1b7dd76``). Both fail on ``e82c03f``, and the contention case also
+fails on a copy of the present RTL whose busy slice keeps up to 16 at a
+recall (seeds 0, 2 and 5).
 
 Results
 -------
 
-Bench run ``links`` (now part of run ``credits``) at seed 0, both
-``CANDIDATES`` values giving the same figures except H's counts:
+The cases run at the end of bench run ``credits``. Figures at seed 0, both
+``CANDIDATES`` values giving the same figures except H's counts (the
+present RTL at ``185d580``):
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - ``e82c03f``
-     - ``2051a5b``
+     - ``185d580``
    * - F, starts over 14 cycles of 64, worst latency
      - 27, 20 cycles
      - 0, 11 cycles
@@ -70,12 +82,13 @@ Bench run ``links`` (now part of run ``credits``) at seed 0, both
 
 Seeds 1 to 3 gave the same verdicts. Run ``contention``, in which every
 slice uses every device, failed at seeds 1 and 4 to 8 of 0 to 8 on
-``e82c03f``. On ``2051a5b`` it fails at seeds 2 and 5, in the case that
-expects a busy slice to keep its credits while another waits, which the
-keep at a recall now changes.
+``e82c03f``, and passes at seeds 0 to 8 at ``185d580``. ``make bench``
+passes 12 of 12 and ``make bench-candidates`` 3 of 3 there. After both
+resets with the map written again, J at 24 credits sends no choice far;
+without the rewrite it sends 7 of 12, which the interface note allows.
 
-Synthesis of the top gave 39,446 cells and 5,583 um2, against 34,517 cells
-at ``e82c03f``. The users record holds 512 flops with two lookups of it.
+Synthesis of the top gave 39,539 cells at ``bb5c4b6``, against 34,517
+cells at ``e82c03f``. The users record holds 512 flops with two lookups of it.
 The slice gave 19,999 cells, since only the keep at a recall changed.
 
 Open
