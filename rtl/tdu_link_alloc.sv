@@ -194,14 +194,19 @@ module tdu_link_alloc
     end
     recall_upper = recall_ready & sweep_upper;
     recall_pick_from = recall_upper != '0 ? recall_upper : recall_ready;
-    recall_lower[0] = 1'b0;
-    for (int d = 1; d < DEVICES; d++) begin
-      recall_lower[d] = recall_lower[d-1] | recall_pick_from[d-1];
+    // Prefix OR in six doubling steps, since a chain of 64 ORs takes the
+    // whole cycle once the allocator is spread over the strip.
+    recall_lower = recall_pick_from << 1;
+    for (int span = 1; span < DEVICES; span = span * 2) begin
+      recall_lower = recall_lower | (recall_lower << span);
     end
     recall_select = recall_pick_from & ~recall_lower;
-    recall_device = '0;
-    for (int d = 0; d < DEVICES; d++) begin
-      recall_device = recall_device | (recall_select[d] ? DEVICE_W'(d) : '0);
+    for (int b = 0; b < DEVICE_W; b++) begin
+      logic [DEVICES-1:0] with_bit;
+      for (int d = 0; d < DEVICES; d++) begin
+        with_bit[d] = recall_select[d] && ((d >> b) & 1) == 1;
+      end
+      recall_device[b] = |with_bit;
     end
     launch_recall = reclaim_valid && !reclaim_inserted && recall_ready != '0;
     launch_select = launch_recall ? recall_select : sweep_select;
