@@ -31,8 +31,8 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/tdu_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "withdrawn cells are swapped in place and the outline, pins and macros stay; the repair only resizes in place"
+except = ["_19538_"]
+reason = "withdrawn cells are swapped in place and the outline, pins and macros stay; the repair resizes in place, except the inverter _19538_, which it grew to INVx2 and the legalizer moved by 54 nm beside its old place (kit ECO of slice_final_5)"
 
 # MODES
 
