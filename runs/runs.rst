@@ -636,6 +636,34 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 75.0% at its first global route
      - 43,956 after repair
      - not run
+   * - ``slice_final_5``
+     - ``tdu_slice``
+     - ``9436d7b``, ``make finish-tdu_slice`` from an empty build folder
+     - +10.3 (sign-off)
+     - +8.5 (sign-off)
+     - 0
+     - 54.996%
+     - 19,997 synthesized
+     - every layout and timing check passes; mutants 25 of 30 at ``185d580``
+   * - ``slice_eco_4``
+     - ``tdu_slice_eco``
+     - ``9436d7b``, ``make eco-tdu_slice_eco`` on ``slice_final_5``
+     - +9.8 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 54.998%
+     - 24 instances touched
+     - fails ``frozen`` (one moved inverter) and mutants at ``185d580``
+   * - ``top_route_32``
+     - ``tdu``
+     - ``bb5c4b6``, ``make build/tdu/5_route.odb`` on ``slice_final_5``
+     - +0.2 at placement, -28.6 after its tree, -83.2 on its first global
+       route, -87.9 after the route stage's repairs
+     - +2.0 after its tree, +3.0 after repair
+     - stopped in the first pass of its detailed route
+     - 76.1% after repair
+     - 49,361 after repair
+     - not run
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
@@ -738,3 +766,17 @@ The bench cases of the allocator change are recorded in
 device in flight, tried as a patch that is not in the RTL, and the burst on
 the 64-credit link at 20 seeds and at every start in the window, are
 recorded in ``link_credit_overlap.rst``.
+
+``slice_final_5`` is the slice with the keep at a recall of the placement
+by users (``runs/link_credit_users.rst``), built from an empty build folder
+on a new machine, and ``slice_eco_4`` its kit ECO. ``make signoff-tdu_slice``
+at ``9436d7b`` failed only on bench expectations written for the old
+credit rules, which ``1b7dd76`` restated, and at ``185d580`` only on
+mutants, 25 of 30 against 26. Both scan shifts passed, 2,095 bits through
+2,031 flops. ``top_route_32`` is the top of ``bb5c4b6``. Its route stage
+read -87.9 ps into the recall choice's ``reclaim_visit``, through a chain
+of 19 AND4 gates that the 64-step OR of the recall choice had become, so
+its detailed route was stopped and ``top_route_33`` starts from synthesis
+with the prefix OR of the next commit, which yosys proved equal to the old
+allocator (3,512 equivalence cells).
+
