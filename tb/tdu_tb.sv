@@ -3501,8 +3501,12 @@ module tdu_tb;
   localparam int LINKS_NEAR_TOKENS = 12;
   localparam int LINKS_AGAIN_LINK = 24;     // near link of case J after both resets
   localparam int LINKS_LATE_RETURN = 1000;  // edges from dispatch to return in case K
-  localparam int LINKS_GRANTED = 16;        // credits that the network returns in case K
+  localparam int LINKS_GRANTED = 16;        // credits of the link in cases K to N
   localparam int LINKS_SPENDS = 12;         // tokens of the spending slice in case K
+  localparam int LINKS_RECALL_BURST = 8;    // tokens of the burst of case L
+  localparam int LINKS_RECALL_BOUND = 60;   // edges from the first token of case L to its last dispatch
+  localparam int LINKS_NOTICE_LEAD = 2;     // tokens of case M ahead of the judged one
+  localparam int LINKS_NOTICE_GAP = 40;     // edges from the last of them to the judged token
 
   // Both resets come first, so that the users record holds the rows of
   // these cases alone.
@@ -3515,6 +3519,9 @@ module tdu_tb;
     links_near_replica();
     links_beside_spender();
     links_near_after_both_resets();
+    links_recall_idle();
+    links_passed_over();
+    links_busy_keeps();
     return_delay_min = 1;
     return_delay_max = 12;
   endtask
@@ -3922,6 +3929,288 @@ module tdu_tb;
     end
     network_total[device] = 0;
     section_report("links K");
+  endtask
+
+  // Core reset with LINKS_GRANTED credits of the device in the network. The
+  // placement gives each of the two users one credit and leaves the rest in
+  // the pool, since it is below the reserve. A token on the given expert
+  // then spends its slice's credit, and the request that follows takes the
+  // whole pool, so that slice keeps all but the other user's one. Dispatched
+  // credits come back only LINKS_LATE_RETURN edges later.
+  task automatic links_fill(input int device, input logic [8:0] expert, input int slice_a, input int slice_b,
+                            input string name);
+    network_total[device] = LINKS_GRANTED;
+    links_reset();
+    links_wait_release(LINKS_IDLE);
+    keep_start(device);
+    push_token(make_token(expert, links_elsewhere(slice_a, slice_b, 0)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+    drain_kept();
+    if (kept_word.size() != 1) fail({name, ": first token lost"});
+    if (kept_word[0][119:112] != {STATUS_DISPATCHED, 6'(device)})
+      note_miss($sformatf("%s: the first token ended as %s after %0d cycles, with %0d credits in the block", name,
+                          status_name(int'(kept_word[0][119:118])), kept_latency[0], LINKS_GRANTED));
+  endtask
+
+  // L: RECALL FROM A SLICE THAT SPENT THE DEVICE WINDOWS AGO
+  // Experts a and b, in slices 5 and 1, have one replica each on the device
+  // of case K, and slice 1 takes the link's credit as links_fill leaves it.
+  // Two windows later it is no longer busy on the device, so the recall that
+  // a burst of LINKS_RECALL_BURST tokens on a calls takes back all that it
+  // keeps. Every choice of the burst must be dispatched on the device. The
+  // recall's grant can be spent 22 cycles after the stall begins and the
+  // burst then takes a choice a cycle, so with the pipeline and a visit in
+  // flight the last leaves within LINKS_RECALL_BOUND edges of the first
+  // token's acceptance. The burst starts just after the device's visit.
+  task automatic links_recall_idle();
+    int device;
+    int slice_a;
+    int slice_b;
+    logic [8:0] expert_a;
+    logic [8:0] expert_b;
+    int accept_first;
+    int last_edge;
+    int off_device;
+    int refused;
+    device = 18;
+    slice_a = 5;
+    slice_b = 1;
+    links_plan_clear();
+    network_total[device] = 0;
+    plan_single(slice_a, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    plan_single(slice_b, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    expert_a = expert_at(slice_a, LINKS_ROW);
+    expert_b = expert_at(slice_b, LINKS_ROW);
+    links_load();
+    return_delay_min = LINKS_LATE_RETURN;
+    return_delay_max = LINKS_LATE_RETURN;
+    section_start();
+    links_fill(device, expert_b, slice_a, slice_b, "links L");
+
+    // BURST ON A
+    wait_edges(2 * WINDOW);
+    keep_start(device);
+    offer_phase = (BURST_PHASE + device) % WINDOW;
+    accept_first = 0;
+    for (int i = 0; i < LINKS_RECALL_BURST; i++) begin
+      push_token(make_token(expert_a, links_elsewhere(slice_a, slice_b, i)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+      if (i == 0) begin
+        wait_offered();
+        offer_phase = -1;
+        accept_first = last_accept_edge;
+      end
+    end
+    while (kept_word.size() < LINKS_RECALL_BURST) begin
+      @(negedge clk);
+      keep_new();
+    end
+    last_edge = edge_count;
+    drain_kept();
+    if (kept_word.size() != LINKS_RECALL_BURST) fail("links L: tokens lost");
+    off_device = 0;
+    refused = 0;
+    for (int i = 0; i < LINKS_RECALL_BURST; i++) begin
+      if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(device)}) off_device++;
+      if (kept_word[i][119:118] == STATUS_NO_CREDIT) refused++;
+    end
+    $display("- links L: burst of %0d tokens beside a slice idle on the device for two windows: last dispatched %0d edges after the first was taken, %0d not dispatched on the device, %0d ended as no link credit",
+             LINKS_RECALL_BURST, last_edge - accept_first, off_device, refused);
+    $display("FIGURE links_recall_idle_cycles %0d", last_edge - accept_first);
+    if (off_device != 0)
+      note_miss($sformatf("links L: %0d of %0d choices not dispatched on the device, %0d as no link credit, while an idle slice kept %0d of its credits",
+                          off_device, LINKS_RECALL_BURST, refused, LINKS_GRANTED - 2));
+    if (last_edge - accept_first > LINKS_RECALL_BOUND)
+      note_miss($sformatf("links L: burst of %0d tokens took %0d edges from the first acceptance to the last dispatch, over %0d",
+                          LINKS_RECALL_BURST, last_edge - accept_first, LINKS_RECALL_BOUND));
+    network_total[device] = 0;
+    section_report("links L");
+  endtask
+
+  // M: NEAR REPLICA PASSED OVER FOR CREDIT KEPT ELSEWHERE
+  // Slice 1 keeps the credit of the device of case L as there. An expert of
+  // slice 5 has replicas on that device at cost 1 and on a far device of 255
+  // credits at cost 200, both with room 255. Two idle windows later
+  // LINKS_NOTICE_LEAD tokens on it, one a cycle, spend the one credit of the
+  // near device in slice 5, and the pool is empty, so the last takes the far
+  // replica without a stall and its notice alone recalls the near device. A
+  // token LINKS_NOTICE_GAP edges later must take the near replica, since
+  // the recall's grant can be spent 22 cycles after that pick.
+  task automatic links_passed_over();
+    int device;
+    int far_device;
+    int slice_a;
+    int slice_b;
+    logic [8:0] expert_a;
+    logic [8:0] expert_b;
+    int accept_lead;
+    int judged;
+    string lead_devices;
+    string judged_outcome;
+    device = 18;
+    far_device = 19;
+    slice_a = 5;
+    slice_b = 1;
+    links_plan_clear();
+    network_total[device] = 0;
+    cost_plan[device] = 8'd1;
+    cost_plan[far_device] = 8'd200;
+    plan_near_far(slice_a, LINKS_ROW, device, far_device);
+    plan_single(slice_b, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    expert_a = expert_at(slice_a, LINKS_ROW);
+    expert_b = expert_at(slice_b, LINKS_ROW);
+    links_load();
+    return_delay_min = LINKS_LATE_RETURN;
+    return_delay_max = LINKS_LATE_RETURN;
+    section_start();
+    links_fill(device, expert_b, slice_a, slice_b, "links M");
+
+    // TOKENS ON A
+    wait_edges(2 * WINDOW);
+    keep_start(device);
+    offer_phase = (BURST_PHASE + device) % WINDOW;
+    for (int i = 0; i < LINKS_NOTICE_LEAD; i++) begin
+      push_token(make_token(expert_a, links_elsewhere(slice_a, slice_b, i)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+      if (i == 0) begin
+        wait_offered();
+        offer_phase = -1;
+      end
+    end
+    wait_offered();
+    accept_lead = last_accept_edge;
+    push_token(make_token(expert_a, links_elsewhere(slice_a, slice_b, LINKS_NOTICE_LEAD)), LINKS_NOTICE_GAP - 1,
+               FLAG_RELAXED, -1, -1, 2, -1);
+    wait_offered();
+    if (last_accept_edge != accept_lead + LINKS_NOTICE_GAP)
+      fail($sformatf("links M: judged token taken %0d edges after the last lead token, not %0d",
+                     last_accept_edge - accept_lead, LINKS_NOTICE_GAP));
+    drain_kept();
+    if (kept_word.size() != LINKS_NOTICE_LEAD + 1) fail("links M: tokens lost");
+    lead_devices = "";
+    for (int i = 0; i < LINKS_NOTICE_LEAD; i++) begin
+      string outcome;
+      outcome = kept_word[i][119:118] == STATUS_DISPATCHED ? $sformatf("%0d", kept_word[i][117:112])
+                                                           : status_name(int'(kept_word[i][119:118]));
+      lead_devices = i == 0 ? outcome : {lead_devices, ", ", outcome};
+      if (kept_word[i][119:118] != STATUS_DISPATCHED)
+        note_miss($sformatf("links M: lead token %0d ended as %s", i, status_name(int'(kept_word[i][119:118]))));
+    end
+    judged = kept_word[LINKS_NOTICE_LEAD][119:118] == STATUS_DISPATCHED ? int'(kept_word[LINKS_NOTICE_LEAD][117:112]) : -1;
+    if (judged == device) judged_outcome = "the near device";
+    else if (judged == far_device) judged_outcome = "the far device";
+    else judged_outcome = status_name(int'(kept_word[LINKS_NOTICE_LEAD][119:118]));
+    $display("- links M: lead tokens on devices %s, the token %0d edges later on %s after %0d cycles",
+             lead_devices, LINKS_NOTICE_GAP, judged_outcome, kept_latency[LINKS_NOTICE_LEAD]);
+    $display("FIGURE links_passed_over_device %0d", judged);
+    if (judged != device)
+      note_miss($sformatf("links M: the token %0d edges after a choice passed over the near replica did not take it, while slice %0d kept %0d credits of it idle",
+                          LINKS_NOTICE_GAP, slice_b, LINKS_GRANTED - 2));
+    network_total[device] = 0;
+    section_report("links M");
+  endtask
+
+  // N: BUSY SLICE BESIDE A RECALL
+  // On each of two devices, slice 1 takes the link's credit as in L and
+  // then spends the device every P cycles with LINKS_SPENDS tokens, and two
+  // tokens on a in slice 5 come just before the second of them. The first
+  // spends the one credit of slice 5, and the stall of the second calls a
+  // recall a few cycles after slice 1 spent, so slice 1 is busy, gives back
+  // exactly one credit and never runs out. Dispatch is in order, so every
+  // choice of slice 1 taken after the tokens on a were dispatched must be
+  // dispatched on the device within the latency limit. P is long enough for
+  // the first of those to be picked after the recall.
+  task automatic links_busy_keeps();
+    int devices [2];
+    int periods [2];
+    int slice_a;
+    int slice_b;
+    logic [8:0] expert_a;
+    logic [8:0] expert_b;
+    devices = '{44, 56};
+    periods = '{40, 64};
+    slice_a = 5;
+    slice_b = 1;
+    expert_a = expert_at(slice_a, LINKS_ROW);
+    expert_b = expert_at(slice_b, LINKS_ROW);
+    section_start();
+    foreach (devices[k]) begin
+      int device;
+      device = devices[k];
+      links_plan_clear();
+      network_total[device] = 0;
+      plan_single(slice_a, LINKS_ROW, random_below(CANDIDATES), device, 255);
+      plan_single(slice_b, LINKS_ROW, random_below(CANDIDATES), device, 255);
+      links_load();
+      return_delay_min = LINKS_LATE_RETURN;
+      return_delay_max = LINKS_LATE_RETURN;
+      foreach (periods[t]) begin
+        int period;
+        int taken_before;
+        int accept_c;
+        int loaded_a;
+        int judged;
+        int late;
+        int worst;
+        int off_device;
+        logic [127:0] word;
+        period = periods[t];
+        links_fill(device, expert_b, slice_a, slice_b, "links N");
+
+        // SPENDS OF B
+        // The second token of slice 1 comes just after the device's visit,
+        // so that no regular reclaim falls between its spend and the recall.
+        taken_before = accepted_tokens;
+        offer_phase = (BURST_PHASE + device - period + 2 * WINDOW) % WINDOW;
+        for (int i = 0; i < LINKS_SPENDS; i++) begin
+          if (i == 1) begin
+            push_token(make_token(expert_a, links_elsewhere(slice_a, slice_b, t)), period - 3, FLAG_RELAXED,
+                       -1, -1, 2, -1);
+            push_token(make_token(expert_a, links_elsewhere(slice_a, slice_b, t + 1)), 0, FLAG_RELAXED,
+                       -1, -1, 2, -1);
+          end
+          push_token(make_token(expert_b, links_elsewhere(slice_a, slice_b, t + i)), i < 2 ? 0 : period - 1,
+                     FLAG_RELAXED, -1, -1, 2, -1);
+        end
+        while (accepted_tokens == taken_before) begin
+          @(negedge clk);
+          keep_new();
+        end
+        offer_phase = -1;
+        accept_c = last_accept_edge;
+        drain_kept();
+        if (last_accept_edge != accept_c + (LINKS_SPENDS - 1) * period)
+          fail($sformatf("links N: last token taken %0d edges after c, not %0d", last_accept_edge - accept_c,
+                         (LINKS_SPENDS - 1) * period));
+        if (kept_word.size() != LINKS_SPENDS + 3) fail("links N: tokens lost");
+
+        // JUDGE
+        // Word 0 is the filling token, words 2 and 3 the tokens on a, and
+        // word j + 3 the token of slice 1 taken at c + j P.
+        word = kept_word[3];
+        loaded_a = accept_c + period - 1 + kept_latency[3];
+        judged = 0;
+        late = 0;
+        worst = 0;
+        off_device = 0;
+        for (int j = 1; j < LINKS_SPENDS; j++)
+          if (accept_c + j * period > loaded_a) begin
+            judged++;
+            if (kept_word[j + 3][119:112] != {STATUS_DISPATCHED, 6'(device)}) off_device++;
+            if (kept_latency[j + 3] > LATENCY_LIMIT) late++;
+            if (kept_latency[j + 3] > worst) worst = kept_latency[j + 3];
+          end
+        $display("- links N, device %0d, P = %0d: the second choice on a ended as %s after %0d cycles, and of the %0d later choices of the busy slice %0d were over the limit, worst %0d cycles, %0d not dispatched on the device",
+                 device, period, status_name(int'(word[119:118])), kept_latency[3], judged, late, worst, off_device);
+        $display("FIGURE links_busy_D%0d_P%0d_worst_cycles %0d", device, period, worst);
+        for (int i = 2; i < 4; i++)
+          if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(device)})
+            note_miss($sformatf("links N, device %0d, P = %0d: a choice on a ended as %s after %0d cycles, beside a busy slice holding credit of its device",
+                                device, period, status_name(int'(kept_word[i][119:118])), kept_latency[i]));
+        if (off_device != 0 || late != 0)
+          note_miss($sformatf("links N, device %0d, P = %0d: of %0d choices of the busy slice after the recall, %0d not dispatched on the device and %0d over the latency limit of %0d, worst %0d cycles",
+                              device, period, judged, off_device, late, LATENCY_LIMIT, worst));
+      end
+      network_total[device] = 0;
+    end
+    section_report("links N");
   endtask
 
   // RUN
