@@ -42,7 +42,7 @@ named, at the commits named):
 
 | level | state | run | commit |
 |---|---|---|---|
-| `tdu_slice` | layout finished (`slice_final_5`): every layout and timing check of `make signoff-tdu_slice` passes, setup +10.3 ps, hold +8.5 ps, IR drop 0.337%, utilization 54.996%; the bench, coverage, mutants and gate-level checks failed on bench expectations written for the old credit rules, see *Open items* | `slice_final_5`, `make finish-tdu_slice`, `make signoff-tdu_slice` | `9436d7b` (slice sources unchanged since) |
+| `tdu_slice` | SIGNOFF PASS, 28 checks: setup +10.3 ps, hold +8.5 ps, IR drop 0.337%, mutants 28 of 30 and 19 of 20 in control logic, utilization 54.996% by sign-off's count (`slice_final_5`, lines in `runs/reports/signoff_slice_final_5.txt`); scan shift PASS, 2,095 bits through 2,031 flops | `make finish-tdu_slice`, `make signoff-tdu_slice` with `--record`, `make scan-shift-tdu_slice` | `3536b96` (layout of `9436d7b`, whose slice sources are unchanged since) |
 | `tdu` | being rebuilt (`top_route_32`) from synthesis, on `top_route_31`'s floorplan; not signed off | `make build/tdu/5_route.odb` | `bb5c4b6` |
 | `tdu_slice_eco` | being rebuilt on `slice_final_5` | `make eco-tdu_slice_eco` | `9436d7b` |
 | `tdu_eco` | not rebuilt | | |
@@ -50,9 +50,9 @@ named, at the commits named):
 The last signed-off layouts are release 1.0's (`19b7ca2`), which have the
 link credit and reset defects that the present design repairs. The present
 RTL has not been through a signed-off top, the kit ECO of the top, the
-scan shifts, flat timing, the hand-off views or the release runs. The last
-slice signed off is `slice_final_4` (`6f3ed59`), and its kit ECO
-`slice_eco_3` (`9d81fd9`), both of the RTL before the users.
+scan shifts, flat timing, the hand-off views or the release runs. The slice of
+the present RTL is signed off (`slice_final_5`); the kit ECO signed off
+last is `slice_eco_3` (`9d81fd9`), of the slice before the users.
 
 The kit ECO scripts (`flow/kit_update.py`, `flow/kit_eco.tcl`) and the ECO
 stages serve the new layout unchanged, so no script of release 1.0 is
