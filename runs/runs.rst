@@ -644,7 +644,7 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 0
      - 54.996%
      - 19,997 synthesized
-     - every layout and timing check passes; mutants 25 of 30 at ``185d580``
+     - SIGNOFF PASS, 28 checks, at ``3536b96``
    * - ``slice_eco_4``
      - ``tdu_slice_eco``
      - ``9436d7b``, ``make eco-tdu_slice_eco`` on ``slice_final_5``
@@ -772,7 +772,10 @@ by users (``runs/link_credit_users.rst``), built from an empty build folder
 on a new machine, and ``slice_eco_4`` its kit ECO. ``make signoff-tdu_slice``
 at ``9436d7b`` failed only on bench expectations written for the old
 credit rules, which ``1b7dd76`` restated, and at ``185d580`` only on
-mutants, 25 of 30 against 26. Both scan shifts passed, 2,095 bits through
+mutants, 25 of 30 against 26. With the bench cases of ``3536b96`` it gave
+SIGNOFF PASS with 28 checks and 28 of 30 mutants (lines in
+``reports/signoff_slice_final_5.txt``), and the own check ``utilization``
+read 55.00%, at the top of its band. Both scan shifts passed, 2,095 bits through
 2,031 flops. ``top_route_32`` is the top of ``bb5c4b6``. Its route stage
 read -87.9 ps into the recall choice's ``reclaim_visit``, through a chain
 of 19 AND4 gates that the 64-step OR of the recall choice had become, so

@@ -86,16 +86,16 @@ present top has not been built to the end.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1000 tokens a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `workload` in `make bench` and `make bench-candidates` | `6f3ed59` |
-| hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `hot`, the same | `6f3ed59` |
-| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4, in the measured workload. Missed by a burst on a link of 64 credits just after its visit at 8 of 20 seeds of run `credits` with `CANDIDATES` = 8 and 9 of 20 with 4 (worst 19 and 20 cycles), see *Open items* | bench `workload`, the same; run `credits` at seeds 0 to 19 (`runs/link_credit_overlap.rst`) | `344258f` |
-| bench | every run passes | 12 of 12, coverage 100% of lines and branches, top mutants 28 of 30 (control 19 of 20) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `6f3ed59` |
-| clock, slice | 800 MHz (1.25 ns) | setup +18.1 ps, hold +7.0 ps, worst over both modes and every corner | `slice_final_4`, sign-off of `tdu_slice` | `6f3ed59` |
-| slew and capacitance, slice | the cell library's limits | met, 13 of 13 items | `slice_final_4`, sign-off `electrical` | `6f3ed59` |
-| static IR drop, slice | 1.0% of the 2.5% per rail | 0.337% on VDD, 0.321% on VSS | `slice_final_4`, sign-off `ir` | `6f3ed59` |
-| cells and macros, slice | planned about 185,000 in the block, 16 macros | 20,012 synthesized in the slice, two macros | `slice_final_4`, sign-off `size` and `macros` | `6f3ed59` |
-| slice mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `slice_final_4`, sign-off `mutants` | `6f3ed59` |
-| slice utilization | 53% | 54.79% (band 51 to 55%) | own check `utilization` on `slice_final_4` | `6f3ed59` |
+| throughput | 1000 tokens a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `workload` in `make bench` and `make bench-candidates` | `3536b96` |
+| hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4; a hot expert on links of 64 credits of a device that one slice uses takes 1,293 choices in 1,293 cycles through its replica moves (573 in 573 with 4) | bench `hot` and `credits`, the same | `3536b96` |
+| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4, in the measured workload; a burst of 40 tokens on a link of 64 credits after a core reset, at every one of the 64 starts of the window: worst 11 cycles at both sizes (20 at `e82c03f`). Not promised on a short link that several slices use, see *Open items* | bench `workload` and `credits`, the same | `3536b96` |
+| bench | every run passes | 12 of 12, coverage 100% of lines and branches, top mutants passing (CI run at `185d580`) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `3536b96`; `185d580` |
+| clock, slice | 800 MHz (1.25 ns) | setup +10.3 ps, hold +8.5 ps, worst over both modes and every corner | `slice_final_5`, sign-off of `tdu_slice` | `3536b96` |
+| slew and capacitance, slice | the cell library's limits | met, 13 of 13 items | `slice_final_5`, sign-off `electrical` | `3536b96` |
+| static IR drop, slice | 1.0% of the 2.5% per rail | 0.337% | `slice_final_5`, sign-off `ir` | `3536b96` |
+| cells and macros, slice | planned about 185,000 in the block, 16 macros | 19,997 synthesized in the slice, two macros | `slice_final_5`, sign-off `size` and `macros` | `3536b96` |
+| slice mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `slice_final_5`, sign-off `mutants` | `3536b96` |
+| slice utilization | 53% | 55.00% (band 51 to 55%), at the top of the band | own check `utilization` on `slice_final_5` | `3536b96` |
 | clock, top | 800 MHz (1.25 ns) | release 1.0 only: setup +27.2 ps, hold +3.3 ps, port-register skew 32.8 ps against 62.5 ps | `clean_2`, sign-off of `tdu` | `19b7ca2` |
 | flat timing | setup and hold over both levels | release 1.0 only: setup +15.5 ps at SS, hold +3.6 ps at FF | `clean_2`, `make flat-timing` | `19b7ca2` |
 | outline | 2:1, long side south | release 1.0 only: 380.7 x 190.35 um, exactly 2:1 | `clean_2`, own check `outline` | `19b7ca2` |
