@@ -664,6 +664,17 @@ count. Sign-off is the last line of ``signoff run`` on that database.
      - 76.1% after repair
      - 49,361 after repair
      - not run
+   * - ``top_route_33``
+     - ``tdu``
+     - ``36e9de0``, ``make build/tdu/5_route.odb`` on ``slice_final_5``
+     - -1.7 at placement, +2.8 after its tree, -276.3 on its first global
+       route, -64.0 after repair, +2.0 after the second repair
+     - +3.2 after its tree, -55.7 on its first global route, -8.9 after
+       the second repair
+     - detailed route running at the records' commit
+     - 76.3% after repair
+     - 50,210 after repair
+     - not run
    * - ``top_eco_3``
      - ``tdu_eco``
      - ``c54a55b`` kit ECO by hand on ``top_route_17``, own folder
@@ -783,3 +794,14 @@ its detailed route was stopped and ``top_route_33`` starts from synthesis
 with the prefix OR of the next commit, which yosys proved equal to the old
 allocator (3,512 equivalence cells).
 
+
+``top_route_33`` is the top of the present RTL. Its first global route
+needed 25 extra rounds and 677,644 um of wire, against 2 rounds and
+546,530 um on ``top_route_31`` with the RTL before the users, and 807 M7
+guides crossed a slice. After the route stage's two repairs it read +2.0 ps
+of setup and -8.9 ps of hold with 662,060 um, and its detailed route
+started. Whether that route converges on the 40.5 um strip with 50,210
+cells is design review F1. The sign-off of ``slice_eco_4`` at ``620646e``
+with the one moved inverter listed under the frozen placement's exceptions
+gave SIGNOFF PASS with 29 checks (lines in
+``reports/signoff_slice_eco_4.txt``).
