@@ -43,16 +43,16 @@ named, at the commits named):
 | level | state | run | commit |
 |---|---|---|---|
 | `tdu_slice` | SIGNOFF PASS, 28 checks: setup +10.3 ps, hold +8.5 ps, IR drop 0.337%, mutants 28 of 30 and 19 of 20 in control logic, utilization 54.996% by sign-off's count (`slice_final_5`, lines in `runs/reports/signoff_slice_final_5.txt`); scan shift PASS, 2,095 bits through 2,031 flops | `make finish-tdu_slice`, `make signoff-tdu_slice` with `--record`, `make scan-shift-tdu_slice` | `3536b96` (layout of `9436d7b`, whose slice sources are unchanged since) |
-| `tdu` | being rebuilt (`top_route_32`) from synthesis, on `top_route_31`'s floorplan; not signed off | `make build/tdu/5_route.odb` | `bb5c4b6` |
-| `tdu_slice_eco` | being rebuilt on `slice_final_5` | `make eco-tdu_slice_eco` | `9436d7b` |
+| `tdu` | being rebuilt (`top_route_33`) from synthesis on `top_route_31`'s floorplan: setup +2.0 ps and hold -8.9 ps after the route stage's repairs on the global route, 50,210 cells, 662,060 um of wire; detailed route running, not signed off | `make build/tdu/5_route.odb` | `36e9de0` (RTL unchanged since) |
+| `tdu_slice_eco` | SIGNOFF PASS, 29 checks: setup +9.8 ps, hold +8.4 ps, 24 instances touched (`slice_eco_4`, lines in `runs/reports/signoff_slice_eco_4.txt`); scan shift PASS, 2,095 bits through 2,031 flops | `make eco-tdu_slice_eco`, `make signoff-tdu_slice_eco` with `--record`, `make scan-shift-tdu_slice_eco` | `620646e` |
 | `tdu_eco` | not rebuilt | | |
 
 The last signed-off layouts are release 1.0's (`19b7ca2`), which have the
 link credit and reset defects that the present design repairs. The present
 RTL has not been through a signed-off top, the kit ECO of the top, the
 scan shifts, flat timing, the hand-off views or the release runs. The slice of
-the present RTL is signed off (`slice_final_5`); the kit ECO signed off
-last is `slice_eco_3` (`9d81fd9`), of the slice before the users.
+the present RTL is signed off (`slice_final_5`), and so is its kit ECO
+(`slice_eco_4`).
 
 The kit ECO scripts (`flow/kit_update.py`, `flow/kit_eco.tcl`) and the ECO
 stages serve the new layout unchanged, so no script of release 1.0 is
@@ -139,11 +139,14 @@ Closed:
 
 Open:
 
-- The present design has no signed-off layout. The slice is laid out
-  (`slice_final_5`) and the top is being rebuilt from synthesis
-  (`top_route_32`) on the floorplan of `top_route_31`, whose detailed route
-  on the 40.5 um strip had reached 25 violations after six passes on the
-  RTL before the users (design review F1, F3). The top's sign-off, its kit
+- The present top has no signed-off layout. The slice and its kit ECO are
+  signed off (`slice_final_5`, `slice_eco_4`). The top is being rebuilt
+  from synthesis (`top_route_33`) on the floorplan of `top_route_31`,
+  whose detailed route on the 40.5 um strip had reached 25 violations
+  after six passes on the RTL before the users. The present top is 5,000
+  cells larger, and its first global route needed 25 extra rounds against
+  2, so whether its detailed route converges is open (design review F1,
+  F3). The top's sign-off, its kit
   ECO, both scan shifts, flat timing, the hand-off views and the release
   runs are not run on the present RTL. `doc/integration.rst` gives release
   1.0's views.
