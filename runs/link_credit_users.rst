@@ -88,7 +88,12 @@ resets with the map written again, J at 24 credits sends no choice far;
 without the rewrite it sends 7 of 12, which the interface note allows.
 
 Synthesis of the top gave 39,539 cells at ``bb5c4b6``, against 34,517
-cells at ``e82c03f``. The users record holds 512 flops with two lookups of it.
+cells at ``e82c03f``. Its route stage (``top_route_32``) read -87.9 ps into
+``reclaim_visit``, through the 64-step OR chain of the recall choice, which
+synthesis had left as 19 AND4 gates in series. ``36e9de0`` takes the first
+ready device by a prefix OR in six steps; yosys's ``equiv_induct`` proved
+the allocator equal to that of ``bb5c4b6`` (3,512 equivalence cells), and
+the route stage of ``top_route_33`` read +2.0 ps. The users record holds 512 flops with two lookups of it.
 The slice gave 19,999 cells, since only the keep at a recall changed.
 
 Open

@@ -31,7 +31,7 @@ freeze*):
   use each device and places idle credit only there, a recall refills the
   idle users and serves the slice that called it, and a busy slice gives
   back at least one credit at a recall but never its last (`247d9f0` to
-  `bb5c4b6`, record `runs/link_credit_users.rst`). This changes the slice
+  `36e9de0`, record `runs/link_credit_users.rst`). This changes the slice
   (`tdu_quota_table`) as well as the top.
 - Resets. `token_in_ready`, `load_ready` and `dispatch_valid` are gated by
   the synchronized core reset (`73dec31`).
