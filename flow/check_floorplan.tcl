@@ -13,8 +13,11 @@ set core [$block getCoreArea]
 
 # TARGETS
 # From the implementation plan, sections Floorplan, Power and Size.
+# The slice's placement is held to the top of the final band around the
+# plan's 53% (51 to 55%). Since the recall keep rule it places at 53.04% and
+# ends at 55.00%, so a bound of 53% here would fail a slice that passes.
 set target(tdu_slice) {
-    utilization {40 53}
+    utilization {40 55}
     pin_edge south
     pin_layer M5
     top_signal_layer M6
