@@ -173,6 +173,10 @@ Open:
   passes outline, slices, pins, layers and chains and fails `scan` on 49
   flops, whose scan enable reaches them through a cell that the check does
   not take for a buffer. Not yet traced.
+- The slice is full. It places at 53.04% and ends at 55.00%, the top of
+  the own check's band around the plan's 53%, so CI's floorplan check now
+  holds the placed slice to 55% instead of 53%, and any further slice logic
+  needs a larger slice outline.
 - The mutant that makes a slice ask for credit after most picks on one
   device survives at both levels (`runs/mutants.rst`).
 - The recall model fails (`doc/models.rst`). It holds the rules of
