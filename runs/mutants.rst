@@ -73,3 +73,31 @@ Survivors
 - ``tdu_rank.sv``, the occupancy read enable held high (slice, control):
   the extra reads come only when no choice waits, and no one uses their
   data.
+
+Draws of the placement by users
+-------------------------------
+
+The RTL of the placement by users draws new mutants. The slice's draw at
+``185d580`` caught 25 of 30, below its bar, and cases L, M and N of run
+``credits`` (``3536b96``) were added for three of its survivors: the busy
+flag of device 44, and of device 56, set only in a cycle that spends, and
+the notice of a pick that passed over held off. Each failed with its
+mutant in the sign-off command's own mutant bench.
+
+==============  ==========  ==========  ==================================================
+level           all         control     run
+==============  ==========  ==========  ==================================================
+``tdu``         26 of 30    17 of 20    ``signoff run`` with CI's checks, at ``185d580``
+``tdu_slice``   28 of 30    19 of 20    ``slice_final_5`` sign-off, at ``3536b96``
+==============  ==========  ==========  ==================================================
+
+Survivors not yet answered by a case or a reason:
+
+- top: the row of slice 0's lane 1 loaded on every cycle (as above); bit 31
+  of the users record read as zero when a map row is written, so a new
+  user of device 31 calls no recall; the request's low test of device 37
+  in slice 4 (as above); slice 4's waiting flag compared with a wrong
+  reclaim device bit; the recall-inserted flag inverted; bit 1 of the
+  request round robin's start inverted.
+- slice: a cost table clock gate's clock inverted; the request's low test
+  (as above); the occupancy read enable held high.
