@@ -215,7 +215,8 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. The
-landing's CI at `8578952` passed it in 897 s.
+`make ci THREADS=4` passed in a clean clone with an empty HOME at `dfcabcc` in
+12 min.
 
     make bench-candidates
 
