@@ -671,7 +671,7 @@ count. Sign-off is the last line of ``signoff run`` on that database.
        route, -64.0 after repair, +2.0 after the second repair
      - +3.2 after its tree, -55.7 on its first global route, -8.9 after
        the second repair
-     - detailed route running at the records' commit
+     - 23,795 after its first pass (``top_route_31``: 22,774), detailed route running
      - 76.3% after repair
      - 50,210 after repair
      - not run

@@ -43,7 +43,7 @@ named, at the commits named):
 | level | state | run | commit |
 |---|---|---|---|
 | `tdu_slice` | SIGNOFF PASS, 28 checks: setup +10.3 ps, hold +8.5 ps, IR drop 0.337%, mutants 28 of 30 and 19 of 20 in control logic, utilization 54.996% by sign-off's count (`slice_final_5`, lines in `runs/reports/signoff_slice_final_5.txt`); scan shift PASS, 2,095 bits through 2,031 flops | `make finish-tdu_slice`, `make signoff-tdu_slice` with `--record`, `make scan-shift-tdu_slice` | `3536b96` (layout of `9436d7b`, whose slice sources are unchanged since) |
-| `tdu` | being rebuilt (`top_route_33`) from synthesis on `top_route_31`'s floorplan: setup +2.0 ps and hold -8.9 ps after the route stage's repairs on the global route, 50,210 cells, 662,060 um of wire; detailed route running, not signed off | `make build/tdu/5_route.odb` | `36e9de0` (RTL unchanged since) |
+| `tdu` | being rebuilt (`top_route_33`) from synthesis on `top_route_31`'s floorplan: setup +2.0 ps and hold -8.9 ps after the route stage's repairs on the global route, 50,210 cells, 662,060 um of wire; detailed route at 23,795 violations after its first pass (`top_route_31`: 22,774), still running, not signed off | `make build/tdu/5_route.odb` | `36e9de0` (RTL unchanged since) |
 | `tdu_slice_eco` | SIGNOFF PASS, 29 checks: setup +9.8 ps, hold +8.4 ps, 24 instances touched (`slice_eco_4`, lines in `runs/reports/signoff_slice_eco_4.txt`); scan shift PASS, 2,095 bits through 2,031 flops | `make eco-tdu_slice_eco`, `make signoff-tdu_slice_eco` with `--record`, `make scan-shift-tdu_slice_eco` | `620646e` |
 | `tdu_eco` | not rebuilt | | |
 
