@@ -3522,6 +3522,10 @@ module tdu_tb;
     links_recall_idle();
     links_passed_over();
     links_busy_keeps();
+    links_shared_burst();
+    links_shared_hot();
+    links_shared_near();
+    links_slow_spender();
     return_delay_min = 1;
     return_delay_max = 12;
   endtask
@@ -4211,6 +4215,357 @@ module tdu_tb;
       network_total[device] = 0;
     end
     section_report("links N");
+  endtask
+
+  // LINKS THAT EVERY SLICE USES
+  // One expert of each other slice names the case's devices and takes no
+  // tokens, so every slice is a user of them. Choice B of every token goes
+  // to a slice that the case leaves alone.
+  localparam int LINKS_RETURNED = CREDIT_COUNT_EDGE + 255;  // edges from the release of rst_n until a full link is back
+  localparam int LINKS_SHARED_BURST_DEVICE = 50;
+  localparam int LINKS_SHARED_BURST_SLICE = 4;
+  localparam int LINKS_SHARED_IDLE = 300;   // idle edges after LINKS_RETURNED before the first burst
+  localparam int LINKS_SHARED_STEP = 4;     // sweep positions between burst starts
+  localparam int LINKS_SHARED_HOT_FIRST = 0;  // first of the hot expert's devices
+  localparam int LINKS_SHARED_HOT_SLICE = 0;
+  localparam int LINKS_SHARED_NEAR = 52;    // cost 1
+  localparam int LINKS_SHARED_FAR = 53;     // cost 200
+  localparam int LINKS_SHARED_NEAR_SLICE = 6;
+  localparam int LINKS_SHARED_NEAR_IDLE = 400;
+  localparam int LINKS_SPENDER_DEVICE = 54;
+  localparam int LINKS_SPENDER_SLICE = 7;   // slice B, one token every LINKS_SPENDER_PERIOD
+  localparam int LINKS_BURST_SLICE = 2;     // slice A, the burst
+  localparam int LINKS_SPENDER_TOKENS = 30;
+  localparam int LINKS_SPENDER_PERIOD = 12;
+  localparam int LINKS_SPENDER_LEAD = 9;    // tokens of slice B ahead of the burst
+  localparam int LINKS_SPENDER_BURST = 10;
+
+  // Every slice but the named one gets a row with a valid candidate on each
+  // device of the mask.
+  function automatic void links_plan_sharers(int named, logic [63:0] devices);
+    for (int slice = 0; slice < slice_count; slice++)
+      if (slice != named) begin
+        int index;
+        index = 0;
+        plan_no_replica(slice, LINKS_ROW);
+        for (int device = 0; device < device_count; device++)
+          if (devices[device]) begin
+            for (int layer = 0; layer < layer_count; layer++)
+              plan_map[layer][slice][LINKS_ROW][8 * index +: 8] = spare(entry(1'b1, device));
+            index++;
+          end
+      end
+  endfunction
+
+  // SHARED BURST: FIRST BURST ON A LINK THAT EVERY SLICE USES
+  // One replica with room 255 on a link of 64 credits, 128 at every fourth
+  // start. After each core reset the network returns its credits, and
+  // LINKS_SHARED_IDLE + k edges later a burst of LINKS_BURST tokens comes,
+  // one a cycle, for k from 0 to 60 in steps of LINKS_SHARED_STEP. Every
+  // token must be dispatched on the device within the latency limit.
+  task automatic links_shared_burst();
+    int device;
+    int slice;
+    logic [8:0] expert;
+    int totals [2];
+    int starts [2];
+    int worst [2];
+    int late_starts [2];
+    int off_device [2];
+    device = LINKS_SHARED_BURST_DEVICE;
+    slice = LINKS_SHARED_BURST_SLICE;
+    totals = '{LINKS_SMALL, 2 * LINKS_SMALL};
+    links_plan_clear();
+    plan_single(slice, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    links_plan_sharers(slice, 64'd1 << device);
+    expert = expert_at(slice, LINKS_ROW);
+    links_load();
+    starts = '{0, 0};
+    worst = '{0, 0};
+    late_starts = '{0, 0};
+    off_device = '{0, 0};
+    section_start();
+    for (int step = 0; step < WINDOW / LINKS_SHARED_STEP; step++) begin
+      int size;
+      int start;
+      int start_worst;
+      size = step % 4 == 3 ? 1 : 0;
+      network_total[device] = totals[size];
+      links_reset();
+      start = LINKS_RETURNED + LINKS_SHARED_IDLE + LINKS_SHARED_STEP * step;
+      links_wait_release(start - 4);
+      if (!network_quiet()) fail("links shared burst: the network still returns credits at the burst");
+      keep_start(device);
+      offer_phase = start % WINDOW;
+      push_token(make_token(expert, links_elsewhere(slice, slice, step)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+      wait_offered();
+      offer_phase = -1;
+      if (last_accept_edge != release_edge + start)
+        fail($sformatf("links shared burst: first token of start %0d taken %0d edges after rst_n rose, not %0d",
+                       step, last_accept_edge - release_edge, start));
+      for (int i = 1; i < LINKS_BURST; i++)
+        push_token(make_token(expert, links_elsewhere(slice, slice, step + i)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+      drain_kept();
+      if (kept_word.size() != LINKS_BURST) fail("links shared burst: tokens lost");
+      starts[size]++;
+      start_worst = kept_worst(0, LINKS_BURST);
+      if (start_worst > worst[size]) worst[size] = start_worst;
+      if (kept_late(0, LINKS_BURST) != 0) late_starts[size]++;
+      for (int i = 0; i < LINKS_BURST; i++)
+        if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(device)}) off_device[size]++;
+      $display("- links shared burst, k = %0d on a link of %0d credits: worst token %0d cycles, %0d of %0d over the limit",
+               LINKS_SHARED_STEP * step, totals[size], start_worst, kept_late(0, LINKS_BURST), LINKS_BURST);
+    end
+
+    // FIGURES BY LINK SIZE
+    for (int size = 0; size < 2; size++) begin
+      $display("- links shared burst: %0d starts on a link of %0d credits that every slice uses: worst token %0d cycles, %0d starts over the limit, %0d choices not dispatched on the device",
+               starts[size], totals[size], worst[size], late_starts[size], off_device[size]);
+      $display("FIGURE links_shared_burst_L%0d_worst_cycles %0d", totals[size], worst[size]);
+      $display("FIGURE links_shared_burst_L%0d_late_starts %0d", totals[size], late_starts[size]);
+      if (late_starts[size] != 0)
+        note_miss($sformatf("links shared burst: first burst on a link of %0d credits that every slice uses over the latency limit of %0d at %0d of %0d starts, worst %0d cycles",
+                            totals[size], LATENCY_LIMIT, late_starts[size], starts[size], worst[size]));
+      if (off_device[size] != 0)
+        note_miss($sformatf("links shared burst: %0d choices not dispatched on a link of %0d credits", off_device[size],
+                            totals[size]));
+    end
+    section_report("links shared burst");
+  endtask
+
+  // SHARED HOT: HOT EXPERT ON LINKS OF 64 CREDITS THAT EVERY SLICE USES
+  // CANDIDATES replicas at distinct costs with room LINKS_HOT_ROOM each, so
+  // the picks of a round move on CANDIDATES - 1 times. The first round
+  // follows a core reset and the loading of the tables, the other two a
+  // core reset alone. From the 50th token on, over LINKS_HOT_ROOM *
+  // (CANDIDATES - 1) tokens, the slice must take a choice every cycle, and
+  // every choice must go to the nearest replica with room.
+  task automatic links_shared_hot();
+    int slice;
+    logic [8:0] expert;
+    int devices [8];
+    int order [8];                          // candidates by cost, then index
+    int rooms [8];
+    logic [63:0] mask;
+    int counted;
+    int choices;
+    int cycles;
+    int far;
+    slice = LINKS_SHARED_HOT_SLICE;
+    links_plan_clear();
+    mask = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      devices[i] = LINKS_SHARED_HOT_FIRST + i;
+      mask[devices[i]] = 1'b1;
+      cost_plan[devices[i]] = 8'(20 + 25 * ((5 * i + 3) % CANDIDATES) + random_below(20));
+      network_total[devices[i]] = LINKS_SMALL;
+      order[i] = i;
+    end
+    for (int layer = 0; layer < layer_count; layer++)
+      for (int i = 0; i < byte_count; i++)
+        plan_map[layer][slice][LINKS_ROW][8 * i +: 8] =
+          i < CANDIDATES ? spare(entry(1'b1, devices[i])) : 8'(random_below(256));
+    plan_room[slice][LINKS_ROW] = {8{8'(LINKS_HOT_ROOM)}};
+    links_plan_sharers(slice, mask);
+    for (int i = 1; i < CANDIDATES; i++)
+      for (int j = i; j > 0 && cost_plan[devices[order[j]]] < cost_plan[devices[order[j - 1]]]; j--) begin
+        int keep;
+        keep = order[j];
+        order[j] = order[j - 1];
+        order[j - 1] = keep;
+      end
+    expert = expert_at(slice, LINKS_ROW);
+    counted = LINKS_HOT_ROOM * (CANDIDATES - 1);
+    choices = 0;
+    cycles = 0;
+    far = 0;
+    section_start();
+    for (int round = 0; round < LINKS_HOT_ROUNDS; round++) begin
+      int tokens;
+      int round_far;
+      tokens = LINKS_HOT_ROOM * CANDIDATES;
+      if (round == 0) begin
+        core_reset_pulse(RESET_EDGES);
+        links_load();
+      end else links_reset();
+      links_wait_release(LINKS_IDLE);
+      clear_hot();
+      keep_start(devices[order[0]]);
+      for (int i = 0; i < tokens; i++)
+        push_token(make_token(expert, links_elsewhere(slice, slice, i)), 0,
+                   i + 1 >= HOT_COUNT_FROM && i + 1 < HOT_COUNT_FROM + counted ? FLAG_RELAXED | FLAG_HOT : FLAG_RELAXED,
+                   -1, -1, 2, -1);
+      drain_kept();
+      if (kept_word.size() != tokens) fail("links shared hot: tokens lost");
+
+      // NEAREST REPLICA WITH ROOM
+      for (int i = 0; i < CANDIDATES; i++) rooms[i] = LINKS_HOT_ROOM;
+      round_far = 0;
+      for (int i = 0; i < tokens; i++) begin
+        int nearest;
+        int chosen;
+        nearest = -1;
+        for (int j = 0; j < CANDIDATES && nearest < 0; j++) if (rooms[order[j]] > 0) nearest = order[j];
+        chosen = -1;
+        if (kept_word[i][119:118] == STATUS_DISPATCHED)
+          for (int j = 0; j < CANDIDATES; j++) if (int'(kept_word[i][117:112]) == devices[j]) chosen = j;
+        if (chosen != nearest) round_far++;
+        if (chosen >= 0) rooms[chosen]--;
+      end
+      $display("- links shared hot, round %0d: %0d choices from edge %0d to edge %0d, %0d not on the nearest replica with room, worst token %0d cycles",
+               round, hot_count, hot_first, hot_last, round_far, kept_worst(0, tokens));
+      choices += hot_count;
+      cycles += hot_count == 0 ? counted : hot_last - hot_first + 1;
+      far += round_far;
+    end
+    $display("- links shared hot: hot expert with %0d replicas on links of %0d credits that every slice uses, %0d moves: %0d choices in %0d cycles",
+             CANDIDATES, LINKS_SMALL, LINKS_HOT_ROUNDS * (CANDIDATES - 1), choices, cycles);
+    $display("FIGURE links_shared_hot_choices %0d", choices);
+    $display("FIGURE links_shared_hot_cycles %0d", cycles);
+    $display("FIGURE links_shared_hot_far_choices %0d", far);
+    if (cycles != choices || choices != LINKS_HOT_ROUNDS * counted)
+      note_miss($sformatf("links shared hot: hot expert with %0d replicas on links of %0d credits that every slice uses took %0d choices in %0d cycles",
+                          CANDIDATES, LINKS_SMALL, choices, cycles));
+    if (far != 0)
+      note_miss($sformatf("links shared hot: %0d choices of the hot expert not on the nearest replica with room", far));
+    section_report("links shared hot");
+  endtask
+
+  // SHARED NEAR: NEAR REPLICA ON A LINK OF L CREDITS THAT EVERY SLICE USES
+  // A near replica at cost 1 on a link of L credits and a far one at cost
+  // 200 on a link of 255, both with room 255. After each core reset, once
+  // the network has returned its credits and the block has been idle for 400
+  // to 480 edges, LINKS_NEAR_TOKENS tokens come one a cycle, and every
+  // choice must take the near replica. Latency is printed only.
+  task automatic links_shared_near();
+    int slice;
+    logic [8:0] expert;
+    int totals [6];
+    int worst;
+    slice = LINKS_SHARED_NEAR_SLICE;
+    totals = '{24, 32, 48, 64, 79, 128};
+    links_plan_clear();
+    cost_plan[LINKS_SHARED_NEAR] = 8'd1;
+    cost_plan[LINKS_SHARED_FAR] = 8'd200;
+    plan_near_far(slice, LINKS_ROW, LINKS_SHARED_NEAR, LINKS_SHARED_FAR);
+    links_plan_sharers(slice, 64'd1 << LINKS_SHARED_NEAR);
+    expert = expert_at(slice, LINKS_ROW);
+    links_load();
+    worst = 0;
+    section_start();
+    foreach (totals[t]) begin
+      int far_count;
+      int trial_worst;
+      network_total[LINKS_SHARED_NEAR] = totals[t];
+      links_reset();
+      links_wait_release(LINKS_RETURNED + LINKS_SHARED_NEAR_IDLE + 16 * t);
+      if (!network_quiet()) fail("links shared near: the network still returns credits at the tokens");
+      keep_start(LINKS_SHARED_NEAR);
+      for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
+        push_token(make_token(expert, links_elsewhere(slice, slice, t + i)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+      drain_kept();
+      if (kept_word.size() != LINKS_NEAR_TOKENS) fail("links shared near: tokens lost");
+      far_count = 0;
+      for (int i = 0; i < LINKS_NEAR_TOKENS; i++)
+        if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(LINKS_SHARED_NEAR)}) far_count++;
+      trial_worst = kept_worst(0, LINKS_NEAR_TOKENS);
+      if (trial_worst > worst) worst = trial_worst;
+      $display("- links shared near, near link of %0d credits: %0d of %0d choices not on the near device, worst token %0d cycles",
+               totals[t], far_count, LINKS_NEAR_TOKENS, trial_worst);
+      $display("FIGURE links_shared_near_L%0d_far_choices %0d", totals[t], far_count);
+      $display("FIGURE links_shared_near_L%0d_worst_cycles %0d", totals[t], trial_worst);
+      if (far_count != 0)
+        note_miss($sformatf("links shared near: %0d of %0d choices not on the near replica while its link of %0d credits, used by every slice, had capacity",
+                            far_count, LINKS_NEAR_TOKENS, totals[t]));
+    end
+    $display("FIGURE links_shared_near_worst_cycles %0d", worst);
+    section_report("links shared near");
+  endtask
+
+  // SLOW SPENDER: BURST BESIDE A SLICE THAT SPENDS THE SAME DEVICE
+  // Experts a and b, in slices A and B, have one replica each on the
+  // device, room 255, and no other slice uses it. The network holds L
+  // credits of it. After a core reset, the return of the credits and
+  // LINKS_IDLE idle edges, LINKS_SPENDER_TOKENS tokens on b come one every
+  // LINKS_SPENDER_PERIOD cycles, and right after the ninth of them
+  // LINKS_SPENDER_BURST tokens on a, one a cycle. Every token must be
+  // dispatched on the device within the latency limit.
+  task automatic links_slow_spender();
+    int device;
+    int slice_a;
+    int slice_b;
+    logic [8:0] expert_a;
+    logic [8:0] expert_b;
+    int totals [3];
+    device = LINKS_SPENDER_DEVICE;
+    slice_a = LINKS_BURST_SLICE;
+    slice_b = LINKS_SPENDER_SLICE;
+    totals = '{17, 32, 64};
+    links_plan_clear();
+    plan_single(slice_a, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    plan_single(slice_b, LINKS_ROW, random_below(CANDIDATES), device, 255);
+    expert_a = expert_at(slice_a, LINKS_ROW);
+    expert_b = expert_at(slice_b, LINKS_ROW);
+    links_load();
+    section_start();
+    foreach (totals[t]) begin
+      int start;
+      int taken_before;
+      int tokens;
+      int late;
+      int worst;
+      int burst_worst;
+      int off_device;
+      int away;
+      tokens = LINKS_SPENDER_TOKENS + LINKS_SPENDER_BURST;
+      network_total[device] = totals[t];
+      links_reset();
+      start = LINKS_RETURNED + LINKS_IDLE;
+      links_wait_release(start - 4);
+      if (!network_quiet()) fail("links slow spender: the network still returns credits at the first token");
+      keep_start(device);
+
+      // All offers are queued at once, so that their gaps alone set the edges.
+      taken_before = accepted_tokens;
+      offer_phase = start % WINDOW;
+      for (int i = 0; i < LINKS_SPENDER_TOKENS; i++) begin
+        int gap;
+        gap = i == 0 ? 0 : i == LINKS_SPENDER_LEAD ? LINKS_SPENDER_PERIOD - LINKS_SPENDER_BURST - 1
+                                      : LINKS_SPENDER_PERIOD - 1;
+        if (i == LINKS_SPENDER_LEAD)
+          for (int j = 0; j < LINKS_SPENDER_BURST; j++)
+            push_token(make_token(expert_a, links_elsewhere(slice_a, slice_b, t + j)), 0, FLAG_RELAXED, -1, -1, 2, -1);
+        push_token(make_token(expert_b, links_elsewhere(slice_a, slice_b, t + i)), gap, FLAG_RELAXED, -1, -1, 2, -1);
+      end
+      while (accepted_tokens == taken_before) begin
+        @(negedge clk);
+        keep_new();
+      end
+      offer_phase = -1;
+      if (last_accept_edge != release_edge + start)
+        fail($sformatf("links slow spender: first token taken %0d edges after rst_n rose, not %0d",
+                       last_accept_edge - release_edge, start));
+      drain_kept();
+      if (kept_word.size() != tokens) fail("links slow spender: tokens lost");
+
+      // JUDGE
+      // Words LINKS_SPENDER_LEAD onwards, LINKS_SPENDER_BURST of them, are the burst on a.
+      late = kept_late(0, tokens);
+      worst = kept_worst(0, tokens);
+      burst_worst = kept_worst(LINKS_SPENDER_LEAD, LINKS_SPENDER_BURST);
+      off_device = 0;
+      for (int i = 0; i < tokens; i++)
+        if (kept_word[i][119:112] != {STATUS_DISPATCHED, 6'(device)}) off_device++;
+      away = totals[t] - kept_low;
+      $display("- links slow spender, link of %0d credits: %0d of %0d tokens over the limit, worst %0d cycles (burst %0d), %0d not dispatched on the device, at most %0d credits away",
+               totals[t], late, tokens, worst, burst_worst, off_device, away);
+      $display("FIGURE links_slow_spender_L%0d_worst_cycles %0d", totals[t], worst);
+      $display("FIGURE links_slow_spender_L%0d_most_away %0d", totals[t], away);
+      if (late != 0 || off_device != 0)
+        note_miss($sformatf("links slow spender, link of %0d credits: %0d of %0d tokens over the latency limit of %0d, worst %0d cycles, %0d not dispatched on the device, with at most %0d credits away",
+                            totals[t], late, tokens, LATENCY_LIMIT, worst, off_device, away));
+    end
+    section_report("links slow spender");
   endtask
 
   // RUN
