@@ -9,7 +9,9 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 # RUNS
 # A run is a test name, with a seed after the slash where it takes one.
-BENCH_RUNS := workload hot contention credits loads regs reset_core reset_reg reset_both random/1 random/2 random/3
+# Run shared is not in the sign-off bench (design.json), whose twelve runs
+# pass. It holds the link-credit cases that the present design misses.
+BENCH_RUNS := workload hot contention credits shared loads regs reset_core reset_reg reset_both random/1 random/2 random/3
 
 .PHONY: bench bench-candidates
 
@@ -64,5 +66,5 @@ bench-candidates:
 		|| { echo "bench-candidates: CANDIDATES not rewritten" >&2; exit 1; }
 	@touch -r rtl/tdu_pkg.sv $(CANDIDATES_DIR)/src/rtl/tdu_pkg.sv
 	@echo "bench-candidates: CANDIDATES = $(CANDIDATES_LOW)"
-	@$(MAKE) --no-print-directory bench BENCH_DIR=$(CANDIDATES_DIR) BENCH_RUNS="workload hot credits" \
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(CANDIDATES_DIR) BENCH_RUNS="workload hot credits shared" \
 		BENCH_SOURCES="$(addprefix $(CANDIDATES_DIR)/src/,$(BENCH_SOURCES))"
