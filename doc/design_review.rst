@@ -11,7 +11,8 @@ placement of idle credit by users added U1 to U7. Each row gives the failing cas
 its severity, the fix that the specification now carries, and the bench run
 or model that covers it. Every bench run named below passes on the RTL of
 the present design, in ``make bench`` and in the sign-off command's bench,
-coverage and mutants checks of both levels. The credit and pick
+coverage and mutants checks of both levels, except run ``shared``, which
+stands outside the sign-off bench and misses the cases of U4 and U5. The credit and pick
 models passed as ``doc/models.rst`` records, on the plan before the
 recalls. The recall model holds the recalls of the present RTL and fails,
 on K5 and on a case that no row covers yet. The floorplan findings are covered by the own checks of
@@ -332,20 +333,27 @@ passed 6 of 6 at the frozen and at the ECO levels.
        one each time. A burst of ten choices in slice 1 takes about 139
        cycles while slice 0 holds ten or more.
      - serious
-     - None. The plan states the rate. A keep at a recall that follows what
-       the busy slice spent needs a counter per device in the slice.
-     - bench run ``contention`` (a waiting slice beside a busy one on a
-       link of 32 credits is served, about one credit every 22 to 25
-       cycles). The rate stays open, listed in the README
+     - None yet. The plan states the rate. Smaller grants to a slice that
+       spends slowly brought the worst token from 55 to 21 cycles in a
+       try that was not kept (``runs/link_credit_demand.rst``).
+     - bench run ``shared``, case slow spender, misses (55 cycles on 17
+       credits); run ``contention`` serves a waiting slice beside a busy
+       one on 32 credits. Listed in ``signoff/pending``
    * - U5
      - Eight users keep 8 of a link of 80 credits. Two slices make their
        first picks in one cycle, and the top grants one request a cycle, so
        the second grant is spendable a cycle late and that slice takes a
        dearer replica. With seven requests ahead the wait is 15 cycles.
      - serious
-     - The plan and the interface note promise the limits only where a
-       user keeps 16, and give the links on which it does.
-     - open for shared short links, listed in the README
+     - None yet. The plan and the interface note promise the limits only
+       where a user keeps 16, and give the links on which it does. A wait
+       for the nearer device's credit mended the near replica but broke the
+       sustained workload's latency in a try that was not kept
+       (``runs/link_credit_demand.rst``).
+     - bench run ``shared``, cases shared burst, shared hot and shared
+       near, miss on links that every slice uses (17 cycles on 64 credits,
+       1,260 choices in 1,302 cycles, 7 of 12 far on 24 credits). Listed
+       in ``signoff/pending``
    * - U6
      - The plan's figures ``16 + 8n`` and ``(L - 16) / n`` are wrong for
        three, five, six and seven users, since shares round down, and a

@@ -303,9 +303,11 @@ What follows
   expert's move costs stall cycles and a choice takes the next replica with
   credit once the slice has spent its ``k`` and its grant has not arrived,
   which happens when ``k`` is below 8, or below 15 when other slices ask in
-  the same cycles. Its notice recalls what the other users keep. This is
-  the limit of placing a short link's credit over several slices before
-  their demand is known.
+  the same cycles. Its notice recalls what the other users keep. On such
+  links the design misses the requirements' latency limit, hot-expert rate
+  and nearest-replica rule, as bench run ``shared`` measures. The cause is
+  the placement of a short link's credit over several slices before their
+  demand is known.
 - The placement is made by the visits. After a core reset, it is complete
   once the network has returned its credits and the sweep has visited each
   device twice since, about two windows. A map row that makes a slice a new
@@ -325,7 +327,8 @@ What follows
   short link and one spends it between every two recalls, the other gets
   about one credit for each recall that it calls, one every 22 to 25
   cycles in the bench, so a burst in it is slow although none of its
-  choices is dropped.
+  choices is dropped. This misses the latency limit (case slow spender of
+  run ``shared``).
 
 After a core reset, ``credit_return`` is ignored until the pools leave reset.
 Every set bit at the 16th rising edge of ``clk`` after ``rst_n`` rises, or

@@ -805,3 +805,10 @@ cells is design review F1. The sign-off of ``slice_eco_4`` at ``620646e``
 with the one moved inverter listed under the frozen placement's exceptions
 gave SIGNOFF PASS with 29 checks (lines in
 ``reports/signoff_slice_eco_4.txt``).
+Its detailed route read 23,795 violations after its first pass and ended
+with its session, before its database was written. It has not been run
+again.
+
+The bench cases of devices that several slices use, and a try at a mend
+that was run on the bench only and not kept, are recorded in
+``link_credit_demand.rst``. No layout was made for it.

@@ -37,13 +37,21 @@ freeze*):
   the synchronized core reset (`73dec31`).
 - Registers. A POOL read no longer waits for the sweep (`cbe6de7`).
 
+The present RTL still misses the requirements on links of devices that
+several slices use: a burst, a hot expert's replica moves, the nearest
+replica and a burst beside a slow spender miss there. Bench run `shared`
+measures four such cases, which stand in `signoff/pending` with their
+figures (record `runs/link_credit_demand.rst`). A try at a mend was run and
+not kept, since it broke the sustained workload's latency; its patch is
+`runs/link_credit_demand_try.patch`, for the RTL of `68c30bd`.
+
 The levels of the present design stand as follows (figures from the runs
 named, at the commits named):
 
 | level | state | run | commit |
 |---|---|---|---|
 | `tdu_slice` | SIGNOFF PASS, 28 checks: setup +10.3 ps, hold +8.5 ps, IR drop 0.337%, mutants 28 of 30 and 19 of 20 in control logic, utilization 54.996% by sign-off's count (`slice_final_5`, lines in `runs/reports/signoff_slice_final_5.txt`); scan shift PASS, 2,095 bits through 2,031 flops | `make finish-tdu_slice`, `make signoff-tdu_slice` with `--record`, `make scan-shift-tdu_slice` | `3536b96` (layout of `9436d7b`, whose slice sources are unchanged since) |
-| `tdu` | being rebuilt (`top_route_33`) from synthesis on `top_route_31`'s floorplan: setup +2.0 ps and hold -8.9 ps after the route stage's repairs on the global route, 50,210 cells, 662,060 um of wire; detailed route at 23,795 violations after its first pass (`top_route_31`: 22,774), still running, not signed off | `make build/tdu/5_route.odb` | `36e9de0` (RTL unchanged since) |
+| `tdu` | not finished: `top_route_33` reached setup +2.0 ps and hold -8.9 ps after the route stage's repairs on the global route, 50,210 cells, 662,060 um of wire, and 23,795 violations after the first detailed-route pass (`top_route_31`: 22,774); the run ended with its session, before its database was written, and has not been run again; not signed off | `make build/tdu/5_route.odb` | `36e9de0` (RTL unchanged since) |
 | `tdu_slice_eco` | SIGNOFF PASS, 29 checks: setup +9.8 ps, hold +8.4 ps, 24 instances touched (`slice_eco_4`, lines in `runs/reports/signoff_slice_eco_4.txt`); scan shift PASS, 2,095 bits through 2,031 flops | `make eco-tdu_slice_eco`, `make signoff-tdu_slice_eco` with `--record`, `make scan-shift-tdu_slice_eco` | `620646e` |
 | `tdu_eco` | not rebuilt | | |
 
@@ -87,9 +95,10 @@ present top has not been built to the end.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput | 1000 tokens a kcycle | 1000, and 1000 with `CANDIDATES` = 4 | bench `workload` in `make bench` and `make bench-candidates` | `3536b96` |
-| hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4; a hot expert on links of 64 credits of a device that one slice uses takes 1,293 choices in 1,293 cycles through its replica moves (573 in 573 with 4) | bench `hot` and `credits`, the same | `3536b96` |
-| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4, in the measured workload; a burst of 40 tokens on a link of 64 credits after a core reset, at every one of the 64 starts of the window: worst 11 cycles at both sizes (20 at `e82c03f`). Not promised on a short link that several slices use, see *Open items* | bench `workload` and `credits`, the same | `3536b96` |
-| bench | every run passes | 12 of 12, coverage 100% of lines and branches, top mutants passing (CI run at `185d580`) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `3536b96`; `185d580` |
+| hot expert | 1000 choices a kcycle | 1000, and 1000 with `CANDIDATES` = 4; a hot expert on links of 64 credits of a device that one slice uses takes 1,293 choices in 1,293 cycles through its replica moves (573 in 573 with 4). **Missed** on links of 64 credits that every slice uses: 1,260 choices in 1,302 cycles, 132 not on the nearest replica (`signoff/pending`) | bench `hot` and `credits`, the same; bench `shared` | `3536b96`; `79fda7c` |
+| nearest replica | each choice to the nearest replica with room and link capacity | on a near link that one slice uses, 12 of 12 choices near at 16 to 128 credits. **Missed** on a near link that every slice uses: 7, 6, 4, 2 and 1 of 12 choices far at 24, 32, 48, 64 and 79 credits, none at 128 (`signoff/pending`) | bench `credits`; bench `shared` | `3536b96`; `79fda7c` |
+| latency | at most 14 cycles | 11, and 11 with `CANDIDATES` = 4, in the measured workload; a burst of 40 tokens on a link of 64 credits after a core reset, at every one of the 64 starts of the window: worst 11 cycles at both sizes (20 at `e82c03f`). **Missed** on links that several slices use: a burst on 64 credits that every slice uses takes up to 17 cycles at 5 of 12 starts, and a burst beside a slow spender on 17 credits up to 55 cycles (`signoff/pending`) | bench `workload` and `credits`, the same; bench `shared` | `3536b96`; `79fda7c` |
+| bench | every run passes | the sign-off bench's 12 runs pass, coverage 100% of lines and branches, top mutants passing (CI run at `185d580`); `make bench` 12 of 13, run `shared` fails with 9 misses (outside the sign-off bench) | `make bench`; `signoff run signoff/tdu.toml --only lock,design,bench,coverage,mutants` | `79fda7c`; `185d580` |
 | clock, slice | 800 MHz (1.25 ns) | setup +10.3 ps, hold +8.5 ps, worst over both modes and every corner | `slice_final_5`, sign-off of `tdu_slice` | `3536b96` |
 | slew and capacitance, slice | the cell library's limits | met, 13 of 13 items | `slice_final_5`, sign-off `electrical` | `3536b96` |
 | static IR drop, slice | 1.0% of the 2.5% per rail | 0.337% | `slice_final_5`, sign-off `ir` | `3536b96` |
@@ -140,23 +149,29 @@ Closed:
 Open:
 
 - The present top has no signed-off layout. The slice and its kit ECO are
-  signed off (`slice_final_5`, `slice_eco_4`). The top is being rebuilt
-  from synthesis (`top_route_33`) on the floorplan of `top_route_31`,
-  whose detailed route on the 40.5 um strip had reached 25 violations
-  after six passes on the RTL before the users. The present top is 5,000
-  cells larger, and its first global route needed 25 extra rounds against
-  2, so whether its detailed route converges is open (design review F1,
-  F3). The top's sign-off, its kit
+  signed off (`slice_final_5`, `slice_eco_4`). The last top build
+  (`top_route_33`, on the floorplan of `top_route_31`) ended in its
+  detailed route; `top_route_31`'s detailed route on the 40.5 um strip had
+  reached 25 violations after six passes on the RTL before the users. The
+  present top is 5,000 cells larger, and its first global route needed 25
+  extra rounds against 2, so whether its detailed route converges is open
+  (design review F1, F3). No layout was started for a mend of the shared
+  links, since none was kept. The top's sign-off, its kit
   ECO, both scan shifts, flat timing, the hand-off views and the release
   runs are not run on the present RTL. `doc/integration.rst` gives release
   1.0's views.
-- A device that several slices use leaves each fewer than 16 credits on a
-  short link (below 144 credits for eight users, 48 for two). A burst
-  there can stall, a hot expert's move can cost stall cycles, and a choice
-  can take a dearer replica until its grant out of turn arrives, 8 cycles
+- Link credits of a device that several slices use miss the requirements
+  (design review U4, U5). Such a device leaves each user fewer than 16
+  credits on a short link (below 144 credits for eight users, 48 for two),
+  so a burst stalls, a hot expert's move costs stall cycles, and a choice
+  takes a dearer replica until its grant out of turn arrives, 8 cycles
   after its first pick or up to 15 when other slices ask in the same
-  cycles (plan, *What follows*, design review U5). No bench case fails on
-  it, and none measures it.
+  cycles. Bench run `shared` (in `make bench` and `make bench-candidates`,
+  not in the sign-off bench) misses four cases at `79fda7c`, listed in
+  `signoff/pending` with their figures and causes. The try recorded in
+  `runs/link_credit_demand.rst` mended the near replica and the slow
+  spender's worst token (55 to 21 cycles) but broke the workload's latency
+  (worst 79 cycles), and was not kept.
 - After a core reset, the placement by users is complete about two windows
   after the network has returned its credits (U3). Both resets clear the
   users record while the map keeps its rows, so the host must write the
@@ -165,7 +180,8 @@ Open:
 - Design review U4: a busy slice gives back one credit a recall, so a
   burst in a slice beside one that spends a short shared link between
   every two recalls gets about one credit every 22 to 25 cycles (bench
-  run `contention`).
+  run `contention`; case slow spender of run `shared`, 55 cycles on 17
+  credits).
 - Design review K1: with seven other slices stalled at once, a stalled
   slice waits about 107 to 125 cycles for its recall. No bench case stalls
   seven slices at once.
@@ -215,13 +231,19 @@ off. `make model` also needs Debian's `rumur`.
 runs what CI runs (`.ci/run` calls it): the sign-off command on the sources,
 the bench, coverage and mutants, the slice flow through global placement
 with its floorplan check, and the early sign-off of both levels. The
-`make ci THREADS=4` passed in a clean clone with an empty HOME at `dfcabcc` in
-12 min.
+`.ci/run` at 4 threads passed in a clean clone with an empty HOME at
+`79fda7c` in 17 min.
+
+    make bench
+
+runs the bench's 13 runs: the sign-off bench's twelve and run `shared`,
+which holds the link-credit cases that the present design misses, so the
+target fails on that run and names it.
 
     make bench-candidates
 
 builds the bench again from a copy of the sources with `CANDIDATES` set to
-4 and runs `workload` and `hot`, since the sign-off bench takes the
+4 and runs `workload`, `hot`, `credits` and `shared`, since the sign-off bench takes the
 parameter only as the package sets it. Any other run of that build, or of
 the sign-off bench at another seed, is started as
 `build/bench_candidates/obj/Vtdu_tb +test=credits +seed=N +period_ns=1.25`.
