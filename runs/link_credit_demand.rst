@@ -146,6 +146,49 @@ Two more variants of the try, on the same bench, separate the parts:
        late; hot 1,260 in 1,290 with 143 far; slow spender 31 and 22
        cycles; ``credits`` and ``contention`` fail
 
+A third variant keeps only the wait, the grant spendable at the pins, the
+reclaim and refresh of one device at one edge, and the shorter recall
+skips, with the placement, requests and grants of the design
+(``runs/link_credit_wait_try.patch``, for the RTL of ``68c30bd``; the
+request and grant-size logic of the try is still in it, switched off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run or case
+     - ``79fda7c``
+     - the third variant
+   * - workload
+     - 1000 tokens a kcycle, 11 cycles
+     - 1000 tokens a kcycle, 11 cycles, passes
+   * - hot
+     - passes
+     - passes
+   * - shared burst, 64 credits
+     - 17 cycles, 5 of 12 late
+     - 16 cycles, 1 of 12 late
+   * - shared hot
+     - 1,260 in 1,302, 132 far
+     - 1,260 in 1,320, none far
+   * - shared near, far choices at 24 to 128
+     - 7, 6, 4, 2, 1, 0
+     - 0 at every ``L``, worst token 17 cycles at 24
+   * - slow spender, 17 credits
+     - 55 cycles
+     - 43 cycles
+   * - credits
+     - passes
+     - a near replica after a slice that spent the device: 13 of 100
+       tokens over the limit (worst 29 cycles) in three of four rounds
+   * - contention
+     - passes
+     - its pooled-credit case expects the second choice to pass over the
+       cheap replica, which it now waits for, so the case never runs
+
+This is the nearest to a mend that was run. The hot expert then stalls at
+its replica moves (60 cycles over 21 moves) instead of taking farther
+replicas, and the slow spender still holds most of a short link.
+
 So the top's changes alone already leave slices of the workload short of
 its cheapest device (device 12, used by every slice at 255 credits). The
 likely cause is the recall that an urgent grant calls when it leaves the
@@ -156,8 +199,16 @@ one another and strip the other users. This was not traced further.
 What follows
 ------------
 
-The mend needs credit to reach a slice faster than a request can bring it,
-or a placement that follows demand. Neither the wait nor smaller slow
-grants give that. Nothing of the try is in the design. The layout of the
+A pick spends only its own slice's quota, and the top learns of a burst
+two edges after its first pick at the earliest, since both sides of every
+slice port are flopped. A grant is then spendable no sooner than about five
+edges after that pick, so a slice needs about five credits of its own to
+start a burst without a stall or a farther replica. Eight users of a link
+of 24 credits hold three each, so on such a link the nearest-replica rule
+can be met only by a choice that waits for the credit, and a wait delays
+every later token of the slice. The cases of run ``shared`` at the smallest
+links can therefore be met only by the wait, with a placement that keeps
+every user from running short where the link is large enough, and grants
+that follow a slice's rate. Nothing of the tries is in the design. The layout of the
 present RTL is unchanged by this work, and the four cases stay listed in
 ``signoff/pending``.
