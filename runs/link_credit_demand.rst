@@ -185,7 +185,10 @@ request and grant-size logic of the try is still in it, switched off):
      - its pooled-credit case expects the second choice to pass over the
        cheap replica, which it now waits for, so the case never runs
 
-This is the nearest to a mend that was run. The hot expert then stalls at
+In the ``credits`` miss the waiting slice found no quota of the near
+device at its first pick and waited 13 cycles for it, while the near
+replica of ``79fda7c`` is always taken at once there. Why the slice held
+none was not traced. This is the nearest to a mend that was run. The hot expert then stalls at
 its replica moves (60 cycles over 21 moves) instead of taking farther
 replicas, and the slow spender still holds most of a short link.
 
