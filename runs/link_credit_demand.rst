@@ -150,7 +150,14 @@ A third variant keeps only the wait, the grant spendable at the pins, the
 reclaim and refresh of one device at one edge, and the shorter recall
 skips, with the placement, requests and grants of the design
 (``runs/link_credit_wait_try.patch``, for the RTL of ``68c30bd``; the
-request and grant-size logic of the try is still in it, switched off):
+request and grant-size logic of the try is still in it, switched off).
+As first run it still gave a demanding slice up to 223 at every visit,
+and ``credits`` missed a near-replica case on latency (worst 29 cycles):
+the slice that had spent the near device held 179 of its credits and took
+a grant of 208 more, so the other slice's requests found an empty pool
+and its choice waited 13 cycles for a recall. With a busy slice held
+again to 16 at a visit, and only a waiting slice served up to 223 (the
+patch as committed):
 
 .. list-table::
    :header-rows: 1
@@ -158,39 +165,32 @@ request and grant-size logic of the try is still in it, switched off):
    * - run or case
      - ``79fda7c``
      - the third variant
-   * - workload
-     - 1000 tokens a kcycle, 11 cycles
-     - 1000 tokens a kcycle, 11 cycles, passes
-   * - hot
+   * - workload, hot, credits, random seed 1
+     - pass
+     - pass (workload 1000 tokens a kcycle, 11 cycles)
+   * - contention
      - passes
-     - passes
+     - its pooled-credit case expects the second choice to pass over the
+       cheap replica, which it now waits for, so the case never runs and
+       the run fails
    * - shared burst, 64 credits
      - 17 cycles, 5 of 12 late
      - 16 cycles, 1 of 12 late
    * - shared hot
      - 1,260 in 1,302, 132 far
-     - 1,260 in 1,320, none far
+     - 1,260 in 1,334, none far
    * - shared near, far choices at 24 to 128
      - 7, 6, 4, 2, 1, 0
      - 0 at every ``L``, worst token 17 cycles at 24
-   * - slow spender, 17 credits
-     - 55 cycles
-     - 43 cycles
-   * - credits
-     - passes
-     - a near replica after a slice that spent the device: 13 of 100
-       tokens over the limit (worst 29 cycles) in three of four rounds
-   * - contention
-     - passes
-     - its pooled-credit case expects the second choice to pass over the
-       cheap replica, which it now waits for, so the case never runs
+   * - slow spender, 17, 32 and 64 credits
+     - 55, 11, 11 cycles
+     - 43, 11, 11 cycles
 
-In the ``credits`` miss the waiting slice found no quota of the near
-device at its first pick and waited 13 cycles for it, while the near
-replica of ``79fda7c`` is always taken at once there. Why the slice held
-none was not traced. This is the nearest to a mend that was run. The hot expert then stalls at
-its replica moves (60 cycles over 21 moves) instead of taking farther
-replicas, and the slow spender still holds most of a short link.
+This is the nearest to a mend that was run. It was run at ``CANDIDATES`` =
+8 only, and not on the other runs, the mutants or a layout. The hot
+expert now stalls at its replica moves (74 cycles over 21 moves) instead
+of taking farther replicas, a burst misses by 2 cycles at one start, and
+the slow spender still holds most of a short link.
 
 So the top's changes alone already leave slices of the workload short of
 its cheapest device (device 12, used by every slice at 255 credits). The
