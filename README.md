@@ -41,9 +41,13 @@ The present RTL still misses the requirements on links of devices that
 several slices use: a burst, a hot expert's replica moves, the nearest
 replica and a burst beside a slow spender miss there. Bench run `shared`
 measures four such cases, which stand in `signoff/pending` with their
-figures (record `runs/link_credit_demand.rst`). A try at a mend was run and
-not kept, since it broke the sustained workload's latency; its patch is
-`runs/link_credit_demand_try.patch`, for the RTL of `68c30bd`.
+figures (record `runs/link_credit_demand.rst`). Tries at a mend were run
+on the bench and not kept. The nearest (`runs/link_credit_wait_try.patch`,
+for the RTL of `68c30bd`) lets a choice wait for its nearest replica's
+credit and moves credit sooner. It passes workload, hot and credits and
+takes the near replica at every link, but misses a burst at one start, the
+hot expert's moves and the slow spender, and fails a `contention` case
+written for the old rule.
 
 The levels of the present design stand as follows (figures from the runs
 named, at the commits named):
@@ -168,10 +172,10 @@ Open:
   after its first pick or up to 15 when other slices ask in the same
   cycles. Bench run `shared` (in `make bench` and `make bench-candidates`,
   not in the sign-off bench) misses four cases at `79fda7c`, listed in
-  `signoff/pending` with their figures and causes. The try recorded in
-  `runs/link_credit_demand.rst` mended the near replica and the slow
-  spender's worst token (55 to 21 cycles) but broke the workload's latency
-  (worst 79 cycles), and was not kept.
+  `signoff/pending` with their figures and causes. The tries recorded in
+  `runs/link_credit_demand.rst` were not kept: the first broke the
+  workload's latency (worst 79 cycles), and the nearest still misses three
+  of the four cases.
 - After a core reset, the placement by users is complete about two windows
   after the network has returned its credits (U3). Both resets clear the
   users record while the map keeps its rows, so the host must write the
