@@ -186,8 +186,13 @@ patch as committed):
      - 55, 11, 11 cycles
      - 43, 11, 11 cycles
 
-This is the nearest to a mend that was run. It was run at ``CANDIDATES`` =
-8 only, and not on the other runs, the mutants or a layout. The hot
+In a full ``make bench`` of the patch the other runs (loads, regs, the
+three resets, random seeds 1 to 3) pass too. At ``CANDIDATES`` = 4
+(``make bench-candidates``) workload, hot and credits pass, and run
+``shared`` gives 16 cycles at 1 of 12 starts, 540 choices in 567 cycles
+with none far, no far choice at any ``L``, and 64, 23 and 11 cycles for
+the slow spender. This is the nearest to a mend that was run. It was not
+run on the mutants, coverage or a layout. The hot
 expert now stalls at its replica moves (74 cycles over 21 moves) instead
 of taking farther replicas, a burst misses by 2 cycles at one start, and
 the slow spender still holds most of a short link.
