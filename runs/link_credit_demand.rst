@@ -217,6 +217,14 @@ can be met only by a choice that waits for the credit, and a wait delays
 every later token of the slice. The cases of run ``shared`` at the smallest
 links can therefore be met only by the wait, with a placement that keeps
 every user from running short where the link is large enough, and grants
-that follow a slice's rate. Nothing of the tries is in the design. The layout of the
+that follow a slice's rate. Nothing of the tries is in the design.
+
+From the third variant the open cases point at two things. At a hot
+expert's move the slice holds about 6 of the next device and waits about
+3 cycles for its first grant, so a request for the next replica's device
+before the move (when the picked replica's room runs low) would cover it.
+The slow spender still takes grants of 16 at every request below 15, which
+the first try's grants by rate cut to 21 cycles. The ``contention`` case of
+pooled credit then needs restating for the wait. The layout of the
 present RTL is unchanged by this work, and the four cases stay listed in
 ``signoff/pending``.
