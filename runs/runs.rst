@@ -812,3 +812,11 @@ again.
 The bench cases of devices that several slices use, and a try at a mend
 that was run on the bench only and not kept, are recorded in
 ``link_credit_demand.rst``. No layout was made for it.
+
+``top_route_34`` is ``make finish-tdu_slice`` and ``make
+build/tdu/5_route.odb`` from an empty build folder on a new machine at
+``a27c950``, with the RTL of ``36e9de0``, at 8 threads. The slice ended at
+setup +10.3 ps and hold +8.5 ps, as ``slice_final_5``. The top's
+placement read -1.7 ps and its tree stage +2.8 ps of setup and +3.2 ps of
+hold with 49,440 cells, the figures of ``top_route_33``, and its first
+global route again needed extra rounds (at least 12).
