@@ -818,5 +818,11 @@ build/tdu/5_route.odb`` from an empty build folder on a new machine at
 ``a27c950``, with the RTL of ``36e9de0``, at 8 threads. The slice ended at
 setup +10.3 ps and hold +8.5 ps, as ``slice_final_5``. The top's
 placement read -1.7 ps and its tree stage +2.8 ps of setup and +3.2 ps of
-hold with 49,440 cells, the figures of ``top_route_33``, and its first
-global route again needed extra rounds (at least 12).
+hold with 49,440 cells, the figures of ``top_route_33``. Its first global
+route needed at least 19 extra rounds and 681,325 um of wire and read
+-392.2 ps of setup and -36.3 ps of hold, against 677,644 um and -276.3 ps
+on ``top_route_33``, so the runs part at the global route although their
+placements and trees agree. The route stage's first repair left -107.6 ps
+and -10.1 ps (``top_route_33``: -64.0 ps), and its second global route
+read 665,109 um after 10 extra rounds. The run ends with its session
+before its detailed route.
